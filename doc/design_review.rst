@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before any design work by working concrete cases
+through it, and a second reading settled four cases that it left open (C1 to
+C4). Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the bench run or check that covers
+it. Bench runs are named by their plusargs. No target was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With frames back to back at 4 lanes and the ISP ready, a readout gets
+       no bank cycle during the next update, so the update after that waits
+       for it and the update time grows by about one readout per frame.
+     - serious
+     - The operating condition is stated: each frame's first mask beat comes
+       after the previous map's readout has ended. An update that would
+       overwrite a map under readout waits, is counted in WAIT_COUNT, and
+       leaves both maps intact.
+     - +test=workload (FIGURE update_cycles, WAIT_COUNT 0), +test=overlap
+   * - R2
+     - A frame's first beats were accepted while the previous frame's last
+       words were still in the pipeline, so they fetched from the old front
+       buffer and warped row 0 from the map before last.
+     - serious
+     - The first mask beat is accepted only after the previous swap. The gap
+       costs at most one latency, and the configuration is applied in it.
+     - +test=early_tuser
+   * - R3
+     - After a core reset in mid-frame the inputs took the next beat as word
+       (0, 0) and shifted every later map. An early tuser with a restart
+       rule deadlocked both streams on vector slots that never freed.
+     - serious
+     - After a core reset or a framing error each input drops beats until
+       its next frame. A framing error aborts the update without a swap and
+       flushes the vector buffer. Errors are counted per stream.
+     - +test=framing
+   * - R4
+     - s_vec_tready followed the free vector slots, so it was 1 during a core
+       reset and just after it, and a vector offered then was lost.
+     - serious
+     - Every tready and m_map_tvalid comes from a flip-flop that the
+       synchronized reset clears and that sets only after the release.
+     - +test=reset_edges, +test=resets
+   * - R5
+     - A presetn just before the core sampled the configuration could load a
+       mix of old and default gains, and after a core reset the first update
+       could run on reset values.
+     - serious
+     - A four-phase handshake on a transfer register that changes only while
+       request and acknowledge are low. The core keeps its last complete set
+       and, after a core reset, starts no update until a set has arrived.
+       Each reset lasts 4 cycles of both clocks.
+     - +test=config_cdc, +test=resets
+   * - R6
+     - Where all four neighbours lay outside the map every score was 0, and
+       the tie gave neighbour 0's label and age from whatever the clamped or
+       unclamped address read, so RTL and model disagreed.
+     - serious
+     - An outside neighbour reads as the empty element, as an empty buffer
+       does.
+     - +test=borders
+   * - R7
+     - At 2 lanes the second pair of elements reaches the lanes a cycle
+       later and a word cannot be written in halves, so the latency is 12,
+       not 11.
+     - minor
+     - The latency is 10 + 4/LANES, and an update takes 8,012 cycles at 2
+       lanes. No stage can be added at 2 lanes.
+     - RTL latency assertion, active in every bench run
+   * - R8
+     - A vector of +16 elements needs +128 eighths, which 8 signed bits cannot
+       hold.
+     - minor
+     - The range is -16 to +15.875 elements, and the motion estimator
+       saturates.
+     - +test=borders (vectors of -128 and +127 eighths)
+   * - R9
+     - The macro figures assumed an 8 ps clock slew. Over the Liberty table
+       the read takes up to 7.58 ns and data-in hold reaches 1.22 ns, and
+       under 5% variation the early macro clock is worth only about 0.2 ns of
+       hold.
+     - minor
+     - The macro clock pin slew is capped at 0.35 ns (7.51 ns read), and hold
+       cells are sized from the derated offset.
+     - sign-off setup and hold at the slow and fast corners with the macro's
+       Liberty
+   * - R10
+     - The platform's default 40 um halo on both pin edges leaves 20 um of
+       rows in a pair's channel, too little for its cells.
+     - minor
+     - The halo is at most 10 um on the pin edges, leaving 80 um.
+     - floorplan check in CI (keep-outs)
+   * - R11
+     - Tie cells for the 208 tied pins of each macro were not in the cell
+       budget, up to 1,664 cells.
+     - minor
+     - They are counted in the bank-pair line before LANES is chosen.
+     - cell count of the first synthesis
+   * - R12
+     - 52% utilization held for the first die only with a 6.5 um core margin.
+     - minor
+     - The core margin is 20 um, and the outline is computed from the
+       measured area at RTL freeze.
+     - floorplan check in CI (utilization, margin)
+   * - R13
+     - The lane region, drawn as a rectangle, overlapped the sensor
+       receiver's corner.
+     - minor
+     - The lane region is L-shaped below the notch, and nothing is placed or
+       routed in the notch.
+     - floorplan check in CI (outline, pin sides), sign-off placement check
+   * - R14
+     - An APB path from input to output has only 1.4 ns.
+     - minor
+     - prdata, pready and pslverr come from flip-flops loaded at the end of
+       the setup phase.
+     - APB output registers, sign-off port budgets
+   * - R15
+     - The stream tready outputs and m_map_tready had no budget.
+     - minor
+     - 4.4 ns applies to s_mask_tready and s_vec_tready and 3.9 ns to
+       m_map_tready, each driven from or captured in a flip-flop beside its
+       pins.
+     - sign-off port budgets
+   * - C1
+     - After a core reset or a framing error the two streams can resume at
+       different images, and a mask frame is then fused with another image's
+       vectors without any sign of it.
+     - serious
+     - tuser[3:1] carries a frame number on the first beat. Frames pair only
+       on equal numbers, and the older frame of a mismatch is dropped and
+       counted.
+     - +test=frame_pairing
+   * - C2
+     - An APB access whose setup phase fell in the first cycle after presetn
+       rose met a slave still held by its synchronizer, was never answered,
+       and hung the bus.
+     - serious
+     - pready is a flip-flop set by any access that has not completed, so an
+       early access gets wait states and then completes.
+     - +test=registers
+   * - C3
+     - The fusion rules had more than one reading: the result of a vote in
+       which every score is 0, whose threshold decides a label change, and
+       which neighbour's age the winner keeps. Model and RTL could differ on
+       each.
+     - serious
+     - A vote with every score 0 gives the empty element. Gain and threshold
+       are those of the warped label. The age is that of the lowest-index
+       neighbour with the winning label.
+     - +test=fusion_rules
+   * - C4
+     - Nothing said when a configuration set is complete, so the core could
+       take a set in which software had written only some labels.
+     - serious
+     - LABEL_CFG is a staging set that does nothing until CTRL.COMMIT copies
+       all 16 labels at once. Only whole committed sets cross, and the core
+       applies a set only at the start of an update.
+     - +test=config_cdc

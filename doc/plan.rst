@@ -1,0 +1,876 @@
+==============================
+Region-map temporal stabilizer
+==============================
+
+The ``region_stabilizer`` block keeps a 160 x 100 region map of the 1280 x 800
+image in two SRAM buffers. During the vertical blanking after each frame it
+warps the stored map by the motion estimator's vectors, fuses the warped map
+with the segmentation engine's new coarse mask, and writes the result into the
+other buffer. The ISP reads the newest map out during the following active
+period. Gains and thresholds for the fusion are set over APB3 on a clock of
+their own.
+
+The block is one level, implemented flat on IHP SG13G2 with the core clock at
+103 MHz. A partition boundary would cut the read window between the banks and
+the lanes, so the block has no hardened partitions. The SRAMs, clock gates and
+synchronizers sit behind wrappers (``map_sram``, ``clock_gate``,
+``sync_cell``), one set per kit. The rest of the RTL is identical between kits,
+and the same RTL with the sky130 wrappers is the sky130 reference, synthesized
+at 80 MHz. The reference must pass the same top-level testbench with the same
+cycles per update.
+
+Ports, stream formats, registers and the outcome of every collision at the
+ports are specified in the interface description.
+
+
+Operation
+=========
+
+A frame arrives as a vector frame (one vector per 4 x 4 elements) and a mask
+frame (one word of four elements per beat) with the same frame number. The
+update starts when the mask frame's first beat is accepted. For every
+destination word the block fetches a window of the stored map around the
+vector's source point, fuses it with the mask word in the lanes, and writes
+the result to the back buffer. After the last word is written the buffers
+swap, and the new front map is read out once on the readout stream.
+
+The update runs in the vertical blanking and the readout in the active period
+that follows it. The operating condition is that each frame's first mask beat
+comes after the readout of the previous map has ended. At 4 lanes with the ISP
+always ready, that is about 4,011 + 4,010 cycles after the previous frame's
+first mask beat, far inside the 858,000 cycles of a 120 fps frame at 103 MHz.
+Frames sent faster are still processed correctly, but readout and update then
+serialize and the update time below does not hold for them.
+
+
+Map format
+==========
+
+An element is 16 bits. A word holds four horizontally adjacent elements, and
+element e of a word occupies bits [16e+15:16e].
+
+.. list-table:: Element fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - label
+     - [15:12]
+     - region class, 0 to 15
+   * - confidence
+     - [11:4]
+     - 0 to 255
+   * - age
+     - [3:0]
+     - frames since the label last changed, saturating at 15
+
+The map is 100 rows of 40 words. Word w of row r holds elements x = 4w to
+4w + 3 of image row y = r. The empty element is all zeros (label 0,
+confidence 0, age 0).
+
+
+Memories and bank mapping
+=========================
+
+Each buffer (A and B) has four banks. Bank k = 2p + q is selected by the row
+parity p = r & 1 and the word parity q = w & 1, and it stores word w of row r
+at address (r >> 1) * 20 + (w >> 1). A bank therefore uses addresses 0 to 999
+of its 1,024 words. Any 2 x 2 block of words touches each bank of a buffer
+exactly once, so one access to all four banks of a buffer returns any
+2 x 8-element window in one cycle.
+
+.. list-table:: Banks
+   :header-rows: 1
+   :widths: 10 10 10 20 20 30
+
+   * - bank k
+     - p
+     - q
+     - buffer A
+     - buffer B
+     - bank pair
+   * - 0
+     - 0
+     - 0
+     - A0
+     - B0
+     - ``u_pair0``
+   * - 1
+     - 0
+     - 1
+     - A1
+     - B1
+     - ``u_pair1``
+   * - 2
+     - 1
+     - 0
+     - A2
+     - B2
+     - ``u_pair2``
+   * - 3
+     - 1
+     - 1
+     - A3
+     - B3
+     - ``u_pair3``
+
+Every bank is one RM_IHPSG13_1P_1024x64_c2_bm_bist single-port macro behind
+``map_sram`` (clock, enable, write enable, 10-bit address, 64-bit write and
+read data, one-cycle read). The IHP wrapper ties the bit mask to all ones,
+every BIST input low and A_DLY high, which is 208 tied pins per macro. A word
+is always written whole.
+
+At the slow corner the macro's read data arrives 7.27 to 7.58 ns after A_CLK
+over the Liberty table's clock slews and loads, its data inputs need up to
+1.22 ns of hold, and A_DOUT may drive 64 fF. The read data is therefore
+captured in flip-flops beside the pins in the cycle of the read, and nothing
+else happens in that cycle.
+
+After a core reset both buffers are empty. A fetch or readout of an empty
+buffer returns zero words whatever the SRAM holds. A buffer becomes full when
+an update has written its last word into it and it has been swapped to the
+front.
+
+
+Warp
+====
+
+A vector holds two signed 8-bit components in eighths of an element, dx and dy,
+from -128 to +127 (-16 to +15.875 elements). The motion estimator saturates at
+those values. Vector (n, w) covers map rows 4n to 4n + 3 and word column w, so
+word (r, w) uses vector (r >> 2, w).
+
+For the destination element at x = 4w + e, y = r the source point is split
+into integer and fraction parts. The shifts are arithmetic, so the integer
+part rounds toward minus infinity and the fraction is never negative::
+
+   ix = x + (dx >>> 3)        fx = dx & 7
+   iy = y + (dy >>> 3)        fy = dy & 7
+
+The four neighbours, in index order, and their bilinear weights are::
+
+   n0 = (ix,     iy)          w0 = (8 - fx) * (8 - fy)
+   n1 = (ix + 1, iy)          w1 = fx * (8 - fy)
+   n2 = (ix,     iy + 1)      w2 = (8 - fx) * fy
+   n3 = (ix + 1, iy + 1)      w3 = fx * fy
+
+The weights always sum to 64. A neighbour with x outside 0 to 159 or y outside
+0 to 99 reads as the empty element. A neighbour inside the map reads the front
+buffer, which gives zero while the front buffer is empty. The bank addresses of
+outside neighbours are clamped into the map, and the clamped value is never
+observable.
+
+The four elements of a destination word lie in one 4 x 4 block and share one
+vector, so their eight neighbours lie in one 2 x 8-element window::
+
+   s  = 4w + (dx >>> 3)
+   ws = floor(s / 4)          window start word, words ws and ws + 1
+   o  = s - 4 * ws            element offset, 0 to 3
+
+The window covers rows iy and iy + 1. Element e of the destination word takes
+its neighbours from window columns o + e and o + e + 1, so no offset passes
+column 7.
+
+
+Fusion
+======
+
+Each lane fuses one element per cycle from its four neighbours (confidence
+c_i, label l_i, age a_i) and the mask element (label ml, confidence mc). All
+arithmetic below is exact integer arithmetic, and ``>>>`` is an arithmetic
+shift.
+
+1. Bilinear confidence::
+
+      cw = (w0*c0 + w1*c1 + w2*c2 + w3*c3 + 32) >> 6        range 0 to 255
+
+2. Weighted label vote. Each neighbour scores s_i = w_i * c_i. For each i,
+   T_i is the sum of s_j over every j with l_j = l_i. The winner index k is
+   the lowest i with T_i = max(T). If max(T) = 0, the warped element is
+   empty (wl = 0, cw = 0, wa = 0). Otherwise wl = l_k and wa = a_k.
+
+3. Blend toward a target, with gain g from 0 to 255, computed signed::
+
+      blend(from, to, g) = from + (((to - from) * g + 128) >>> 8)
+
+   The result always lies between from and to, so it needs no saturation.
+
+4. Same label (ml = wl)::
+
+      out = (wl, blend(cw, mc, gain[wl]), min(wa + 1, 15))
+
+5. Label change accepted (ml != wl and mc > cw + threshold[wl], compared
+   on 9 bits without wrap)::
+
+      out = (ml, mc, 0)
+
+6. Label change rejected (ml != wl otherwise). The confidence decays toward
+   zero and the age is kept::
+
+      out = (wl, blend(cw, 0, gain[wl]), wa)
+
+The gain and the hysteresis threshold are always those of the warped label wl,
+never of the mask label. Note these consequences of the vote, which the
+reference model must follow exactly:
+
+* A neighbour whose own score is 0 still belongs to its label's total. When
+  its label wins and it has the lowest index of that label, the age comes
+  from it. If n0 has w0 = 0 and label 3, and label 3 wins through n1's
+  score, then wa = a0.
+* Outside neighbours take part as label 0 with score 0. When every score is
+  0, as for elements 145 to 159 of every row when dx = +127, the result is
+  the empty element by rule 2, whatever the clamped addresses read.
+* When two labels tie, the label of the lowest-index neighbour among the
+  tied labels wins.
+
+Gains and thresholds are per label, 16 of each. Their defaults are gain 64 and
+threshold 32 for every label.
+
+
+Frames, pairing and errors
+==========================
+
+Each input stream is framed by its own tuser[0] (first beat of a frame) and
+tlast (last beat of each row). On the first beat, tuser[3:1] carries a 3-bit
+frame number. The upstream engines number images modulo 8 and give the mask and
+the vectors of one image the same number. The beat formats are given in the
+interface description.
+
+Start of an update
+------------------
+
+An update starts when the mask input accepts a first beat (tuser[0] = 1) while
+all of these hold:
+
+* the previous update has been swapped or aborted,
+* the core holds a configuration set received since its last reset,
+* the buffer that the update will write is not under readout,
+* the vector buffer holds vector (0, 0) of a frame, and that frame's number
+  equals the mask beat's.
+
+The newest received configuration set is applied to the lanes in that cycle
+and stays in force until the update ends.
+
+Frame pairing
+-------------
+
+The mask input compares frame numbers while the first beat is on offer and
+vector (0, 0) is in the buffer. With d = (vector number - mask number) mod 8:
+
+.. list-table:: Frame pairing
+   :header-rows: 1
+   :widths: 12 88
+
+   * - d
+     - outcome
+   * - 0
+     - The frames pair. The beat is accepted and the update starts as soon as
+       the other start conditions hold.
+   * - 1 to 4
+     - The mask frame is older. The beat is accepted and discarded, the mask
+       input drops the rest of that frame, and the vector buffer is kept.
+   * - 5 to 7
+     - The vector frame is older. The mask beat is not accepted and stays on
+       offer. The vector buffer is flushed and the vector input drops beats
+       until its next first beat. The comparison is repeated when the next
+       vector (0, 0) arrives.
+
+The mask beat is kept in the last case because the vector stream of the same
+image is usually just behind it. Dropping both would keep the streams one
+frame apart.
+
+Framing errors
+--------------
+
+A framing error is any of these on a beat accepted inside a frame of either
+stream, the first beat included:
+
+* tuser[0] = 1 on any beat after the first,
+* tlast = 0 on word (or block column) 39,
+* tlast = 1 on any other word.
+
+A framing error has these effects:
+
+* the error beat is discarded,
+* a running update ends without a swap, and the back buffer's contents are
+  then undefined but never read out,
+* the vector buffer is flushed,
+* both inputs drop beats until their next frame.
+
+After a core reset both inputs also drop beats until their next frame. The
+port-level behaviour of an input while it drops beats, and the counters that
+record errors and mismatches, are given in the interface description.
+
+
+Buffers and readout
+===================
+
+The update reads the front buffer and writes the back buffer. When the last
+word of an update has been written, front and back swap and the written
+buffer is full. An aborted update leaves front and back as they were.
+
+After each swap the new front map is read out once, whole, in raster order on
+the readout stream. Only one readout runs at a time. If a swap happens while a readout
+is still running, the new map's readout starts after the running one's last
+word. A readout keeps the buffer that it started on, even after a later swap.
+
+A buffer is under readout from the swap that makes it front until its
+readout's last word has been transferred on m_map. An update that would write
+a buffer under readout waits, and WAIT_COUNT records the wait.
+
+The readout uses a front bank only in a cycle in which the fetch does not use
+it. At 4 lanes a running update fetches from every bank in every cycle in
+which a beat is accepted, so a readout pauses while the update streams. At 2
+lanes the readout takes the alternate cycles. Reads are sent only against credits
+for the readout's output buffer, so m_map_tready low never stalls the bank
+pairs.
+
+
+Update pipeline
+===============
+
+The update pipeline never stalls. A mask beat is accepted only when its
+vector is in the buffer, and then it moves one stage every cycle. Back-pressure
+exists only at s_mask_tready and s_vec_tready. The address generator works one
+position ahead, so the fetch leaves in the cycle after the beat is accepted.
+
+.. list-table:: Pipeline at 4 lanes
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - beat accepted into the input register
+     - west edge
+   * - 1
+     - precomputed addresses and enables reach all four source banks
+     - travel to the pairs
+   * - 2
+     - SRAM read, data captured beside the pins
+     - pair channel
+   * - 3
+     - A/B select, window travels to the shifter register
+     - pair to lanes
+   * - 4
+     - shift and border flags, lane input registers
+     - lanes
+   * - 5 to 8
+     - the four lane stages
+     - lanes
+   * - 9
+     - packer register
+     - lanes
+   * - 10
+     - write data, address and enable reach the back buffer's bank
+     - travel to the pairs
+
+A beat whose handshake happens at clock edge t is written into the back bank at
+edge t + 10 + 4/LANES, the edge that ends cycle 10 at 4 lanes. This latency is
+11 cycles at 4 lanes and 12 at 2, against the limit of 12. An RTL assertion
+checks exactly this edge count for every beat that is accepted and not
+discarded, in every bench run. The mask word waits in a 48-bit delay line from
+cycle 1 to cycle 5, placed along its route from the west edge.
+
+With 2 lanes each word takes two cycles in the lanes. The mask input then
+takes a beat at most every second cycle, the window register holds for two
+cycles, and the packer writes once both halves are in, because the bit mask is
+tied high. At 2 lanes there is no room for another stage.
+
+The vector buffer holds one row of 40 vectors, and each slot is refilled once
+its last use has passed. Vectors for block row n + 1 therefore refill the
+buffer while row 4n + 3 is updated, and the vector stream costs no cycles when
+it keeps ahead of the mask.
+
+An update takes 4,000 x 4 / LANES cycles plus its latency:
+
+.. list-table:: Update time
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - LANES
+     - latency
+     - update cycles
+     - budget
+   * - 4
+     - 11
+     - 4,011
+     - 8,500 (vertical blanking at 120 fps)
+   * - 2
+     - 12
+     - 8,012
+     - 8,500
+
+The testbench's workload run sends frames at the operating condition, each mask
+frame at full rate after the previous map's readout has ended, with the ISP
+always ready. It prints ``FIGURE update_cycles N``, where N is the longest over
+its frames of the cycles from the first cycle in which a frame's first mask
+beat is on offer to the transfer of the first readout word of its map. N must
+not exceed 8,500, and WAIT_COUNT must read 0 at the end of that run.
+
+LANES is the sizing parameter of the top level, planned at 4. It takes 4 or 2
+and no other value, because with 3 lanes one cycle's elements would straddle
+two words and two vectors. LANES is set from the trial synthesis's cell
+counts, as the value nearest 31,000 placed cells, and the choice is recorded
+in the project's run records.
+
+
+Units
+=====
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 22 43 15
+
+   * - unit
+     - module
+     - function
+     - planned cells (estimate)
+   * - mask input
+     - ``mask_input``
+     - AXI4-Stream slave, row and word counters, framing checks, frame
+       pairing
+     - 500
+   * - vector buffer
+     - ``vector_buffer``
+     - one row of 40 vectors, each slot refilled once its last use has
+       passed
+     - 1,500
+   * - warp address
+     - ``warp_address``
+     - source point, window start, four bank addresses and border flags, one
+       position ahead
+     - 800
+   * - bank pairs
+     - ``bank_pair`` x 4
+     - access mux (fetch, write, readout), two macros, capture registers,
+       A/B select, tie cells for the tied macro pins
+     - 4,000
+   * - shifter
+     - ``window_shifter``
+     - aligns the 2 x 8 window to the lanes and applies the border flags
+     - 600
+   * - fusion lanes
+     - ``fusion_lane`` x LANES
+     - bilinear confidence, label vote, blend and hysteresis, four register
+       stages
+     - 15,500 at 4 lanes
+   * - writeback
+     - ``writeback_packer``
+     - packs lane results into words and drives the back buffer's bank
+     - 600
+   * - buffer control
+     - ``buffer_control``
+     - front and back buffer, empty flags, swap, update sequencing
+     - 300
+   * - readout
+     - ``map_readout``
+     - credit-based reads, output buffer, AXI4-Stream master
+     - 1,200
+   * - registers
+     - ``apb_registers``
+     - APB3 slave, staging and committed configuration, status
+     - 1,500
+   * - crossings
+     - ``config_transfer``, ``status_transfer``
+     - handshakes between pclk and clk
+     - 500
+   * - clock tree, hold and repair buffers
+     -
+     -
+     - 4,000
+
+The lanes and their pipelines make up about half of the estimate. The tie
+cells are counted in the bank-pair line, and at one tie cell per pin they would
+be 1,664 cells.
+
+
+Configuration and status crossings
+==================================
+
+The configuration exists in five copies:
+
+.. list-table:: Configuration sets
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - set
+     - clock
+     - role
+   * - staging
+     - pclk
+     - LABEL_CFG registers, written by software, used by nothing else
+   * - committed
+     - pclk
+     - copy of all 16 staging registers taken at once by CTRL.COMMIT
+   * - transfer
+     - pclk
+     - copy of the committed set, held stable for the clk side to sample
+   * - received
+     - clk
+     - last complete set loaded from the transfer register
+   * - applied
+     - clk
+     - set in use by the lanes, taken from the received set at the start of
+       each update
+
+The committed set is marked pending by a COMMIT, by the release of presetn
+(which commits the defaults), and by a request from the clk side after a core
+reset. The transfer is a four-phase handshake, each request and acknowledge
+passing a two-stage synchronizer:
+
+1. pclk, at an edge where the set is pending, req = 0 and the synchronized ack
+   = 0: the committed set is copied into the transfer register, pending is
+   cleared and req rises. The transfer register has no reset and changes only
+   here.
+2. clk, at the first edge where the synchronized req = 1 and ack = 0: the
+   received set is loaded from the transfer register in one cycle and ack
+   rises.
+3. pclk, at the first edge where the synchronized ack = 1: req falls.
+4. clk, at the first edge where the synchronized req = 0: ack falls.
+
+The transfer register changes only while req and the synchronized ack are both
+low, so the clk side never samples it while it changes, and a presetn in any
+cycle of a transfer cannot tear the set. The clk side keeps its last complete
+set. A COMMIT during a transfer only marks the set pending again, and a new
+transfer follows the current one.
+
+After a core reset the clk side holds no set. It raises a need flag, which
+crosses to pclk and makes the pclk side mark the committed set pending, and
+lowers it when a set has been received. s_mask_tready stays 0 until then, so
+the first update after a core reset never runs on reset values. This needs
+pclk running and presetn released.
+
+Status crosses from clk to pclk as one set (WAIT_COUNT, MASK_ERRORS,
+VECTOR_ERRORS, FRAME_DROPS, UPDATES) through the same kind of handshake, with
+clk as the sender and a new transfer starting whenever the previous one has
+finished. Each of the four steps takes at most three cycles of the clock that
+acts (two synchronizer stages and the action), and one more if a first stage
+goes metastable. A whole transfer, from one start to the next, therefore takes
+at most 6 cycles of each clock, or 8 of each with metastability. The bounds
+that software sees are given in the interface description.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 18 18 15 15
+
+   * - clock
+     - function mode
+     - shift mode
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - clk
+     - 9.708 ns (103 MHz)
+     - 40 ns
+     - 0.3 ns
+     - 0.05 ns
+     - core
+   * - pclk
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+     - APB registers
+
+clk and pclk are asynchronous in every mode. The only signals between them are
+the request, acknowledge and need flags of the two crossings, each through a
+two-stage synchronizer, and the transfer registers, which are stable whenever
+they are sampled.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - scan_en
+     - test_mode
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan shift, every clock gate open, reset synchronizers bypassed
+
+Each mode has its own constraints.
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Each is asserted
+asynchronously and released through a two-stage synchronizer on its own clock,
+which test_mode bypasses. Every tready and m_map_tvalid comes from a flip-flop
+that the synchronized reset clears and that sets only after the release, so no
+port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - rst_n alone
+     - Aborts a running update without a swap, empties both buffers, clears
+       the vector buffer, abandons a running readout, clears the status
+       counters, and requests the committed set. No update starts until the
+       set has arrived, and both inputs drop beats until their next frame.
+       The pclk domain carries on.
+   * - presetn alone
+     - Returns every register, the staging and the committed set to their
+       defaults and marks the defaults pending on release. The core takes
+       them at the first update start after that transfer. The status
+       registers read 0 until the next status transfer. The core carries on
+       with its last complete set and never waits on presetn.
+   * - both
+     - Both effects. The core's first update waits for the default set,
+       which follows the release of presetn.
+
+Each reset must stay asserted for at least 4 cycles of clk and 4 cycles of
+pclk, with both clocks running. At 103 and 50 MHz that is 80 ns for either
+reset. The reasons are:
+
+* Within its own domain, the clock gates take their enable while their
+  clock is low, so the gated clocks stop one cycle after the reset clears
+  the enables. The two-stage release follows, and the fourth cycle is
+  margin.
+* A core reset withdraws the status request. The pclk side must finish any
+  load that it began on that request and see the request low before the clk
+  side can start a new transfer. That takes three pclk edges, and one more
+  covers a metastable first stage.
+* An APB reset withdraws the configuration request. The clk side must see it
+  low and drop its acknowledge before the pclk side, whose synchronized
+  acknowledge restarts at 0, begins the transfer of the defaults. That takes
+  three clk edges, and one more covers a metastable first stage. A shorter
+  presetn can lose that transfer, and the core would keep its old set.
+
+After the synchronizer releases, a transfer can be accepted in the first cycle
+in which tready is 1. The release order of the two resets is free.
+
+
+Scan and clock gating
+=====================
+
+Every flip-flop is on a scan chain. There are eight chains (scan_in[7:0],
+scan_out[7:0]). Chains 0 to 6 hold the clk domain and chain 7 the pclk
+domain. In the RTL scan_in is unused and scan_out is driven 0. The chains are
+stitched by location after the first global placement. No chain ends on a
+synchronizer's first stage, to keep a port load and a long wire off a node that
+can go metastable.
+
+Integrated clock gates (sg13g2_slgcp_1 behind ``clock_gate``) gate the lanes,
+the capture registers of each macro, the vector buffer slots, the readout
+output buffer and the configuration registers. Their test enable is scan_en,
+so every gated clock runs during shift.
+
+
+Timing targets
+==============
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation on cells and wires, and hold also at the fast corner (1.32 V).
+Every path between clk and pclk passes a synchronizer or samples a stable
+transfer register, so it is bounded by one period of the capturing clock
+instead of being timed between the clocks.
+
+.. list-table:: Port budgets (external delay, minimum 0 ns)
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+     - left inside
+   * - s_mask_*, s_vec_* (tready included)
+     - func
+     - 4.4 ns
+     - 4.4 ns
+     - 5.008 ns
+   * - m_map_* (m_map_tready included)
+     - func
+     - 3.9 ns
+     - 3.9 ns
+     - 5.508 ns
+   * - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr
+     - func
+     - 9 ns
+     - 9 ns
+     - 10.4 ns
+   * - every other port, every port in shift
+     - both
+     - 40% of period
+     - 40% of period
+     - 60% of period less uncertainty
+
+Every input is driven by sg13g2_buf_4 and every output drives 10 fF. The time
+left inside is the period less the external delay and the setup uncertainty,
+for example 9.708 - 4.4 - 0.3 = 5.008 ns on the streams. A path from an input
+straight to an output gets the period less both delays, so s_mask_tready and
+s_vec_tready come straight from flip-flops and m_map_tready goes straight into
+one, each beside its pins. On APB such a path would have only
+20 - 9 - 9 - 0.6 = 1.4 ns, so prdata, pready and pslverr come from flip-flops
+loaded at the end of the setup phase.
+
+The read path from a macro to its capture flip-flops sets the macro clock
+plan. With the clock slew at the macro clock pins held to 0.35 ns and the full
+64 fF load, the read takes 7.51 ns:
+
+.. list-table:: Read path budget (estimate from the macro's Liberty)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 9.708
+   * - setup uncertainty
+     - -0.300
+   * - read, A_CLK to A_DOUT
+     - -7.510
+   * - 5% late derate on the read
+     - -0.376
+   * - macro clock ahead of the capture flip-flops
+     - +0.5
+   * - left for the wire, the capture setup and the clock derate
+     - 2.022
+
+Hold into the macros is the opposite case. The data inputs need up to 1.22 ns
+of hold, and under 5% variation the 0.5 ns early macro clock is worth only
+about 0.2 ns of hold at the slow corner. Address and data sources within about
+1 mm of a macro therefore need delay cells, sized from the derated offset.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. Its bounding box is W x H with W = 2H, and the sensor
+receiver owns the northeast corner, 0.4W by 0.5H. The die and the core are
+drawn as L-shaped polygons, with no rows, pins, cells or wires in that corner.
+The core is the die inset by 20 um on every edge, the notch included, so the
+core's notch is also 0.4W x 0.5H and the core area is::
+
+   A_core = (W - 40)(H - 40) - 0.2 W H = 1.6 H^2 - 120 H + 1600   (um, W = 2H)
+
+The core is sized so that standard cells (with scan flip-flops) and macros
+fill 52% of it. The first estimate gives:
+
+.. list-table:: Outline from the first estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - macros, 8 x 784.48 x 336.46 um
+     - 2.11 mm2
+   * - standard cells (estimate)
+     - 0.70 mm2
+   * - core at 52%, 2.81 / 0.52
+     - 5.41 mm2
+   * - H from the core area
+     - about 1,876 um
+   * - die, W x H
+     - about 3,752 x 1,876 um
+   * - inside corner of the die (0.6W, 0.5H)
+     - about (2,251, 938) um
+
+The outline is fixed at RTL freeze from the measured cell area, with the same
+formula, and the frozen figures are recorded then.
+
+Bank pairs
+----------
+
+The macro is 784.48 x 336.46 um with all its signal pins on one long edge and
+its supply pins (VDD!, VDDARRAY! and VSS!) on Metal4. Banks Ak and Bk form
+bank pair k. Ak is placed below in orientation FS with its pins up, and Bk
+above in orientation N with its pins down, so both pin edges face a 100 um
+channel between them. A pair is 784.48 um wide and 2 x 336.46 + 100 =
+772.92 um tall, about 785 x 773 um.
+
+The channel holds both capture registers, the A/B select, the access mux, the
+tie cells and the hold buffers, about 17,500 um2 of cells per pair. The halo
+on the pin edges is at most 10 um, which leaves 100 - 2 x 10 = 80 um of rows
+(21 rows of 3.78 um) and about 62,800 um2 of row area in the channel, 28% of
+it used. The platform's default halo of 40 um would leave 20 um and
+15,700 um2, too little. Signals cannot cross a macro from north to south,
+because Metal1 to Metal4 are blocked over it and Metal5 runs east to west, so
+each channel is entered from its open end.
+
+.. list-table:: Pair placement (first estimate, die coordinates in um)
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - pair
+     - place
+     - extent
+     - channel opens toward
+   * - 0
+     - west arm, northwest corner
+     - x 20 to 805, y 1,057 to 1,830
+     - east, into the central gap
+   * - 1
+     - west arm, north of the inside corner
+     - x 1,415 to 2,200, y 1,057 to 1,830
+     - west, into the central gap
+   * - 2
+     - west arm, southwest corner
+     - x 20 to 805, y 20 to 793
+     - east, toward the lanes
+   * - 3
+     - south arm, east end
+     - x 2,895 to 3,680, y 20 to 793
+     - west, toward the lanes
+
+Lanes and pins
+--------------
+
+The lanes, the shifter and the packer sit around the inside corner, in the
+L-shaped region of x 805 to 2,220 below y 1,057 and x 2,220 to 2,895 below the
+notch, where the four channels meet within about 2 mm. The mask and vector
+pins and the input registers sit on the west edge between pairs 0 and 2, and
+the mask's delay line follows that band east to the lanes. The APB pins and
+registers sit on the north edge in the gap between pairs 0 and 1, and the
+configuration runs south to the lanes. Readout, clock, reset and scan pins
+sit on the south edge between pairs 2 and 3, with the readout output buffer
+next to them.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 straps north to south over
+the whole core, and Metal5 straps east to west over every macro, which meet the
+macros' Metal4 supply pins. VDD! and VDDARRAY! both join VDD. TopMetal1
+carries the block's supply pins, and the chip joins them from its own
+TopMetal2, which the block never uses. Static IR drop is analysed with sources
+at those crossings, at the pitch stated in the integration notes, and must
+stay within 3% on VDD and on VSS. The 3% is the block's own share, and the
+chip's grid has a share of its own.
+
+Clock tree
+----------
+
+clk enters on the south edge below the inside corner, at the centre of the
+lanes and within reach of all four channels. The macros' clock pins hang on a
+branch of their own and arrive about 0.5 ns before the mean of the registers,
+which gives the read path its margin. The slew at the macro clock pins is at
+most 0.35 ns, and every clock net has a fanout of at most 8. pclk enters on
+the north edge with the APB pins and drives only the registers and the pclk
+side of the crossings.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5. TopMetal1 carries power only, and TopMetal2
+belongs to the chip.
