@@ -289,9 +289,9 @@ Mask input
        cycle at 2 lanes. Each accepted beat is checked for framing errors.
        After beat (99, 39) the input is at a frame boundary.
    * - at a frame boundary
-     - tready stays 0 until the input has examined the beat on offer, so a
-       frame's first beat is accepted no earlier than the cycle after it is
-       first offered. A beat with tuser[0] = 0 is then accepted and
+     - tready stays 0 until the input has examined the beat on offer, so it
+       is 0 in the first cycle in which a beat is on offer at a frame
+       boundary. A beat with tuser[0] = 0 is then accepted and
        discarded, and the input drops (or stays at the boundary if the beat
        had tlast = 1). A beat with tuser[0] = 1 is accepted when an update
        can start with it, accepted and discarded when its frame is older than
@@ -318,10 +318,11 @@ Vector input
    * - state
      - behaviour
    * - in a frame
-     - Vector (n, w) is accepted once its buffer slot w is free, that is from
-       the cycle after mask beat (4n - 1, w) of the same frame has been
-       accepted. Vector (0, w) of a frame needs beat (99, w) of the previous
-       mask frame, or an empty buffer. Each accepted beat is checked for
+     - Vector (n, w) is accepted only when its buffer slot w is free. The
+       slot frees when mask beat (4n - 1, w) of the same frame is accepted,
+       and the vector can be accepted from the next cycle on. For n = 0 the
+       slot frees with beat (99, w) of the previous mask frame, or is free
+       because the buffer is empty. Each accepted beat is checked for
        framing errors.
    * - at a frame boundary
      - After beat (24, 39), a beat with tuser[0] = 1 is accepted as vector
@@ -346,10 +347,10 @@ APB3
 
 The slave has no wait states in steady state. pready is a flip-flop loaded at
 every pclk edge with ``psel & ~(penable & pready)`` and held at 0 in reset, so
-it is 1 in the access phase of every access. An access completes at the edge
-where psel, penable and pready are all 1. prdata and pslverr are loaded at the
-same edge as pready, so a read returns the register as it was at the end of the
-setup phase. A write takes effect at the edge that completes it, and a read
+in steady state it is 1 in the access phase of every access. An access
+completes at the edge where psel, penable and pready are all 1. prdata and
+pslverr are loaded at the edge that sets pready, so a read returns the register
+as it was at that edge, which in steady state ends the setup phase. A write takes effect at the edge that completes it, and a read
 whose setup phase follows that edge returns the new value.
 
 pslverr is 1 for an address that maps no register (the read returns 0 and the
@@ -486,11 +487,11 @@ Status registers
 ================
 
 The status registers show the last status set that crossed from clk, so the
-five of them always hold counts from the same clk cycle. A read returns values that
-the counters held at most 9 pclk and 6 clk cycles before the end of its setup
-phase (238 ns at 50 and 103 MHz), or 12 pclk and 8 clk cycles (318 ns) with
-metastable synchronizer stages. A testbench that reads the status 16 pclk
-cycles after the last counted event therefore sees the final counts.
+five of them always hold counts from the same clk cycle. A read returns values
+that the counters held at most 9 pclk and 6 clk cycles before the edge that
+loads prdata (238 ns at 50 and 103 MHz), or 12 pclk and 8 clk cycles (318 ns)
+with metastable synchronizer stages. At those clocks a testbench that reads the
+status 16 pclk cycles after the last counted event sees the final counts.
 
 
 Where requests meet
@@ -513,6 +514,9 @@ Where requests meet
      - The first mask beat waits with tready 0 until the readout's last word
        has been transferred. WAIT_COUNT counts one for that update. Both maps
        stay intact.
+   * - a framing error and a running readout
+     - The readout goes on unchanged, because the aborted update wrote only
+       a buffer that is not under readout.
    * - a swap and a running readout
      - The running readout keeps its buffer and ends. The new map's readout
        starts after its last word.
@@ -525,6 +529,9 @@ Where requests meet
      - The transfer in flight carries the set copied at its start. The COMMIT
        sets PENDING again, and a second transfer carries the new set. Neither
        set is torn.
+   * - a COMMIT while PENDING is 1
+     - The committed set is replaced, and only the newest committed set is
+       transferred.
    * - a LABEL_CFG write during a configuration transfer
      - Only the staging set changes. The transfer is not affected.
    * - a COMMIT and an update start
@@ -578,5 +585,6 @@ Where requests meet
        until its next first beat.
    * - tvalid while an input drops
      - tready is 1 and each beat with tvalid 1 is accepted and discarded,
-       with the data ignored. After each tlast beat the mask input holds
+       with the data ignored, except the first beat that ends a drop of the
+       vector input. After each tlast beat the mask input holds
        tready at 0 for at least one cycle to examine the next beat.

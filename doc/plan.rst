@@ -64,7 +64,7 @@ element e of a word occupies bits [16e+15:16e].
      - 0 to 255
    * - age
      - [3:0]
-     - frames since the label last changed, saturating at 15
+     - frames in which the mask confirmed the label, saturating at 15
 
 The map is 100 rows of 40 words. Word w of row r holds elements x = 4w to
 4w + 3 of image row y = r. The empty element is all zeros (label 0,
@@ -122,9 +122,9 @@ read data, one-cycle read). The IHP wrapper ties the bit mask to all ones,
 every BIST input low and A_DLY high, which is 208 tied pins per macro. A word
 is always written whole.
 
-At the slow corner the macro's read data arrives 7.27 to 7.58 ns after A_CLK
-over the Liberty table's clock slews and loads, its data inputs need up to
-1.22 ns of hold, and A_DOUT may drive 64 fF. The read data is therefore
+In the macro's slow Liberty the read data arrives up to 7.58 ns after A_CLK
+over the table's clock slews and loads, the data inputs need up to 1.22 ns of
+hold and the address inputs up to 1.38 ns, and A_DOUT may drive 64 fF. The read data is therefore
 captured in flip-flops beside the pins in the cycle of the read, and nothing
 else happens in that cycle.
 
@@ -320,8 +320,7 @@ A buffer is under readout from the swap that makes it front until its
 readout's last word has been transferred on m_map. An update that would write
 a buffer under readout waits, and WAIT_COUNT records the wait.
 
-The readout uses a front bank only in a cycle in which the fetch does not use
-it. At 4 lanes a running update fetches from every bank in every cycle in
+A readout reads a bank only in a cycle in which the fetch does not use it. At 4 lanes a running update fetches from every bank in every cycle in
 which a beat is accepted, so a readout pauses while the update streams. At 2
 lanes the readout takes the alternate cycles. Reads are sent only against credits
 for the readout's output buffer, so m_map_tready low never stalls the bank
@@ -370,9 +369,9 @@ position ahead, so the fetch leaves in the cycle after the beat is accepted.
 
 A beat whose handshake happens at clock edge t is written into the back bank at
 edge t + 10 + 4/LANES, the edge that ends cycle 10 at 4 lanes. This latency is
-11 cycles at 4 lanes and 12 at 2, against the limit of 12. An RTL assertion
-checks exactly this edge count for every beat that is accepted and not
-discarded, in every bench run. The mask word waits in a 48-bit delay line from
+11 cycles at 4 lanes and 12 at 2, within the limit of 12. An RTL assertion
+checks exactly this edge count in every bench run, for every beat that is
+accepted and not discarded, unless a core reset comes first. The mask word waits in a 48-bit delay line from
 cycle 1 to cycle 5, placed along its route from the west edge.
 
 With 2 lanes each word takes two cycles in the lanes. The mask input then
@@ -522,15 +521,15 @@ The committed set is marked pending by a COMMIT, by the release of presetn
 reset. The transfer is a four-phase handshake, each request and acknowledge
 passing a two-stage synchronizer:
 
-1. pclk, at an edge where the set is pending, req = 0 and the synchronized ack
-   = 0: the committed set is copied into the transfer register, pending is
-   cleared and req rises. The transfer register has no reset and changes only
-   here.
-2. clk, at the first edge where the synchronized req = 1 and ack = 0: the
+1. At a pclk edge where the set is pending, req = 0 and the synchronized
+   ack = 0, the committed set is copied into the transfer register, pending
+   is cleared and req rises. The transfer register has no reset and changes
+   only here.
+2. At the first clk edge where the synchronized req = 1 and ack = 0, the
    received set is loaded from the transfer register in one cycle and ack
    rises.
-3. pclk, at the first edge where the synchronized ack = 1: req falls.
-4. clk, at the first edge where the synchronized req = 0: ack falls.
+3. At the first pclk edge where the synchronized ack = 1, req falls.
+4. At the first clk edge where the synchronized req = 0, ack falls.
 
 The transfer register changes only while req and the synchronized ack are both
 low, so the clk side never samples it while it changes, and a presetn in any
@@ -539,10 +538,11 @@ set. A COMMIT during a transfer only marks the set pending again, and a new
 transfer follows the current one.
 
 After a core reset the clk side holds no set. It raises a need flag, which
-crosses to pclk and makes the pclk side mark the committed set pending, and
-lowers it when a set has been received. s_mask_tready stays 0 until then, so
-the first update after a core reset never runs on reset values. This needs
-pclk running and presetn released.
+crosses to pclk, and lowers it at the edge that loads a received set. While
+the synchronized need flag is 1, the pclk side treats the committed set as
+pending. No update starts without a received set, so the first update after a
+core reset never runs on reset values. This needs pclk running and presetn
+released.
 
 Status crosses from clk to pclk as one set (WAIT_COUNT, MASK_ERRORS,
 VECTOR_ERRORS, FRAME_DROPS, UPDATES) through the same kind of handshake, with
@@ -653,8 +653,9 @@ reset. The reasons are:
   three clk edges, and one more covers a metastable first stage. A shorter
   presetn can lose that transfer, and the core would keep its old set.
 
-After the synchronizer releases, a transfer can be accepted in the first cycle
-in which tready is 1. The release order of the two resets is free.
+The two resets can be released in either order. The edge at which each input
+can first accept a beat after its reset is given in the interface
+description.
 
 
 Scan and clock gating
@@ -744,8 +745,8 @@ plan. With the clock slew at the macro clock pins held to 0.35 ns and the full
    * - left for the wire, the capture setup and the clock derate
      - 2.022
 
-Hold into the macros is the opposite case. The data inputs need up to 1.22 ns
-of hold, and under 5% variation the 0.5 ns early macro clock is worth only
+Hold into the macros is the opposite case. The inputs need up to 1.38 ns of
+hold, and under 5% variation the 0.5 ns early macro clock is worth only
 about 0.2 ns of hold at the slow corner. Address and data sources within about
 1 mm of a macro therefore need delay cells, sized from the derated offset.
 
