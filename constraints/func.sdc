@@ -1,0 +1,19 @@
+# clocks
+create_clock -name clk -period 9.708 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# functional mode: scan_en at 0 holds every scan flop on its functional input and
+# every clock gate on its enable
+set_case_analysis 0 [get_ports scan_en]
+# test_mode at 0 takes both resets through their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+# port budgets
+set stream_budget 4.4
+set readout_budget 3.9
+set apb_budget 9.0
+source [file join [file dirname [info script]] interfaces.sdc]
