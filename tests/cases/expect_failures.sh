@@ -1,0 +1,51 @@
+#!/bin/bash
+# usage: tests/cases/expect_failures.sh PLACED.def SCAN_CHAINS.txt STITCHED.v WORK_DIR
+# Each case breaks one target, and its check must fail on that target.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+def=${1:?placed layout}
+chains=${2:?chain order file}
+netlist=${3:?stitched netlist}
+work=${4:?work folder}
+mkdir -p "$work"
+passed=0
+failed=0
+
+expect() {
+    local name=$1 pattern=$2 status
+    shift 2
+    "$@" > "$work/$name.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && grep -qE "$pattern" "$work/$name.log"; then
+        echo "PASS $name: exit $status, $(grep -E "$pattern" "$work/$name.log" | head -n 1)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: exit $status without '$pattern', log in $work/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+expect floorplan_wide_halo '^FAIL halo_setting ' \
+    "$root/scripts/check_floorplan.sh" "$def" "$chains" "$root/tests/cases/floorplan_wide_halo/config.mk"
+
+if "$root/tests/cases/floorplan_flipped_macro/flip_macro.sh" "$def" "$work/flipped.def"; then
+    expect floorplan_flipped_macro '^FAIL macro_orient2 ' \
+        "$root/scripts/check_floorplan.sh" "$work/flipped.def" "$chains"
+else
+    echo "FAIL floorplan_flipped_macro: the layout could not be changed"
+    failed=$((failed + 1))
+fi
+
+if python3 "$root/tests/cases/scan_shift_broken_chain/rewire.py" --netlist "$netlist" --chains "$chains" \
+        --output "$work/broken_chain.v"; then
+    expect scan_shift_broken_chain '^scan shift: chain 3 on clk, .* [1-9][0-9]* mismatches$' \
+        python3 "$root/scripts/scan_shift/run.py" --netlist "$work/broken_chain.v" --chains "$chains" \
+        --work "$work/broken_chain"
+else
+    echo "FAIL scan_shift_broken_chain: the netlist could not be changed"
+    failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
