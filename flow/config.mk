@@ -1,0 +1,48 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = region_stabilizer
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+# netlist and constraints, both written by the top-level Makefile
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_DIR)/../constraints/flow.sdc
+
+# libraries, SRAM views at both corners
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# floorplan: the L outline comes from the synthesized area
+export CORE_FILL = 0.52
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+# macros, rows and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channels.tcl
+
+# hooks that the flow's own rules don't list
+HOOKED_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(HOOKED_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl
+$(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl
+$(HOOKED_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(HOOKED_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/channels.tcl

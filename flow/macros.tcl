@@ -1,0 +1,99 @@
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+proc to_dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# bank macros by pair and buffer
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {u_pair([0-3])\W+u_bank_([ab])\W+u_macro$} [$inst getName] -> pair buffer]} {
+        utl::error FLW 911 "Macro [$inst getName] belongs to no bank pair."
+    }
+    dict set banks $pair $buffer $inst
+}
+foreach pair {0 1 2 3} {
+    foreach buffer {a b} {
+        if {![dict exists $banks $pair $buffer]} {
+            utl::error FLW 912 "Bank pair $pair has no macro for buffer [string toupper $buffer]."
+        }
+    }
+}
+
+# outline: the database keeps the core as its bounding box, and the core's
+# inside corner lies one margin in from the die's
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        set corner_x [expr {$x - ([$die xMax] - $core_right)}]
+    }
+}
+
+# A pair is two macros across a 100 um channel: A below in FS with its pins up, B
+# above in N with its pins down. Each pair sits against the core edges of its corner.
+set master [[dict get $banks 0 a] getMaster]
+set macro_width [$master getWidth]
+set macro_height [$master getHeight]
+set channel [to_dbu 100]
+set pair_height [expr {2 * $macro_height + $channel}]
+set site_width [to_dbu 0.48]
+set row_height [to_dbu 3.78]
+proc snap {value pitch direction} {
+    if {$direction eq "up"} {
+        return [expr {(($value + $pitch - 1) / $pitch) * $pitch}]
+    }
+    expr {($value / $pitch) * $pitch}
+}
+
+# pair: {left bottom} of the pair, snapped inward onto the site and row grid
+set west_arm_top [expr {$core_top - $pair_height}]
+set places [dict create \
+    0 [list [snap $core_left $site_width up] [snap $west_arm_top $row_height down]] \
+    1 [list [snap [expr {$corner_x - $macro_width}] $site_width down] [snap $west_arm_top $row_height down]] \
+    2 [list [snap $core_left $site_width up] [snap $core_bottom $row_height up]] \
+    3 [list [snap [expr {$core_right - $macro_width}] $site_width down] [snap $core_bottom $row_height up]]]
+
+foreach pair {0 1 2 3} {
+    lassign [dict get $places $pair] x y
+    set bank_a [dict get $banks $pair a]
+    set bank_b [dict get $banks $pair b]
+    $bank_a setOrient MX
+    $bank_a setLocation $x $y
+    $bank_b setOrient R0
+    $bank_b setLocation $x [expr {$y + $macro_height + $channel}]
+    foreach inst [list $bank_a $bank_b] {
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        utl::info FLW 913 [format "%s at %.2f %.2f to %.2f %.2f, %s" [$inst getName] \
+            [expr {double([$box xMin]) / $microns}] [expr {double([$box yMin]) / $microns}] \
+            [expr {double([$box xMax]) / $microns}] [expr {double([$box yMax]) / $microns}] [$inst getOrient]]
+    }
+}
+
+# Each pair's capture registers, their clock gates and the A/B select stay in
+# its channel, beside the macro pins that they read.
+foreach pair {0 1 2 3} {
+    set bank_a [dict get $banks $pair a]
+    set bank_b [dict get $banks $pair b]
+    set region [odb::dbRegion_create $block pair${pair}_channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [[$bank_a getBBox] xMin] [[$bank_a getBBox] yMax] \
+        [[$bank_b getBBox] xMax] [[$bank_b getBBox] yMin]
+    set group [odb::dbGroup_create $region pair${pair}_channel]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match "u_pair${pair}.*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    utl::info FLW 914 "Bank pair $pair keeps $members cells in its channel."
+}
