@@ -1,0 +1,144 @@
+DESIGN := region_stabilizer
+LANES ?= 4
+RTL_LIST ?= rtl/region_stabilizer_ihp.f
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+VARIANT := $(if $(filter-out 4,$(LANES)),_lanes$(LANES))
+SYNTH_DIR := $(BUILD_DIR)/synth$(VARIANT)
+FLOW_WORK := $(BUILD_DIR)/flow$(VARIANT)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+
+include tools/tools.mk
+
+# the flow's settings, also for the checks below
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+WORK_HOME := $(FLOW_WORK)
+include flow/config.mk
+
+.PHONY: all synth floorplan place timing picture def ci-flow ci-checks ci-faults clean FORCE
+all: place
+
+# synthesis
+RTL_FILES := $(shell sed -e 's/\#.*//' -e '/^+/d' $(RTL_LIST) 2>/dev/null)
+SYNTH_SDC := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(LANES),$(RTL_LIST),$(SYNTH_SDC),$(SYNTH_DIR)/synth.log) \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/area.rpt
+
+# layout with OpenROAD-flow-scripts
+# The flow starts from the synthesized netlist. Its own synthesis outputs are
+# written here and passed to make with -o, so a later call never redoes them,
+# and any new netlist or constraint restarts the flow from its first stage.
+FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/inputs.stamp: $(SYNTH_DIR)/synth.v $(SDC_FILES)
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(SYNTH_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(SYNTH_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+floorplan: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) floorplan
+
+place: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) place
+
+# timing at the slow corner in the functional mode, after global and detailed placement
+timing: place
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+	    env TIMING_DB=$(FLOW_RESULTS)/$$stage.odb TIMING_SDC=$(CURDIR)/constraints/func.sdc \
+	        TIMING_REPORT=$(FLOW_REPORTS)/$$stage.timing.rpt \
+	        $(OPENROAD_EXE) -no_init -exit flow/timing.tcl > $(FLOW_LOGS)/$$stage.timing.log 2>&1 \
+	        || { tail -n 20 $(FLOW_LOGS)/$$stage.timing.log; exit 1; }; \
+	    head -n 3 $(FLOW_REPORTS)/$$stage.timing.rpt; \
+	done
+
+# placed design as DEF, for signoff run --early and for the picture
+def: $(BUILD_DIR)/$(DESIGN).placed.def
+
+$(BUILD_DIR)/$(DESIGN).placed.def: $(FLOW_RESULTS)/3_place.odb
+	env DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/write_def.log; exit 1; }
+
+# the flow's own make decides whether a stage is out of date
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/inputs.stamp FORCE
+	$(FLOW) $@
+
+FORCE:
+
+# layout picture
+PICTURE_EXE ?= openroad
+picture: $(BUILD_DIR)/$(DESIGN).png
+	mkdir -p runs
+	cp $< runs/$(DESIGN).placed.png
+
+$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/$(DESIGN).placed.def scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# CI: the flow through global placement, then its constraint and layout checks
+CHECK_MODES := flow func shift
+CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_SDC_DIR ?= $(CURDIR)/constraints
+CHECK_LOGS ?= $(FLOW_LOGS)
+NAME_MISMATCH := \[WARNING STA-[0-9]+\].*(not found|does nothing|left out)
+
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory ci-checks
+
+ci-checks:
+	for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_LOGS)/ci_$$mode.log; \
+	    env CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc \
+	        $(OPENROAD_EXE) -no_init -exit flow/ci_constraints.tcl > $$log 2>&1 \
+	        || { tail -n 20 $$log; exit 1; }; \
+	    if grep -E '$(NAME_MISMATCH)' $$log; then echo "$$mode.sdc names what the design lacks"; exit 1; fi; \
+	    grep 'FLW-0943' $$log; \
+	done
+	env CHECK_DB=$(CHECK_DB) \
+	    $(OPENROAD_EXE) -no_init -exit flow/ci_layout.tcl > $(CHECK_LOGS)/ci_layout.log 2>&1 \
+	    || { grep -E 'FLW-095|ERROR' $(CHECK_LOGS)/ci_layout.log | head -n 40; exit 1; }
+	grep 'FLW-0953' $(CHECK_LOGS)/ci_layout.log
+
+# The checks above, each on a broken copy of its input, must fail.
+FAULTS := $(BUILD_DIR)/faults
+ci-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)/unmatched $(FAULTS)/unconstrained $(FAULTS)/logs
+	cp constraints/*.sdc $(FAULTS)/unmatched
+	sed -i 's/get_ports test_mode/get_ports test_mod/' $(FAULTS)/unmatched/func.sdc
+	cp constraints/*.sdc $(FAULTS)/unconstrained
+	sed -i '/readout_outputs$$/d' $(FAULTS)/unconstrained/interfaces.sdc
+	for fault in unmatched unconstrained; do \
+	    if $(MAKE) --no-print-directory ci-checks CHECK_SDC_DIR=$(FAULTS)/$$fault CHECK_LOGS=$(FAULTS)/logs \
+	        > $(FAULTS)/logs/$$fault.log 2>&1; then echo "the $$fault constraints passed"; exit 1; fi; \
+	    echo "the $$fault constraints fail as they should:"; grep -E 'FLW-094|$(NAME_MISMATCH)' $(FAULTS)/logs/$$fault.log | head -n 3; \
+	done
+	for fault in macro_overlap macro_notch macro_orient supply_open; do \
+	    env FAULT=$$fault FAULT_DB=$< FAULT_DIR=$(FAULTS) \
+	        $(OPENROAD_EXE) -no_init -exit flow/ci_faults.tcl > $(FAULTS)/logs/write_$$fault.log 2>&1 || exit 1; \
+	    if $(MAKE) --no-print-directory ci-checks CHECK_MODES= CHECK_DB=$(FAULTS)/$$fault.odb CHECK_LOGS=$(FAULTS)/logs \
+	        > $(FAULTS)/logs/$$fault.log 2>&1; then echo "the $$fault layout passed"; exit 1; fi; \
+	    echo "the $$fault layout fails as it should:"; grep -E 'FLW-095' $(FAULTS)/logs/$$fault.log | head -n 3; \
+	done
+
+clean:
+	rm -rf $(BUILD_DIR)
