@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: scripts/check_floorplan.sh PLACED.def SCAN_CHAINS.txt [SETTINGS.mk]
+# PLACED.def is the legalized placement, before any timing repair (3_place).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)

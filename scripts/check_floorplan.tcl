@@ -216,13 +216,10 @@ report [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2), 50 to 56%% allowed" $utilization \
      [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $core_area / $dbu / $dbu }]]
 
-# notch: no cell, row, pin or wire. Global placement leaves cells off the rows,
-# so a cell counts by its centre, and legalization takes care of an edge.
+# notch: no cell, row, pin or wire
 set intruders {}
 foreach inst [$block getInsts] {
-  lassign [box_of $inst] x0 y0 x1 y1
-  set centre [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
-  if { [$inst isPlaced] && [overlap [concat $centre $centre] $notch] } {
+  if { [$inst isPlaced] && [overlap [box_of $inst] $notch] } {
     lappend intruders "cell [$inst getName]"
   }
 }
