@@ -45,6 +45,18 @@ set channel [to_dbu 100]
 set pair_height [expr {2 * $macro_height + $channel}]
 set site_width [to_dbu 0.48]
 set row_height [to_dbu 3.78]
+
+# The halo edges in the channel fall on row boundaries, so the channel keeps
+# whole rows for its full 80 um: A's top plus the halo is a multiple of the row.
+set halo [to_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
+proc pair_bottom {low high} {
+    upvar macro_height macro_height halo halo row_height row_height
+    set offset [expr {$macro_height + $halo}]
+    if {$low ne ""} {
+        return [expr {(($low + $offset + $row_height - 1) / $row_height) * $row_height - $offset}]
+    }
+    expr {(($high + $offset) / $row_height) * $row_height - $offset}
+}
 proc snap {value pitch direction} {
     if {$direction eq "up"} {
         return [expr {(($value + $pitch - 1) / $pitch) * $pitch}]
@@ -52,13 +64,13 @@ proc snap {value pitch direction} {
     expr {($value / $pitch) * $pitch}
 }
 
-# pair: {left bottom} of the pair, snapped inward onto the site and row grid
+# pair: {left bottom}, moved inward onto the grids
 set west_arm_top [expr {$core_top - $pair_height}]
 set places [dict create \
-    0 [list [snap $core_left $site_width up] [snap $west_arm_top $row_height down]] \
-    1 [list [snap [expr {$corner_x - $macro_width}] $site_width down] [snap $west_arm_top $row_height down]] \
-    2 [list [snap $core_left $site_width up] [snap $core_bottom $row_height up]] \
-    3 [list [snap [expr {$core_right - $macro_width}] $site_width down] [snap $core_bottom $row_height up]]]
+    0 [list [snap $core_left $site_width up] [pair_bottom "" $west_arm_top]] \
+    1 [list [snap [expr {$corner_x - $macro_width}] $site_width down] [pair_bottom "" $west_arm_top]] \
+    2 [list [snap $core_left $site_width up] [pair_bottom $core_bottom ""]] \
+    3 [list [snap [expr {$core_right - $macro_width}] $site_width down] [pair_bottom $core_bottom ""]]]
 
 foreach pair {0 1 2 3} {
     lassign [dict get $places $pair] x y

@@ -1,3 +1,4 @@
-# Rows stop 10 um from every macro edge, which leaves 80 um of rows in each
+# Rows stop one halo from every macro edge, which leaves 80 um of rows in each
 # 100 um channel. IHP needs no tap cells.
-cut_rows -halo_width_x 10 -halo_width_y 10
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
