@@ -68,10 +68,12 @@ timing: place
 	    head -n 3 $(FLOW_REPORTS)/$$stage.timing.rpt; \
 	done
 
-# placed design as DEF, for signoff run --early and for the picture
-def: $(BUILD_DIR)/$(DESIGN).placed.def
+# placed design as DEF, for signoff run --early and for the picture; CI takes
+# DEF_STAGE=3_3_place_gp, the last stage that it runs
+DEF_STAGE ?= 3_place
+def: $(BUILD_DIR)/$(DESIGN).$(DEF_STAGE).def
 
-$(BUILD_DIR)/$(DESIGN).placed.def: $(FLOW_RESULTS)/3_place.odb
+$(BUILD_DIR)/$(DESIGN).%.def: $(FLOW_RESULTS)/%.odb
 	env DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/write_def.log; exit 1; }
 
@@ -87,7 +89,7 @@ picture: $(BUILD_DIR)/$(DESIGN).png
 	mkdir -p runs
 	cp $< runs/$(DESIGN).placed.png
 
-$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/$(DESIGN).placed.def scripts/picture.tcl
+$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/$(DESIGN).3_place.def scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
