@@ -58,13 +58,20 @@ while 1 {
     set height [expr {$height + $row_height}]
 }
 
+# A frozen outline (DIE_AREA and CORE_AREA in the settings) stays as it is, and
+# only its utilization is reported.
 set right [expr {$width - $margin}]
 set top [expr {$height - $margin}]
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core [list $margin $margin $right $margin $right [expr {$notch_y - $margin}] \
     [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] $top $margin $top]
-set ::env(DIE_AREA) [join [lmap value $die { format %.2f $value }]]
-set ::env(CORE_AREA) [join [lmap value $core { format %.2f $value }]]
+if {[info exists ::env(DIE_AREA)] && [string trim $::env(DIE_AREA)] ne ""} {
+    lassign $::env(DIE_AREA) - - width - - notch_y notch_x - - height
+    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+} else {
+    set ::env(DIE_AREA) [join [lmap value $die { format %.2f $value }]]
+    set ::env(CORE_AREA) [join [lmap value $core { format %.2f $value }]]
+}
 
 set report [open $::env(REPORTS_DIR)/2_outline.rpt w]
 foreach channel [list stdout $report] {
