@@ -27,3 +27,15 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
