@@ -52,6 +52,8 @@ module mask_input #(
   logic        wait_seen_q;
   logic        at_row_end;
   logic        at_frame_end;
+  logic [6:0]  row_after;
+  logic [5:0]  word_after;
   logic        framing_bad;
   logic        run_beat;
   logic        run_accept;
@@ -68,6 +70,7 @@ module mask_input #(
   logic        arm_drop;
   logic        arm_discard;
   logic        vector_older_now;
+  logic        ready_after_beat;
   logic        tready_next;
   logic [47:0] beat_data_q;
   logic [47:0] mask_cycle1_q;
@@ -124,13 +127,16 @@ module mask_input #(
   assign arm_drop = peek_first & mask_older;
   assign vector_older_now = peek_first & vector_older;
 
+  // tready: the handshake picks between candidates from registers, to keep the port path short;
+  // two lanes take a beat every second cycle
+  assign ready_after_beat = (LANES == 4) & vector_next_here & ~at_frame_end;
+
   always_comb begin
-    if (running_next) begin
-      tready_next = beat_accept ? vector_next_here : vector_here;
-      if (LANES == 2 && handshake) begin
-        tready_next = 1'b0;
-      end
-    end else if (dropping_next) begin
+    if (handshake) begin
+      tready_next = beat_accept ? ready_after_beat : ~s_mask_tlast;
+    end else if (running_q) begin
+      tready_next = vector_error | vector_here;
+    end else if (dropping_q) begin
       tready_next = 1'b1;
     end else begin
       tready_next = arm_start | arm_drop | arm_discard;
@@ -164,21 +170,24 @@ module mask_input #(
     end
   end
 
-  // next position to accept
+  // next position to accept; outside a frame it returns to (0, 0) a cycle later, which is
+  // still ahead of any first beat, and keeps the port terms at the end of the path
+  assign row_after = at_row_end ? row_q + 7'd1 : row_q;
+  assign word_after = at_row_end ? 6'd0 : word_q + 6'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_q <= '0;
       word_q <= '0;
-    end else if (!running_next) begin
+    end else if (start) begin
+      row_q <= '0;
+      word_q <= 6'd1;
+    end else if (!running_q) begin
       row_q <= '0;
       word_q <= '0;
-    end else if (beat_accept) begin
-      if (at_row_end) begin
-        row_q <= row_q + 7'd1;
-        word_q <= '0;
-      end else begin
-        word_q <= word_q + 6'd1;
-      end
+    end else if (run_accept) begin
+      row_q <= row_after;
+      word_q <= word_after;
     end
   end
 

@@ -49,6 +49,10 @@ module vector_buffer (
   logic [5:0]        write_slot;
   logic              tready_next;
   logic [SLOTS-1:0]  slot_free;
+  logic              free_zero;
+  logic              free_one;
+  logic              free_after;
+  logic              free_here;
   logic [SLOTS-1:0]  valid_q;
   logic [SLOTS-1:0]  valid_next;
   logic [15:0]       slot_q [SLOTS];
@@ -93,19 +97,25 @@ module vector_buffer (
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      slot_free[k] = ~valid_q[k] | flush | (free_valid & (free_word == 6'(k))) | (free_now & (free_now_word == 6'(k)));
+      slot_free[k] = ~valid_q[k] | flush | (free_valid & (free_word == 6'(k)));
     end
   end
 
+  // the mask's freeing beat enters last, as it comes from the mask port
+  assign free_zero = slot_free[0] | (free_now & (free_now_word == 6'd0));
+  assign free_one = slot_free[1] | (free_now & (free_now_word == 6'd1));
+  assign free_after = slot_free[word_after] | (free_now & (free_now_word == word_after));
+  assign free_here = slot_free[word_q] | (free_now & (free_now_word == word_q));
+
   always_comb begin
     if (!running_next) begin
-      tready_next = slot_free[0];
+      tready_next = free_zero;
     end else if (first_write) begin
-      tready_next = slot_free[1];
+      tready_next = free_one;
     end else if (run_write) begin
-      tready_next = slot_free[word_after];
+      tready_next = free_after;
     end else begin
-      tready_next = slot_free[word_q];
+      tready_next = free_here;
     end
   end
 
