@@ -18,3 +18,6 @@ synthesize = $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1
 # synthesized netlist in place of the flow's own synthesis
 export OPENROAD_EXE := $(shell command -v laypnr)
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/synth.v
+
+# simulation: the scan shift runs its testbench on the placed netlist
+export SCAN_SIM := poppy sim --top scan_shift_tb --seed 1
