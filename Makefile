@@ -83,6 +83,26 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/in
 
 FORCE:
 
+# netlist of a kept stage
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb flow/write_verilog.tcl
+	env VERILOG_DB=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_verilog.tcl > $(FLOW_LOGS)/$*.write_verilog.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/$*.write_verilog.log; exit 1; }
+
+# scan: a shift through every chain of the placed netlist, the floorplan and
+# scan check, and that check and the shift on broken copies of their inputs
+.PHONY: scan-shift check-floorplan check-scan-faults
+scan-shift: $(FLOW_RESULTS)/3_place.v
+	python3 scripts/scan_shift/run.py --netlist $(FLOW_RESULTS)/3_place.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	    --work $(BUILD_DIR)/scan_shift
+
+PLACED_DEF := $(BUILD_DIR)/$(DESIGN).3_place.def
+check-floorplan: $(PLACED_DEF)
+	scripts/check_floorplan.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt
+
+check-scan-faults: $(PLACED_DEF) $(FLOW_RESULTS)/3_place.v
+	tests/cases/expect_failures.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt \
+	    $(FLOW_RESULTS)/3_place.v $(BUILD_DIR)/cases
+
 # layout picture
 PICTURE_EXE ?= openroad
 picture: $(BUILD_DIR)/$(DESIGN).png

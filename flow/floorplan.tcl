@@ -44,3 +44,6 @@ foreach row [$block getRows] {
         utl::error FLW 904 "Row [$row getName] reaches into the notch."
     }
 }
+
+# scan flip-flops, before the power grid
+source [file join [file dirname [info script]] scan_swap.tcl]

@@ -1,0 +1,2 @@
+read_db $::env(VERILOG_DB)
+write_verilog $::env(VERILOG_FILE)
