@@ -19,7 +19,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
 include flow/config.mk
 
-.PHONY: all synth floorplan place timing picture def ci-flow ci-checks ci-faults clean FORCE
+.PHONY: all synth floorplan place cts grt route timing picture def ci-flow ci-checks ci-faults clean FORCE
 all: place
 
 # synthesis
@@ -45,11 +45,17 @@ FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/inputs.stamp: $(SYNTH_DIR)/synth.v $(SDC_FILES)
-	rm -rf $(FLOW_WORK)
-	mkdir -p $(FLOW_RESULTS)
-	cp -p $(SYNTH_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/$(SYNTH_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+# Only a change in content restarts the flow: a netlist synthesized again
+# from unchanged RTL keeps every stage.
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/interfaces.sdc
+$(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
+	cat $(FLOW_INPUTS) | sha1sum > $(BUILD_DIR)/flow_inputs.sha1
+	if ! cmp -s $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; then \
+	    rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS) && \
+	    cp -p $(SYNTH_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
+	    echo "source $(CURDIR)/$(SYNTH_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	    cp $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; \
+	fi
 	touch $@
 
 floorplan: $(FLOW_RESULTS)/inputs.stamp
@@ -57,6 +63,15 @@ floorplan: $(FLOW_RESULTS)/inputs.stamp
 
 place: $(FLOW_RESULTS)/inputs.stamp
 	$(FLOW) place
+
+cts: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) cts
+
+grt: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) grt
+
+route: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) route
 
 # timing at the slow corner in the functional mode, after global and detailed placement
 timing: place
@@ -164,3 +179,5 @@ ci-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+-include tools/sky130.mk

@@ -41,6 +41,28 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channels.tcl
 
+# clock tree: the macros' clock pins hang on a branch of their own, built after
+# the register tree, and the constraints are read again on the built tree
+# before timing repair
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route: layers and their adjustments, then repair and antennas after
+# the first routes
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route and fill: plain fill cells only, since the decap cells break
+# Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # hooks that the flow's own rules don't list
 HOOKED_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(HOOKED_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl \
@@ -49,3 +71,6 @@ $(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl
 $(HOOKED_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(HOOKED_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_stitch.tcl
 $(HOOKED_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/channels.tcl
+$(HOOKED_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/channels.tcl
+$(HOOKED_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_detach.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/clock_macros.tcl \
+    $(FLOW_DIR)/channels.tcl

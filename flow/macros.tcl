@@ -99,6 +99,7 @@ foreach pair {0 1 2 3} {
     odb::dbBox_create $region [[$bank_a getBBox] xMin] [[$bank_a getBBox] yMax] \
         [[$bank_b getBBox] xMax] [[$bank_b getBBox] yMin]
     set group [odb::dbGroup_create $region pair${pair}_channel]
+    dict set channel_groups $pair $group
     set members 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -108,4 +109,24 @@ foreach pair {0 1 2 3} {
         }
     }
     utl::info FLW 914 "Bank pair $pair keeps $members cells in its channel."
+}
+
+# The A/B select reads both capture registers of a pair, so the gates that
+# these registers drive stay in the channel too, and only the selected word
+# leaves it.
+foreach pair {0 1 2 3} {
+    set group [dict get $channel_groups $pair]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![regexp "^u_pair${pair}\\.capture_\[ab\]_q" [$inst getName]]} continue
+        if {[$inst findITerm Q] eq "NULL"} continue
+        foreach load [[[$inst findITerm Q] getNet] getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [$cell getGroup] ne "NULL"} continue
+            if {[[$cell getMaster] isBlock] || [regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} continue
+            $group addInst $cell
+            incr members
+        }
+    }
+    utl::info FLW 917 "Bank pair $pair keeps $members select gates in its channel."
 }
