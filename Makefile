@@ -1,4 +1,5 @@
 DESIGN := region_stabilizer
+comma := ,
 LANES ?= 4
 RTL_LIST ?= rtl/region_stabilizer_ihp.f
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,7 +20,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
 include flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route timing picture def ci-flow ci-checks ci-faults clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff-run signoff-only timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
 all: place
 
 # synthesis
@@ -73,6 +74,36 @@ grt: $(FLOW_RESULTS)/inputs.stamp
 route: $(FLOW_RESULTS)/inputs.stamp
 	$(FLOW) route
 
+# final layout: the flow's report stage writes the DEF from the final database
+# before extraction, and the GDS merges the cells' and the SRAMs' layouts in
+FINAL_DIR := $(BUILD_DIR)/final
+final: $(FLOW_RESULTS)/inputs.stamp
+	$(FLOW) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+
+# Supply sources for the IR drop analysis lie where the chip's TopMetal2 rails,
+# one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.
+SOURCE_PITCH := 150
+power-sources: $(FLOW_RESULTS)/6_final.odb flow/power_sources.tcl
+	env SOURCES_DB=$< SOURCES_FILE=signoff/$(DESIGN).sources.toml SOURCE_PITCH=$(SOURCE_PITCH) \
+	    $(OPENROAD_EXE) -no_init -exit flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/power_sources.log; exit 1; }
+	grep FLW-0997 $(FLOW_LOGS)/power_sources.log
+
+# sign-off: each run empties its folder, so a partial run gets its own
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+SIGNOFF_ONLY ?= slack,electrical
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff
+
+signoff-only: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \
+	    --out $(BUILD_DIR)/signoff-$(subst $(comma),-,$(SIGNOFF_ONLY))
+
 # timing at the slow corner in the functional mode, after global and detailed placement
 timing: place
 	for stage in 3_3_place_gp 3_5_place_dp; do \
@@ -123,6 +154,17 @@ PICTURE_EXE ?= openroad
 picture: $(BUILD_DIR)/$(DESIGN).png
 	mkdir -p runs
 	cp $< runs/$(DESIGN).placed.png
+
+picture-final: $(BUILD_DIR)/$(DESIGN).final.png
+	mkdir -p runs
+	cp $< runs/$(DESIGN).png
+
+$(BUILD_DIR)/$(DESIGN).final.png: $(FINAL_DIR)/$(DESIGN).def scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.5 \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/picture_final.log; exit 1; }
+	test -s $@
 
 $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/$(DESIGN).3_place.def scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 \

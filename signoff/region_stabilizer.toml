@@ -1,4 +1,4 @@
-include = "signoff/region_stabilizer.limits.toml"
+include = ["signoff/region_stabilizer.limits.toml", "signoff/region_stabilizer.sources.toml"]
 design = "design.json"
 patience = 3
 
