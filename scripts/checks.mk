@@ -1,0 +1,82 @@
+CHECKS_DIR := $(CURDIR)/build/checks
+CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# four-state simulation: control outputs known after both resets
+.PHONY: xprop xprop-netlist xprop-fault
+xprop:
+	python3 scripts/xprop/run.py --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl
+
+xprop-netlist: $(SYNTH_DIR)/synth.v
+	python3 scripts/xprop/run.py --netlist $(SYNTH_DIR)/synth.v --work $(CHECKS_DIR)/xprop/netlist
+
+# pslverr without its reset: the check must find it unknown
+XPROP_FAULT := $(CHECKS_DIR)/xprop/lost_reset
+xprop-fault:
+	rm -rf $(XPROP_FAULT)
+	mkdir -p $(XPROP_FAULT)
+	cp -r rtl $(XPROP_FAULT)/
+	patch -s -d $(XPROP_FAULT) -p1 < tests/cases/xprop_lost_reset/pslverr_reset.patch
+	if python3 scripts/xprop/run.py --rtl-list $(XPROP_FAULT)/$(RTL_LIST) --root $(XPROP_FAULT) \
+	    --work $(XPROP_FAULT)/sim > $(XPROP_FAULT)/check.log 2>&1; then \
+	    cat $(XPROP_FAULT)/check.log; echo "FAIL xprop_fault  the patched RTL passed"; exit 1; fi
+	grep -E '^(PASS|FAIL) ' $(XPROP_FAULT)/check.log
+	grep -qE '^FAIL pslverr ' $(XPROP_FAULT)/check.log \
+	    || { echo "FAIL xprop_fault  pslverr was not found unknown"; exit 1; }
+	echo "PASS xprop_fault  pslverr without its reset is found unknown"
+
+# latency assertion: one bench run on a copy of the RTL with one more stage
+.PHONY: latency-fault
+latency-fault:
+	env LATENCY_SIM="$(LATENCY_SIM)" scripts/latency/run_patched.sh \
+	    tests/cases/latency_extra_stage/packer_stage.patch $(CHECKS_DIR)/latency
+
+# clock trees, on the final layout with the sign-off parasitics when they are newer
+CLOCK_REPORT_DB ?= $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_PARASITICS ?= $(CURDIR)/build/signoff/$(DESIGN)/parasitics
+CLOCK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+CLOCK_REPORT = env CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(CURDIR)/constraints/func.sdc \
+    CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_LIBS_slow="$(SLOW_LIB_FILES)" CLOCK_LIBS_fast="$(FAST_LIB_FILES)"
+spef_if_newer = $$(if [ $(CLOCK_PARASITICS)/$(1).spef -nt $(2) ]; then echo $(CLOCK_PARASITICS)/$(1).spef; fi)
+
+.PHONY: clock-report clock-report-fault
+clock-report:
+	$(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) \
+	    CLOCK_SPEF_slow=$(call spef_if_newer,slow_1p08V_125C,$(CLOCK_REPORT_DB)) \
+	    CLOCK_SPEF_fast=$(call spef_if_newer,fast_1p32V_m40C,$(CLOCK_REPORT_DB)) \
+	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl
+
+# a slew limit under the measured one, and a delay cell before one macro's clock pin
+CLOCK_FAULT := $(CHECKS_DIR)/clock_fault
+clock-report-fault:
+	rm -rf $(CLOCK_FAULT)
+	mkdir -p $(CLOCK_FAULT)
+	if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_MACRO_SLEW_LIMIT=0.02 \
+	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_FAULT)/low_limit.log 2>&1; then \
+	    echo "FAIL clock_fault  a 0.02 ns slew limit passed"; exit 1; fi
+	grep -m 2 '^FAIL macro_slew ' $(CLOCK_FAULT)/low_limit.log || { tail -n 20 $(CLOCK_FAULT)/low_limit.log; exit 1; }
+	env CASE_DB=$(CLOCK_REPORT_DB) CASE_LEFS="$(CLOCK_LEFS)" CASE_OUT=$(CLOCK_FAULT)/late_macro.odb \
+	    $(OPENROAD_EXE) -no_init -exit tests/cases/clock_late_macro/delay_macro_clock.tcl > $(CLOCK_FAULT)/case.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_FAULT)/case.log; exit 1; }
+	if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_FAULT)/late_macro.odb \
+	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_FAULT)/late_macro.log 2>&1; then \
+	    echo "FAIL clock_fault  a late macro clock passed"; exit 1; fi
+	grep '^FAIL macro_early .*u_pair0.u_bank_a' $(CLOCK_FAULT)/late_macro.log || { tail -n 20 $(CLOCK_FAULT)/late_macro.log; exit 1; }
+	echo "PASS clock_fault  a low slew limit and a late macro clock are both found"
+
+# TopMetal2 spacing (TM2.bR) on the final GDS
+TM2_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
+.PHONY: tm2 tm2-cases
+tm2:
+	$(CHECKS_PYTHON) scripts/check_tm2.py $(TM2_GDS)
+
+# two wide straps 3 um apart must fail, and the clean layout pass
+TM2_CASES := $(CHECKS_DIR)/tm2
+tm2-cases:
+	mkdir -p $(TM2_CASES)
+	$(CHECKS_PYTHON) tests/cases/tm2_spacing/make_gds.py clean $(TM2_CASES)/clean.gds
+	$(CHECKS_PYTHON) tests/cases/tm2_spacing/make_gds.py close $(TM2_CASES)/close.gds
+	$(CHECKS_PYTHON) scripts/check_tm2.py $(TM2_CASES)/clean.gds
+	if $(CHECKS_PYTHON) scripts/check_tm2.py $(TM2_CASES)/close.gds > $(TM2_CASES)/close.log 2>&1; then \
+	    cat $(TM2_CASES)/close.log; echo "FAIL tm2_cases    the close straps passed"; exit 1; fi
+	grep '^FAIL TM2.bR ' $(TM2_CASES)/close.log || { cat $(TM2_CASES)/close.log; exit 1; }
+	echo "PASS tm2_cases    the close straps fail and the clean layout passes"
