@@ -1,12 +1,12 @@
-# Buffers, inverters, delay and tie cells whose loads, or else whose drivers,
-# all lie in one channel join that channel's group before each legalization,
-# or the fence would push them out of it, across a macro. They join from
-# within 60 um of the channel and step just inside it, so repeaters on long
-# nets keep their places. A clock tree buffer with several loads joins from
-# anywhere and moves to the middle of its loads, since the tree builder keeps
-# its cells out of the fences. Cells under dont_touch join only from inside.
-# Joining repeats until no cell joins, so that whole branches of a tree
-# follow their leaves.
+# Cells that placement or repair put inside a channel join that channel's
+# group before each legalization, or the fence would push them out of it,
+# across a macro. So do buffers, inverters, delay and tie cells whose loads,
+# or else whose drivers, all lie in one channel, from within 60 um of it: they
+# step just inside, and repeaters on long nets keep their places. A clock tree
+# buffer with several loads in one channel joins from anywhere and moves to
+# the middle of its loads, since the tree builder keeps its cells out of the
+# fences. Cells under dont_touch join only from inside. Joining repeats until
+# no cell joins, so that whole branches of a tree follow their leaves.
 set block [ord::get_db_block]
 set channel_groups [dict create]
 foreach group [$block getGroups] {
@@ -27,6 +27,20 @@ proc channel_of {inst} {
 
 set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set joined_to [dict create]
+
+# A cell that placement or repair put inside a channel stays there.
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    dict for {channel group} $channel_groups {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            dict incr joined_to $channel
+            break
+        }
+    }
+}
 set joined 1
 while {$joined} {
     set joined 0

@@ -6,7 +6,7 @@ set ::branch_cells {}
 proc branch_cell {master name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
