@@ -28,13 +28,15 @@ proc channel_of {inst} {
 set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set joined_to [dict create]
 
-# A cell that placement or repair put inside a channel stays there.
+# A cell that placement or repair put inside a channel, or on the halo of its
+# macros, stays there.
+set halo [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     lassign [$inst getLocation] x y
     dict for {channel group} $channel_groups {
         set box [lindex [[$group getRegion] getBoundaries] 0]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
             $group addInst $inst
             dict incr joined_to $channel
             break
