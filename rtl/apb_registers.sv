@@ -16,7 +16,8 @@ module apb_registers (
   output logic [255:0] committed,
   input  logic         pending,
   input  logic         busy,
-  input  logic [79:0]  status
+  input  logic [79:0]  status,
+  input  logic         status_valid
 );
 
   localparam logic [31:0] IDENTITY = 32'h524D5301;
@@ -62,8 +63,14 @@ module apb_registers (
       read_value = IDENTITY;
     end else if (is_config_status) begin
       read_value = {30'd0, busy, pending};
-    end else if (is_status) begin
-      read_value = {16'd0, status[16*status_index +: 16]};
+    end else if (is_status && status_valid) begin
+      case (status_index)
+        3'd0: read_value = {16'd0, status[15:0]};
+        3'd1: read_value = {16'd0, status[31:16]};
+        3'd2: read_value = {16'd0, status[47:32]};
+        3'd3: read_value = {16'd0, status[63:48]};
+        default: read_value = {16'd0, status[79:64]};
+      endcase
     end else if (is_label) begin
       read_value = {16'd0, threshold_q[label], gain_q[label]};
     end

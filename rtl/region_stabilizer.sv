@@ -127,6 +127,7 @@ module region_stabilizer #(
   logic [255:0]        applied;
   logic [79:0]         status;
   logic [79:0]         status_shown;
+  logic                status_valid;
 
   // resets
   reset_sync u_reset_core (
@@ -150,38 +151,38 @@ module region_stabilizer #(
   mask_input #(
     .LANES (LANES)
   ) u_mask_input (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .s_mask_tvalid    (s_mask_tvalid),
-    .s_mask_tready    (s_mask_tready),
-    .s_mask_tdata     (s_mask_tdata),
-    .s_mask_tuser     (s_mask_tuser),
-    .s_mask_tlast     (s_mask_tlast),
-    .head_valid       (head_valid),
-    .head_frame       (head_frame),
-    .vector_here      (vector_here),
-    .vector_next_here (vector_next_here),
-    .update_idle      (~update_active),
-    .has_set          (has_set),
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .s_mask_tvalid        (s_mask_tvalid),
+    .s_mask_tready        (s_mask_tready),
+    .s_mask_tdata         (s_mask_tdata),
+    .s_mask_tuser         (s_mask_tuser),
+    .s_mask_tlast         (s_mask_tlast),
+    .head_valid           (head_valid),
+    .head_frame           (head_frame),
+    .vector_here          (vector_here),
+    .vector_next_here     (vector_next_here),
+    .update_idle          (~update_active),
+    .has_set              (has_set),
     .target_under_readout (target_under_readout),
-    .vector_error     (vector_error),
-    .row_q            (position_row),
-    .word_q           (position_word),
-    .beat_accept      (beat_accept),
-    .beat_frees       (beat_frees_now),
-    .beat_last        (beat_last),
-    .start            (start),
-    .beat_valid_q     (beat_valid),
-    .beat_first_q     (beat_first),
-    .beat_last_q      (beat_tail),
-    .beat_frees_q     (beat_frees),
-    .beat_word_q      (beat_word),
-    .mask_beat        (mask_beat),
-    .mask_beat_late   (mask_beat_late),
-    .mask_error_q     (mask_error),
-    .vector_older_q   (vector_older),
-    .frame_drop_q     (frame_drop),
-    .wait_event_q     (wait_event)
+    .vector_error         (vector_error),
+    .row_q                (position_row),
+    .word_q               (position_word),
+    .beat_accept          (beat_accept),
+    .beat_frees           (beat_frees_now),
+    .beat_last            (beat_last),
+    .start                (start),
+    .beat_valid_q         (beat_valid),
+    .beat_first_q         (beat_first),
+    .beat_last_q          (beat_tail),
+    .beat_frees_q         (beat_frees),
+    .beat_word_q          (beat_word),
+    .mask_beat            (mask_beat),
+    .mask_beat_late       (mask_beat_late),
+    .mask_error_q         (mask_error),
+    .vector_older_q       (vector_older),
+    .frame_drop_q         (frame_drop),
+    .wait_event_q         (wait_event)
   );
 
   vector_buffer u_vector_buffer (
@@ -422,22 +423,23 @@ module region_stabilizer #(
 
   // registers and crossings
   apb_registers u_apb_registers (
-    .pclk      (pclk),
-    .presetn   (apb_rst_n),
-    .scan_en   (scan_en),
-    .paddr     (paddr),
-    .psel      (psel),
-    .penable   (penable),
-    .pwrite    (pwrite),
-    .pwdata    (pwdata),
-    .prdata    (prdata),
-    .pready    (pready),
-    .pslverr   (pslverr),
-    .commit    (commit),
-    .committed (committed),
-    .pending   (config_pending),
-    .busy      (config_busy),
-    .status    (status_shown)
+    .pclk         (pclk),
+    .presetn      (apb_rst_n),
+    .scan_en      (scan_en),
+    .paddr        (paddr),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .commit       (commit),
+    .committed    (committed),
+    .pending      (config_pending),
+    .busy         (config_busy),
+    .status       (status_shown),
+    .status_valid (status_valid)
   );
 
   config_transfer u_config_transfer (
@@ -473,7 +475,8 @@ module region_stabilizer #(
     .presetn        (apb_rst_n),
     .scan_en        (scan_en),
     .status         (status),
-    .status_shown_q (status_shown)
+    .status_shown_q (status_shown),
+    .status_valid_q (status_valid)
   );
 
   // every accepted beat is written exactly LATENCY edges later, to the bank and address of its own position

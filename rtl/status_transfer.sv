@@ -6,7 +6,8 @@ module status_transfer (
   input  logic        scan_en,
 
   input  logic [79:0] status,
-  output logic [79:0] status_shown_q
+  output logic [79:0] status_shown_q,
+  output logic        status_valid_q
 );
 
   logic        request_q;
@@ -59,27 +60,26 @@ module status_transfer (
 
   assign load = request_synced & ~acknowledge_q;
 
+  // the status reads 0 from presetn until the first set arrives
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       acknowledge_q <= 1'b0;
+      status_valid_q <= 1'b0;
     end else begin
       acknowledge_q <= load | (acknowledge_q & request_synced);
+      status_valid_q <= status_valid_q | load;
     end
   end
 
   clock_gate u_cg_status (
     .clk         (pclk),
-    .enable      (load | ~presetn),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (shown_clk)
   );
 
-  always_ff @(posedge shown_clk or negedge presetn) begin
-    if (!presetn) begin
-      status_shown_q <= '0;
-    end else begin
-      status_shown_q <= snapshot_q;
-    end
+  always_ff @(posedge shown_clk) begin
+    status_shown_q <= snapshot_q;
   end
 
 endmodule
