@@ -250,18 +250,20 @@ package region_model_pkg;
     bit outside;
     bit [CASES-1:0] cases;
     bit [15:0] fused [4];
+    int row;
+    int word;
 
-    for (int row = 0; row < MAP_HEIGHT; row++) begin
-      for (int word = 0; word < ROW_WORDS; word++) begin
-        for (int e = 0; e < 4; e++) begin
-          warp_element(previous, 4 * word + e, row, vectors[(row >> 2) * ROW_WORDS + word], neighbour, weight, outside);
-          fused[e] = fuse_element_cases(neighbour, weight, beat_element(mask[word_index(row, word)], e),
-                                        settings.gain, settings.threshold, cases);
-          if (outside) cases[CASE_OUTSIDE] = 1'b1;
-          for (int c = 0; c < CASES; c++) counts[c] += cases[c];
-        end
-        result[word_index(row, word)] = pack_word(fused[0], fused[1], fused[2], fused[3]);
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      row = i / ROW_WORDS;
+      word = i % ROW_WORDS;
+      for (int e = 0; e < 4; e++) begin
+        warp_element(previous, 4 * word + e, row, vectors[(row >> 2) * ROW_WORDS + word], neighbour, weight, outside);
+        fused[e] = fuse_element_cases(neighbour, weight, beat_element(mask[i], e), settings.gain, settings.threshold,
+                                      cases);
+        if (outside) cases[CASE_OUTSIDE] = 1'b1;
+        for (int c = 0; c < CASES; c++) counts[c] += cases[c];
       end
+      result[i] = pack_word(fused[0], fused[1], fused[2], fused[3]);
     end
   endfunction
 
@@ -315,7 +317,7 @@ package region_model_pkg;
       failures++;
     end
 
-    // label 5, confidence 0, age 3 alone carries weight: the vote is empty
+    // label 5 with confidence 0 and age 3 is the only weighted neighbour, so the vote is empty
     failures += check_element("empty vote, mask label 0", 16'h5003, 16'h0, 16'h0, 16'h0, 3'd0, 3'd0,
                               12'h064, settings, 16'h0191);
     failures += check_element("empty vote, weak mask label 5", 16'h5003, 16'h0, 16'h0, 16'h0, 3'd0, 3'd0,
