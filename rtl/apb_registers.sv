@@ -95,8 +95,9 @@ module apb_registers (
     end
   end
 
-  // staging set, one gated clock a label; the gated clocks also run in reset, so that a reset
-  // held from time zero loads the defaults in a two-state simulation too
+  // staging set, one gated clock a label
+  // the gated clocks also run in reset, so that a reset held from time zero loads the defaults in a
+  // two-state simulation too
   for (genvar index = 0; index < 16; index++) begin : gen_label
     logic label_clk;
 

@@ -106,7 +106,7 @@ module bank_pair (
     capture_b_q <= read_data_b;
   end
 
-  // a/b select; an empty buffer reads as zeros
+  // a/b select, zeros for an empty buffer
   assign empty_selected = select_b_q ? empty_b : empty_a;
   assign word = (select_b_q ? capture_b_q : capture_a_q) & {64{~empty_selected}};
 

@@ -26,7 +26,8 @@ module buffer_control (
     end
   end
 
-  // front and back; the back turns full when it is swapped to the front
+  // front and back buffers
+  // the back buffer turns full when it is swapped to the front
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_q <= 1'b0;

@@ -163,7 +163,8 @@ module map_readout (
     assign entry_q[entry] = stored_q;
   end
 
-  // output register beside the pins; tready goes only into it, the fifo pointers and a flop
+  // output register beside the pins
+  // m_map_tready drives only this register, the fifo pointers and one flop, to keep its path short
   assign fifo_ready = count_q != 4'd0;
   assign take = fifo_ready & (~m_map_tvalid | m_map_tready);
 

@@ -84,7 +84,7 @@ module mask_input #(
   assign at_frame_end = at_row_end & (row_q == LAST_ROW);
   assign framing_bad = s_mask_tuser[0] | (s_mask_tlast != at_row_end);
 
-  // beats inside a frame; a vector error at this edge discards the beat
+  // beats inside a frame, discarded when a vector error acts at the same edge
   assign run_beat = handshake & running_q & ~vector_error;
   assign mask_error = run_beat & framing_bad;
   assign run_accept = run_beat & ~framing_bad;
@@ -127,8 +127,8 @@ module mask_input #(
   assign arm_drop = peek_first & mask_older;
   assign vector_older_now = peek_first & vector_older;
 
-  // tready: the handshake picks between candidates from registers, to keep the port path short;
-  // two lanes take a beat every second cycle
+  // tready, where the handshake only selects between values formed from registers
+  // two lanes take a beat at most every second cycle
   assign ready_after_beat = (LANES == 4) & vector_next_here & ~at_frame_end;
 
   always_comb begin
@@ -170,8 +170,8 @@ module mask_input #(
     end
   end
 
-  // next position to accept; outside a frame it returns to (0, 0) a cycle later, which is
-  // still ahead of any first beat, and keeps the port terms at the end of the path
+  // next position to accept
+  // outside a frame the position returns to (0, 0) a cycle late, which is still ahead of any first beat
   assign row_after = at_row_end ? row_q + 7'd1 : row_q;
   assign word_after = at_row_end ? 6'd0 : word_q + 6'd1;
 

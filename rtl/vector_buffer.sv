@@ -92,7 +92,8 @@ module vector_buffer (
     end
   end
 
-  // tready for the slot of the next vector; a mask beat that frees a slot lets its vector in at the next edge
+  // tready for the slot of the next vector
+  // a mask beat that frees a slot lets its new vector in at the next edge
   assign word_after = at_row_end ? 6'd0 : word_q + 6'd1;
 
   always_comb begin

@@ -57,7 +57,7 @@ module writeback_packer #(
   assign fused_first = first_q[3];
   assign fused_last = last_q[3];
 
-  // words are written in raster order; the first word of an update restarts the count
+  // words are written in raster order, counted from the first word of each update
   assign word_done = fused_valid & (LANES == 4 || fused_phase);
 
   if (LANES == 2) begin : gen_pair
