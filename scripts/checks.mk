@@ -30,37 +30,44 @@ latency-fault:
 	env LATENCY_SIM="$(LATENCY_SIM)" scripts/latency/run_patched.sh \
 	    tests/cases/latency_extra_stage/packer_stage.patch $(CHECKS_DIR)/latency
 
-# clock trees, on the final layout with the sign-off parasitics when they are newer
-CLOCK_REPORT_DB ?= $(BUILD_DIR)/final/$(DESIGN).def
-CLOCK_PARASITICS ?= $(CURDIR)/build/signoff/$(DESIGN)/parasitics
+# clock trees on the final layout, with the sign-off parasitics when they are
+# newer than it, else the flow's own extraction of the final layout, else estimates
+CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_REPORT_DB ?= $(CLOCK_FINAL_DEF)
+CLOCK_PARASITICS ?= $(BUILD_DIR)/signoff/parasitics
 CLOCK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 CLOCK_REPORT = env CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(CURDIR)/constraints/func.sdc \
-    CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_LIBS_slow="$(SLOW_LIB_FILES)" CLOCK_LIBS_fast="$(FAST_LIB_FILES)"
-spef_if_newer = $$(if [ $(CLOCK_PARASITICS)/$(1).spef -nt $(2) ]; then echo $(CLOCK_PARASITICS)/$(1).spef; fi)
+    CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_LIBS_slow="$(SLOW_LIB_FILES)" CLOCK_LIBS_fast="$(FAST_LIB_FILES)" \
+    CLOCK_SPEF_slow=$$slow CLOCK_SPEF_fast=$$fast
+CLOCK_SPEFS = slow=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef; fast=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef; \
+    if [ $$slow -nt $(CLOCK_REPORT_DB) ] && [ $$fast -nt $(CLOCK_REPORT_DB) ]; then :; \
+    elif [ $(CLOCK_REPORT_DB) = $(CLOCK_FINAL_DEF) ] && [ $(FLOW_RESULTS)/6_final.spef -nt $(FLOW_RESULTS)/6_final.odb ]; then \
+        slow=$(FLOW_RESULTS)/6_final.spef; fast=$$slow; \
+    else slow=; fast=; fi
 
 .PHONY: clock-report clock-report-fault
 clock-report:
-	$(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) \
-	    CLOCK_SPEF_slow=$(call spef_if_newer,slow_1p08V_125C,$(CLOCK_REPORT_DB)) \
-	    CLOCK_SPEF_fast=$(call spef_if_newer,fast_1p32V_m40C,$(CLOCK_REPORT_DB)) \
+	$(CLOCK_SPEFS); $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) \
 	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl
 
-# a slew limit under the measured one, and a delay cell before one macro's clock pin
+# a slew limit under the measured one, and a delay cell before one macro's clock
+# pin, whose nets keep the layout's parasitics
 CLOCK_FAULT := $(CHECKS_DIR)/clock_fault
 clock-report-fault:
 	rm -rf $(CLOCK_FAULT)
 	mkdir -p $(CLOCK_FAULT)
-	if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_MACRO_SLEW_LIMIT=0.02 \
+	$(CLOCK_SPEFS); if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_MACRO_SLEW_LIMIT=0.02 \
 	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_FAULT)/low_limit.log 2>&1; then \
 	    echo "FAIL clock_fault  a 0.02 ns slew limit passed"; exit 1; fi
 	grep -m 2 '^FAIL macro_slew ' $(CLOCK_FAULT)/low_limit.log || { tail -n 20 $(CLOCK_FAULT)/low_limit.log; exit 1; }
 	env CASE_DB=$(CLOCK_REPORT_DB) CASE_LEFS="$(CLOCK_LEFS)" CASE_OUT=$(CLOCK_FAULT)/late_macro.odb \
 	    $(OPENROAD_EXE) -no_init -exit tests/cases/clock_late_macro/delay_macro_clock.tcl > $(CLOCK_FAULT)/case.log 2>&1 \
 	    || { tail -n 20 $(CLOCK_FAULT)/case.log; exit 1; }
-	if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_FAULT)/late_macro.odb \
+	$(CLOCK_SPEFS); if $(CLOCK_REPORT) CLOCK_DB=$(CLOCK_FAULT)/late_macro.odb \
 	    $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_FAULT)/late_macro.log 2>&1; then \
 	    echo "FAIL clock_fault  a late macro clock passed"; exit 1; fi
-	grep '^FAIL macro_early .*u_pair0.u_bank_a' $(CLOCK_FAULT)/late_macro.log || { tail -n 20 $(CLOCK_FAULT)/late_macro.log; exit 1; }
+	grep '^FAIL macro_early ' $(CLOCK_FAULT)/late_macro.log
+	grep -q '^FAIL macro_early .*u_pair0.u_bank_a' $(CLOCK_FAULT)/late_macro.log || { tail -n 20 $(CLOCK_FAULT)/late_macro.log; exit 1; }
 	echo "PASS clock_fault  a low slew limit and a late macro clock are both found"
 
 # TopMetal2 spacing (TM2.bR) on the final GDS
