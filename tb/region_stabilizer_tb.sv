@@ -645,6 +645,29 @@ module region_stabilizer_tb;
     end
   endtask
 
+  // beats without a first-beat flag between frames, the last mask beat ending a row
+  task automatic queue_stray(input int mask_beats, input int vector_beats);
+    mask_beat_t mask_beat;
+    vector_beat_t vector_beat;
+    for (int i = 0; i < mask_beats; i++) begin
+      mask_beat.data = {step_random(stimulus_state), step_random(stimulus_state)};
+      mask_beat.user = {3'(stimulus_below(8)), 1'b0};
+      mask_beat.last = (i == mask_beats - 1);
+      mask_beat.start = 1'b0;
+      mask_beat.finish = 1'b0;
+      mask_beat.gap = 8'(stimulus_below(3));
+      mask_queue.push_back(mask_beat);
+    end
+    for (int i = 0; i < vector_beats; i++) begin
+      vector_beat.data = 16'(step_random(stimulus_state));
+      vector_beat.user = {3'(stimulus_below(8)), 1'b0};
+      vector_beat.last = stimulus_below(2) == 1;
+      vector_beat.start = 1'b0;
+      vector_beat.gap = 8'(stimulus_below(3));
+      vector_queue.push_back(vector_beat);
+    end
+  endtask
+
   task automatic wait_maps(input int count);
     int waited;
     waited = 0;
@@ -996,19 +1019,32 @@ module region_stabilizer_tb;
     run_frame(0, frame);
     check_status(0, 0, 0, 0, 1);
 
+    // stray beats between frames are dropped without an error
+    queue_stray(7, 5);
+    wait_queues_empty();
+    frame++;
+    make_random(1, 64, 8);
+    run_frame(1, frame % 8);
+    queue_stray(1, 1);
+    wait_queues_empty();
+    frame++;
+    make_random(0, 64, 8);
+    run_frame(0, frame % 8);
+    check_status(0, 0, 0, 0, 3);
+
     // mask errors
     frame++;
     faulty_frame(0, frame % 8, 1'b1, FAULT_EARLY_TUSER, 30, 7);
     frame++;
     make_random(1, 64, 8);
     run_frame(1, frame % 8);
-    check_status(0, 1, 0, 0, 2);
+    check_status(0, 1, 0, 0, 4);
     frame++;
     faulty_frame(0, frame % 8, 1'b1, FAULT_MISSING_TLAST, 40, 39);
     frame++;
     make_random(1, 64, 8);
     run_frame(1, frame % 8);
-    check_status(0, 2, 0, 0, 3);
+    check_status(0, 2, 0, 0, 5);
 
     // core reset in mid-frame, while the upstream engines carry on
     frame++;
@@ -1124,8 +1160,25 @@ module region_stabilizer_tb;
     wait_maps(maps_expected);
     check_status(0, 0, 0, 0, 1);
 
+    // core reset while a map streams out, once with the ISP ready and once stalling
+    for (int pass = 0; pass < 2; pass++) begin
+      make_random(7, 40, 6);
+      ready_percent = (pass == 0) ? 100 : 50;
+      queue_vectors(7, 3, FAULT_NONE, -1, -1);
+      expect_frame(7, 3);
+      queue_mask(7, 3, 1'b1, FAULT_NONE, -1, -1);
+      while (readout_word < 1000 + 700 * pass) @(posedge clk);
+      core_reset_pulse(core_reset_cycles);
+      repeat (300) @(posedge clk);
+      ready_percent = 100;
+    end
+    make_random(3, 40, 6);
+    run_frame(3, 4);
+    check_status(0, 0, 0, 0, 1);
+
     // APB reset alone with a frame streaming and an access started inside it
     make_random(4, 40, 6);
+    wait_maps(maps_expected);
     queue_vectors(4, 5, FAULT_NONE, -1, -1);
     expect_frame(4, 5);
     base = mask_taken;
@@ -1507,17 +1560,33 @@ module region_stabilizer_tb;
     vector_gap_percent = 40;
     vector_gap_limit = 8;
     ready_percent = 60;
-    for (int f = 1; f <= 4; f++) begin
-      make_random(f, 64, 8);
-      queue_vectors(f, f % 8, FAULT_NONE, -1, -1);
-    end
-    for (int f = 1; f <= 4; f++) begin
-      if (f == 3) wait_maps(2);
+    for (int f = 1; f <= 4; f++) make_random(f, 64, 8);
+
+    // vectors ahead of the mask, the second frame offered before the first map is out
+    queue_vectors(1, 1, FAULT_NONE, -1, -1);
+    queue_vectors(2, 2, FAULT_NONE, -1, -1);
+    expect_frame(1, 1);
+    queue_mask(1, 1, 1'b1, FAULT_NONE, -1, -1);
+    wait_mask_taken(MAP_WORDS);
+    expect_frame(2, 2);
+    queue_mask(2, 2, 1'b1, FAULT_NONE, -1, -1);
+
+    // a slow vector stream that the mask has to wait for
+    wait_maps(2);
+    mask_gap_percent = 0;
+    vector_gap_percent = 85;
+    vector_gap_limit = 12;
+    for (int f = 3; f <= 4; f++) begin
+      queue_vectors(f, f, FAULT_NONE, -1, -1);
       expect_frame(f, f);
-      queue_mask(f, f % 8, 1'b1, FAULT_NONE, -1, -1);
-      if (f == 1) wait_mask_taken(MAP_WORDS);
+      queue_mask(f, f, 1'b1, FAULT_NONE, -1, -1);
     end
     wait_maps(4);
+    for (int f = 3; f <= 4; f++) begin
+      $display("frame %0d: mask beats taken over %0d cycles", f, mask_finish_edges[f - 1] - mask_start_edge[f - 1]);
+      if (mask_finish_edges[f - 1] - mask_start_edge[f - 1] < 2 * MAP_WORDS)
+        fail($sformatf("bench: frame %0d's mask did not wait for its vectors", f));
+    end
     ready_percent = 100;
     check_status_updates(4, 4);
   endtask
