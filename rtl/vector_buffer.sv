@@ -49,13 +49,15 @@ module vector_buffer (
   logic [5:0]        write_slot;
   logic              tready_next;
   logic [SLOTS-1:0]  slot_free;
+  logic [63:0]       slot_free_wide;
+  logic [63:0]       valid_wide;
+  logic [15:0]       slot_wide [64];
   logic              free_zero;
   logic              free_one;
   logic              free_after;
   logic              free_here;
   logic [SLOTS-1:0]  valid_q;
   logic [SLOTS-1:0]  valid_next;
-  logic [15:0]       slot_q [SLOTS];
   logic [SLOTS-1:0]  slot_clk;
 
   assign handshake = s_vec_tvalid & s_vec_tready;
@@ -102,11 +104,15 @@ module vector_buffer (
     end
   end
 
+  // reads by a word index see zeros past slot 39, which the index never reaches
+  assign slot_free_wide = {{(64 - SLOTS){1'b0}}, slot_free};
+  assign valid_wide = {{(64 - SLOTS){1'b0}}, valid_q};
+
   // the mask's freeing beat enters last, as it comes from the mask port
   assign free_zero = slot_free[0] | (free_now & (free_now_word == 6'd0));
   assign free_one = slot_free[1] | (free_now & (free_now_word == 6'd1));
-  assign free_after = slot_free[word_after] | (free_now & (free_now_word == word_after));
-  assign free_here = slot_free[word_q] | (free_now & (free_now_word == word_q));
+  assign free_after = slot_free_wide[word_after] | (free_now & (free_now_word == word_after));
+  assign free_here = slot_free_wide[word_q] | (free_now & (free_now_word == word_q));
 
   always_comb begin
     if (!running_next) begin
@@ -180,13 +186,17 @@ module vector_buffer (
       vector_q <= s_vec_tdata;
     end
 
-    assign slot_q[k] = vector_q;
+    assign slot_wide[k] = vector_q;
   end
 
   // vector of the mask's next position
+  for (genvar k = SLOTS; k < 64; k++) begin : gen_past_end
+    assign slot_wide[k] = '0;
+  end
+
   assign use_word_after = (use_word == LAST_WORD) ? 6'd0 : use_word + 6'd1;
-  assign use_vector = slot_q[use_word];
-  assign vector_here = valid_q[use_word];
-  assign vector_next_here = valid_q[use_word_after];
+  assign use_vector = slot_wide[use_word];
+  assign vector_here = valid_wide[use_word];
+  assign vector_next_here = valid_wide[use_word_after];
 
 endmodule
