@@ -135,9 +135,13 @@ module region_stabilizer_tb;
   string test_name = "workload";
   longint cycle = 0;
 
-  // separate generators for content and timing
+  // one generator for each process, so that every simulator draws the same numbers
   bit [31:0] stimulus_state = 32'h1D87_2B41;
   bit [31:0] timing_state = 32'h5EED_0C3A;
+  bit [31:0] mask_idle_state = 32'h2F6B_93D1;
+  bit [31:0] vector_idle_state = 32'h7C15_E2A9;
+  bit [31:0] ready_state = 32'h4B0D_61F7;
+  bit [31:0] apb_idle_state = 32'h1A3E_C85B;
 
   function automatic bit [31:0] step_random(ref bit [31:0] state);
     state = state ^ (state << 13);
@@ -254,9 +258,9 @@ module region_stabilizer_tb;
         if (mask_queue.size() != 0) mask_idle++;
         else mask_idle = 0;
         s_mask_tvalid <= #DRIVE_DELAY 1'b0;
-        s_mask_tdata <= #DRIVE_DELAY {step_random(timing_state), step_random(timing_state)};
-        s_mask_tuser <= #DRIVE_DELAY 4'(step_random(timing_state));
-        s_mask_tlast <= #DRIVE_DELAY step_random(timing_state) > 32'h8000_0000;
+        s_mask_tdata <= #DRIVE_DELAY {step_random(mask_idle_state), step_random(mask_idle_state)};
+        s_mask_tuser <= #DRIVE_DELAY 4'(step_random(mask_idle_state));
+        s_mask_tlast <= #DRIVE_DELAY step_random(mask_idle_state) > 32'h8000_0000;
       end
     end
   end
@@ -297,9 +301,9 @@ module region_stabilizer_tb;
         if (vector_queue.size() != 0) vector_idle++;
         else vector_idle = 0;
         s_vec_tvalid <= #DRIVE_DELAY 1'b0;
-        s_vec_tdata <= #DRIVE_DELAY 16'(step_random(timing_state));
-        s_vec_tuser <= #DRIVE_DELAY 4'(step_random(timing_state));
-        s_vec_tlast <= #DRIVE_DELAY step_random(timing_state) > 32'h8000_0000;
+        s_vec_tdata <= #DRIVE_DELAY 16'(step_random(vector_idle_state));
+        s_vec_tuser <= #DRIVE_DELAY 4'(step_random(vector_idle_state));
+        s_vec_tlast <= #DRIVE_DELAY step_random(vector_idle_state) > 32'h8000_0000;
       end
     end
   end
@@ -390,7 +394,7 @@ module region_stabilizer_tb;
     end
     last_offer_pending = rst_n && m_map_tvalid && !m_map_tready;
     last_offer = {m_map_tdata, m_map_tuser, m_map_tlast};
-    m_map_tready <= #DRIVE_DELAY !ready_hold && timing_below(100) < ready_percent;
+    m_map_tready <= #DRIVE_DELAY !ready_hold && int'(step_random(ready_state) % 100) < ready_percent;
   end
 
   // apb master
@@ -409,7 +413,7 @@ module region_stabilizer_tb;
     penable <= #DRIVE_DELAY 1'b0;
     pwrite <= #DRIVE_DELAY write;
     paddr <= #DRIVE_DELAY address;
-    pwdata <= #DRIVE_DELAY write ? data : step_random(timing_state);
+    pwdata <= #DRIVE_DELAY write ? data : step_random(apb_idle_state);
     @(posedge pclk);
     penable <= #DRIVE_DELAY 1'b1;
     waits = 0;
@@ -427,9 +431,9 @@ module region_stabilizer_tb;
     if ($isunknown({read_data, error})) fail($sformatf("APB access to %03h returned unknown bits", address));
     psel <= #DRIVE_DELAY 1'b0;
     penable <= #DRIVE_DELAY 1'b0;
-    pwrite <= #DRIVE_DELAY step_random(timing_state) > 32'h8000_0000;
-    paddr <= #DRIVE_DELAY 12'(step_random(timing_state));
-    pwdata <= #DRIVE_DELAY step_random(timing_state);
+    pwrite <= #DRIVE_DELAY step_random(apb_idle_state) > 32'h8000_0000;
+    paddr <= #DRIVE_DELAY 12'(step_random(apb_idle_state));
+    pwdata <= #DRIVE_DELAY step_random(apb_idle_state);
   endtask
 
   task automatic apb_write(input bit [11:0] address, input bit [31:0] data);
@@ -597,11 +601,23 @@ module region_stabilizer_tb;
     return 8'(1 + timing_below(limit));
   endfunction
 
+  // the run and the sources both wake at the clk edge, so the run changes what they read only while clk is low
+  task automatic step_off_edge();
+    if (clk) @(negedge clk);
+  endtask
+
+  task automatic set_ready(input bit hold, input int percent);
+    step_off_edge();
+    ready_hold = hold;
+    ready_percent = percent;
+  endtask
+
   task automatic queue_vectors(input int index, input int number, input int fault, input int fault_row,
                                input int fault_word);
     vector_beat_t beat;
     int n;
     int w;
+    step_off_edge();
     for (int i = 0; i < VECTOR_WORDS; i++) begin
       n = i / ROW_WORDS;
       w = i % ROW_WORDS;
@@ -625,6 +641,7 @@ module region_stabilizer_tb;
     mask_beat_t beat;
     int r;
     int w;
+    step_off_edge();
     mask_starts_queued++;
     for (int i = 0; i < MAP_WORDS; i++) begin
       r = i / ROW_WORDS;
@@ -649,6 +666,7 @@ module region_stabilizer_tb;
   task automatic queue_stray(input int mask_beats, input int vector_beats);
     mask_beat_t mask_beat;
     vector_beat_t vector_beat;
+    step_off_edge();
     for (int i = 0; i < mask_beats; i++) begin
       mask_beat.data = {step_random(stimulus_state), step_random(stimulus_state)};
       mask_beat.user = {3'(stimulus_below(8)), 1'b0};
@@ -948,7 +966,7 @@ module region_stabilizer_tb;
     bit [31:0] values [5];
     start_bench(core_reset_cycles, apb_reset_cycles);
     change_config(random_config(16, 240, 0, 80));
-    ready_hold = 1'b1;
+    set_ready(1'b1, 100);
     for (int f = 1; f <= 3; f++) begin
       make_random(f, 40, 6);
       queue_vectors(f, f % 8, FAULT_NONE, -1, -1);
@@ -964,7 +982,7 @@ module region_stabilizer_tb;
     if (mask_starts_taken != 2)
       fail($sformatf("%0d mask frames started while map 1 was held in readout, expected 2", mask_starts_taken));
     if (maps_read != 0) fail("a map was read out while the ISP was not ready");
-    ready_hold = 1'b0;
+    set_ready(1'b0, 100);
     wait_maps(3);
     if (mask_start_edge[2] <= readout_end_cycle[0])
       fail($sformatf("frame 3 started at edge %0d, before map 1's last word at edge %0d", mask_start_edge[2],
@@ -1163,14 +1181,14 @@ module region_stabilizer_tb;
     // core reset while a map streams out, once with the ISP ready and once stalling
     for (int pass = 0; pass < 2; pass++) begin
       make_random(7, 40, 6);
-      ready_percent = (pass == 0) ? 100 : 50;
+      set_ready(1'b0, (pass == 0) ? 100 : 50);
       queue_vectors(7, 3, FAULT_NONE, -1, -1);
       expect_frame(7, 3);
       queue_mask(7, 3, 1'b1, FAULT_NONE, -1, -1);
       while (readout_word < 1000 + 700 * pass) @(posedge clk);
       core_reset_pulse(core_reset_cycles);
       repeat (300) @(posedge clk);
-      ready_percent = 100;
+      set_ready(1'b0, 100);
     end
     make_random(3, 40, 6);
     run_frame(3, 4);
@@ -1276,8 +1294,10 @@ module region_stabilizer_tb;
       wait_maps(maps_expected);
       matched[readout_candidate[maps_read - 1]]++;
       front_map = candidate_maps[readout_candidate[maps_read - 1]];
-      $display("presetn %0d pclk cycles after the COMMIT: the update used the %s set", offset,
-               readout_candidate[maps_read - 1] == 0 ? "previous" : "committed");
+      if (readout_candidate[maps_read - 1] == 0)
+        $display("presetn %0d pclk cycles after the COMMIT: the update used the previous set", offset);
+      else
+        $display("presetn %0d pclk cycles after the COMMIT: the update used the committed set", offset);
       repeat (8) @(posedge pclk);
       wait_config_settled();
       expect_register(LABEL_CFG_ADDRESS + 12'(4 * stimulus_below(LABELS)), LABEL_CFG_DEFAULT, "LABEL_CFG after presetn");
@@ -1559,7 +1579,7 @@ module region_stabilizer_tb;
     mask_gap_limit = 5;
     vector_gap_percent = 40;
     vector_gap_limit = 8;
-    ready_percent = 60;
+    set_ready(1'b0, 60);
     for (int f = 1; f <= 4; f++) make_random(f, 64, 8);
 
     // vectors ahead of the mask, the second frame offered before the first map is out
@@ -1587,7 +1607,7 @@ module region_stabilizer_tb;
       if (mask_finish_edges[f - 1] - mask_start_edge[f - 1] < 2 * MAP_WORDS)
         fail($sformatf("bench: frame %0d's mask did not wait for its vectors", f));
     end
-    ready_percent = 100;
+    set_ready(1'b0, 100);
     check_status_updates(4, 4);
   endtask
 
