@@ -223,3 +223,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 -include tools/sky130.mk
+
+# the project's own checks, and continuous integration
+include tools/checks.mk scripts/checks.mk tools/unit.mk
+include ci.mk

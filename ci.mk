@@ -1,0 +1,26 @@
+# continuous integration: function, the flow through placement, and the checks on its result
+SIGNOFF_CONFIG := signoff/region_stabilizer.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_OUT := $(CURDIR)/build/signoff
+
+.PHONY: ci ci-function ci-layout ci-early unit
+ci: ci-function unit xprop ci-layout ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(CI_OUT)/ci-function
+
+unit:
+	$(UNIT_SIM) rtl/fusion_lane.sv tests/unit/fusion_lane_tb.sv
+
+# the placed database, its constraints and floorplan, and the checks seen failing on broken copies
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-faults
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-scan-faults
+	$(MAKE) --no-print-directory tm2-cases xprop-fault latency-fault equiv-fault
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
