@@ -62,7 +62,7 @@
       "+test=reset_edges",
       "+test=config_cdc",
       "+test=borders",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=stalls",
       "+test=frame_pairing",
