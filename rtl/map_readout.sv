@@ -188,12 +188,22 @@ module map_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      m_map_tdata <= entry_q[read_pointer_q][63:0];
+  // the sideband flops are reset so that no control output is unknown before the first word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_map_tuser <= 1'b0;
+      m_map_tlast <= 1'b0;
+      out_final_q <= 1'b0;
+    end else if (take) begin
       m_map_tuser <= entry_q[read_pointer_q][64];
       m_map_tlast <= entry_q[read_pointer_q][65];
       out_final_q <= entry_q[read_pointer_q][66];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      m_map_tdata <= entry_q[read_pointer_q][63:0];
     end
   end
 
