@@ -98,7 +98,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= slack,electrical
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff
 
 signoff-only: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \

@@ -50,6 +50,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair that may remove buffers took the scan enable's fanout tree
+# apart after the tree and then missed by up to 8 ns on it.
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route: layers and their adjustments, then repair and antennas after
 # the first routes

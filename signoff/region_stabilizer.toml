@@ -28,6 +28,9 @@ reason = "scan chains are stitched by location after global placement"
 mode = "func"
 workload = "test=workload"
 
+[decks]
+extra_rules = false
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
