@@ -29,4 +29,6 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+# the new buffers take their supplies from the floorplan's rules
+global_connect
 utl::info FLW 971 "Scan ports buffered."
