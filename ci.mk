@@ -4,7 +4,9 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(CURDIR)/build/signoff
 
 .PHONY: ci ci-function ci-layout ci-early unit
-ci: ci-function unit xprop ci-layout ci-early
+CI_STAGES := ci-function unit xprop ci-layout ci-early
+ci: $(CI_STAGES)
+	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(CI_OUT)/ci-function
@@ -22,5 +24,5 @@ ci-layout:
 	$(MAKE) --no-print-directory check-scan-faults
 	$(MAKE) --no-print-directory tm2-cases xprop-fault latency-fault equiv-fault
 
-ci-early: $(PLACED_DEF)
+ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
