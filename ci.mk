@@ -26,3 +26,15 @@ ci-layout:
 
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
+
+# The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-run scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 sky130-bench
+.PHONY: signoff
+signoff: final
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
