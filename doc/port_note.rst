@@ -1,0 +1,293 @@
+=========
+Port note
+=========
+
+``region_stabilizer`` moves from sky130 (``sky130_fd_sc_hd`` at 80 MHz) to IHP
+SG13G2 (``sg13g2_stdcell`` at 103 MHz). The technology-specific code is
+confined to three wrappers, ``map_sram``, ``clock_gate`` and ``sync_cell``,
+with one set per kit in ``rtl/ihp/`` and ``rtl/sky130/``. Their module names
+and ports are the same in both kits. Every other RTL file is common to both kits, and the
+two file lists ``rtl/region_stabilizer_ihp.f`` and
+``rtl/region_stabilizer_sky130.f`` differ only in the wrapper folder.
+``make sky130-list-check`` fails when they drift apart.
+
+The sky130 reference is the common RTL with the sky130 wrappers, synthesized
+at 12.5 ns. It has no layout. Its purpose is to show that the ported RTL still
+builds and runs in the kit of the part that stays in production, with the same
+cycles per update.
+
+
+Remapped cells and macros
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - function
+     - sky130 reference
+     - IHP SG13G2
+     - wrapper
+   * - map bank, 1,024 x 64 bits, one-cycle read
+     - four ``sky130_sram_2kbyte_1rw1r_32x512_8`` on their read-write port
+       (32 macros in the block)
+     - one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (8 macros in the block)
+     - ``map_sram``
+   * - integrated clock gate with test enable
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+     - ``clock_gate``
+   * - two-stage synchronizer
+     - two flip-flops, ``sky130_fd_sc_hd__dfrtp_1`` (``dfxtp_1`` where the
+       reset is tied off)
+     - two flip-flops, ``sg13g2_dfrbpq_1``
+     - ``sync_cell``
+   * - standard cells
+     - ``sky130_fd_sc_hd``, slow corner ``ss_100C_1v60``
+     - ``sg13g2_stdcell``, slow corner ``slow_1p08V_125C``
+     - chosen by synthesis
+
+The clock gate cell is instantiated as ``u_icg`` in both kits, and synthesis
+keeps it even where its enable is constant. Both synchronizer stages are
+``stage1_q`` and ``stage2_q`` in both kits.
+
+Map bank
+--------
+
+The sky130 macro holds 512 words of 32 bits, so a bank is four macros, two
+side by side for the 64-bit word and two deep for the 1,024 words. They sit
+under ``u_bank_a`` and ``u_bank_b`` as ``gen_depth[d].gen_width[w].u_macro``,
+where address bit 9 selects ``d`` and ``w`` selects data bits
+``32w+31:32w``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - wrapper port
+     - sky130 reference
+     - IHP SG13G2
+   * - ``enable``
+     - ``csb0`` low on the two macros of the addressed half
+     - ``A_MEN``
+   * - ``write_enable``
+     - ``web0`` low, ``wmask0`` tied to all ones
+     - ``A_WEN``, ``A_BM`` tied to all ones
+   * - ``address[9:0]``
+     - ``addr0`` from bits 8 to 0, bit 9 selects the half
+     - ``A_ADDR``
+   * - ``read_data``
+     - ``dout0`` of the half that a flop of address bit 9 recorded at the
+       read
+     - ``A_DOUT``
+   * - unused port
+     - port 1 (read only): ``csb1`` high, ``clk1`` and ``addr1`` low
+     - BIST port idle, ``A_DLY`` high
+
+Both macros register their inputs on the rising edge, and in both kits the
+word read at one rising edge is captured beside the pins at the next. The
+sky130 macro reads at the falling edge (0.38 to 0.53 ns after it in the
+typical Liberty) and its output is undefined again shortly after the next
+rising edge, whereas the IHP macro holds its last word until the next read.
+``bank_pair`` loads its capture registers only in the cycle after a read, so
+the difference is not visible to the RTL. The sky130 part in production read
+out through port 1 of its macros. The common RTL reads out and updates through
+one port, so the reference leaves port 1 unused and costs the same cycles as
+IHP.
+
+The sky130 macros come with typical Liberty only (``TT_1p8V_25C``), and their
+address and mask pins carry a maximum transition of 0.04 ns that no standard
+cell meets. The reference has no layout, so the limit is neither repaired nor
+checked, and every timing figure of the reference that involves a macro is an
+estimate.
+
+
+Rewritten constraints
+=====================
+
+The IHP block uses ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+with the interfaces in ``constraints/interfaces.sdc``. The reference uses
+``constraints/sky130_reference.sdc`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - constraint
+     - IHP SG13G2
+     - sky130 reference
+   * - clk period
+     - 9.708 ns
+     - 12.5 ns
+   * - pclk period
+     - 20 ns
+     - 20 ns
+   * - clk and pclk uncertainty
+     - setup 0.3 and 0.6 ns, hold 0.05 ns
+     - unchanged
+   * - on-chip variation
+     - derate 0.95 early and 1.05 late on cells and nets
+     - unchanged
+   * - modes
+     - functional and scan shift (40 ns)
+     - functional only, ``scan_en`` and ``test_mode`` held at 0
+   * - port delays (streams 4.4 ns, readout 3.9 ns, APB 9 ns)
+     - from the mean clock arrival at the port registers
+     - from the ideal clock edge, same values
+   * - scan and test ports
+     - 40% of the period of their clock in each mode
+     - 5 ns (40% of clk) on clk
+   * - driving cell and load
+     - ``sg13g2_buf_4``, 10 fF
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+   * - reset ports (rst_n, presetn)
+     - one period of their own clock, no hold check
+     - 12.5 ns and 20 ns, no hold check
+   * - clk to pclk and pclk to clk
+     - one period of the capturing clock, no hold check
+     - 20 ns and 12.5 ns, no hold check
+
+The port delays stay in nanoseconds because they come from the distances to
+the neighbouring blocks, not from the clock.
+
+
+Synthesis
+=========
+
+Both kits are synthesized at their slow corner with the technology LEF for
+the wire estimate, with every register of the source kept and none stored as
+its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
+``build/sky130/area.rpt``.
+
+.. list-table:: Cells and area after synthesis
+   :header-rows: 1
+   :widths: 16 10 12 12 14 10 14 12
+
+   * - build
+     - clk
+     - standard cells
+     - of which registers
+     - standard cell area (um2)
+     - macros
+     - macro area (um2)
+     - run
+   * - sky130 reference
+     - 12.5 ns
+     - 17,363
+     - 5,669
+     - 212,346.2
+     - 32
+     - 9,105,231.0
+     - ``make sky130-synth``, RTL of commit 7665d38
+   * - IHP SG13G2
+     - 9.708 ns
+     -
+     -
+     -
+     - 8
+     -
+     - to be filled from the IHP synthesis run (``make synth``)
+
+The reference has one more register in each ``map_sram`` (the half select),
+eight in all. Its macro area is over four times IHP's, because four sky130
+macros, each with a second port, take the place of one IHP macro. Synthesis
+meets 12.5 ns by its own layout estimate with 0.01 ns to spare, on the vote
+adders of the fusion lanes. With ideal wires by fan-out alone and before any
+buffering, the worst slack is -3.50 ns. The reference has no layout, so both
+figures are estimates, and those through a macro rest on its typical model.
+Synthesis takes about 5 s.
+
+
+Testbench on the reference netlist
+==================================
+
+``make sky130-bench`` runs every run of the top-level testbench, as listed in
+``design.json``, on ``build/sky130/synth.v`` at ``+period_ns=12.5``, in
+Verilator and in the simulator. The SRAMs run on the kit's model. The
+simulator takes the kit's cell models (``-DFUNCTIONAL -DUNIT_DELAY=``).
+Verilator lets the kit's flip-flop primitives update within the clock edge,
+so two flip-flops in series shift in one edge and the reset synchronizer opens
+the streams a cycle early. Its cell models are therefore built from the slow
+Liberty, where each flip-flop is a non-blocking process, and only the clock
+gate, whose latch the Liberty gives as a state table, keeps its kit model.
+
+The IHP RTL's workload run at the same 12.5 ns gives the update cycles that
+the netlist must match. The target fails on any failed run and on any
+difference in update cycles.
+
+.. list-table:: Reference netlist from the RTL of commit 7665d38, run times in brackets
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - Verilator
+     - simulator
+     - update cycles
+   * - IHP RTL, workload, 12.5 ns
+     -
+     - pass (4 s)
+     - 4,019
+   * - IHP RTL, workload, 9.708 ns
+     -
+     - pass (4 s)
+     - 4,021
+   * - ``+test=workload``
+     - pass (4 s)
+     - pass (3 s)
+     - 4,019
+   * - ``+test=overlap``
+     - pass (3 s)
+     - pass (3 s)
+     -
+   * - ``+test=early_tuser``
+     - pass (2 s)
+     - pass (3 s)
+     -
+   * - ``+test=framing``
+     - pass (10 s)
+     - pass (7 s)
+     -
+   * - ``+test=reset_edges``
+     - pass (6 s)
+     - pass (5 s)
+     -
+   * - ``+test=config_cdc``
+     - pass (12 s)
+     - pass (9 s)
+     -
+   * - ``+test=borders``
+     - pass (4 s)
+     - pass (4 s)
+     -
+   * - ``+test=resets``
+     - pass (28 s)
+     - pass (18 s)
+     -
+   * - ``+test=registers``
+     - pass (0 s)
+     - pass (1 s)
+     -
+   * - ``+test=stalls``
+     - pass (5 s)
+     - pass (3 s)
+     -
+   * - ``+test=frame_pairing``
+     - pass (7 s)
+     - pass (6 s)
+     -
+   * - ``+test=fusion_rules``
+     - pass (12 s)
+     - pass (8 s)
+     -
+
+Frames 2 to 5 of the workload take 4,018 cycles in every run. The first frame
+follows the reset and waits for the configuration set from pclk, which stays
+at 20 ns, so it takes more clk cycles at 9.708 ns (4,021) than at 12.5 ns
+(4,019). The comparison is therefore made at the same clock. The whole target
+takes about 11 minutes, of which about 7 go to building the Verilator model of
+the netlist.
+
+Not run on the reference: layout, static timing beyond the synthesis estimate,
+equivalence, scan, coverage and mutants, and the reference has no sign-off
+configuration of its own. Verilator starts each run from one random state
+(``+verilator+rand+reset+2``), the simulator from unknown values.
