@@ -35,7 +35,7 @@ slow, typical and fast corners.
 | coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | CI |
 | mutants | 85% overall, 70% in control | 86.7% and 75% | CI |
 
-LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,117 at 2 (`tools/logs/`), and 4 lanes place at the
+LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (`runs/trial_synthesis.rst`), and 4 lanes place at the
 cell count nearest 31,000. The outline is 3,646.40 x 1,823.06 um with the sensor receiver's notch of
 1,458.72 x 910.98 um at the northeast; the L-shaped core is 5,101,563 um2.
 
