@@ -42,3 +42,18 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses are word aligned, so paddr[1:0] is ignored, and no register is wider than 16 bits, so pwdata[31:16] is never stored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_transfer.request_q", "u_config_transfer.acknowledge_q", "u_config_transfer.need_q", "u_status_transfer.request_q", "u_status_transfer.acknowledge_q"]
+reason = "the request, acknowledge and need flags of the four-phase handshakes, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_transfer.transfer_q", "u_status_transfer.snapshot_q"]
+reason = "the configuration and status sets, which the handshake holds still while the other side loads them on its synchronized request"
