@@ -160,7 +160,7 @@ picture-final: $(BUILD_DIR)/$(DESIGN).final.png
 	cp $< runs/$(DESIGN).png
 
 $(BUILD_DIR)/$(DESIGN).final.png: $(FINAL_DIR)/$(DESIGN).def scripts/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.5 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=4.0 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/picture_final.log; exit 1; }
