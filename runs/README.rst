@@ -1,0 +1,129 @@
+====
+Runs
+====
+
+Each run of the layout flow that decided something is listed here, with the
+record that holds its report lines, its diagnosis and the change that
+followed. The flow and its tools are described in tools/README.rst. Setup is
+the worst slack at the slow corner and hold the worst at the fast corner, on
+the parasitics of the stage reached (placement estimates, global routes, or
+extraction at sign-off). Area is standard-cell area without fill, over the
+2,111,569 um2 of the eight macros. Overflow counts tracks over the router's
+adjusted capacity, and DRC counts the detailed router's markers.
+runs/signoff.csv holds the figures of the last whole sign-off run, which the
+next run compares with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 11 9 9 9 13 7 12 8
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-lanes4
+     - 9f4b037
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 444,798
+     - trial_synthesis
+   * - synth-lanes2
+     - 9f4b037
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 353,939
+     - trial_synthesis
+   * - place-scan
+     - 9f4b037
+     - placement
+     - -0.008 (ideal clocks)
+     - -0.045
+     -
+     -
+     -
+     - 580,015
+     - placement_scan
+   * - cts-1
+     - 9f4b037
+     - clock tree
+     - (depth 29 to 33, skew 846 ps)
+     -
+     -
+     -
+     -
+     -
+     - clock_tree
+   * - cts-4
+     - 9f4b037
+     - clock tree
+     - +0.93
+     - 0
+     - +0.10
+     -
+     -
+     -
+     - clock_tree
+   * - grt-1
+     - 9f4b037
+     - global route
+     - +1.16
+     - 0
+     - +0.10
+     - 1,021 on 444 edges
+     -
+     - 604,150
+     - global_route
+   * - grt-2
+     - 9f4b037
+     - global route
+     - +1.27
+     - 0
+     - +0.10
+     - 4 on 4 edges
+     -
+     - 610,326
+     - global_route
+   * - grt-4
+     - 9f4b037
+     - global route
+     - +1.08
+     - 0
+     - +0.10
+     - 0
+     -
+     - 609,043
+     - global_route
+   * - route-1
+     - 9f4b037
+     - GDS, sign-off
+     - +0.986
+     - 0
+     - +0.076
+     - 3 on 2 edges
+     - 0
+     - 616,949
+     - route_1
+   * - route-2
+     - 9b3d65a
+     - GDS, sign-off
+     - +1.295
+     - 0
+     - +0.030
+     - 1 on 1 edge
+     - 0
+     - 606,768
+     - route_2
