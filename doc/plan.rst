@@ -788,7 +788,28 @@ fill 52% of it. The first estimate gives:
      - about (2,251, 938) um
 
 The outline is fixed at RTL freeze from the measured cell area, with the same
-formula, and the frozen figures are recorded then.
+formula. The RTL froze at commit 9b3d65a. The measured figures are 452,655 um2
+of standard cells after synthesis (RTL 9f4b037, whose logic is the frozen
+RTL's but for two reset flops), 82,156 um2 that the scan flip-flops add, and
+2,111,569 um2 of macros, which at 52% give the frozen outline below. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - die bounding box, W x H
+     - 3,646.40 x 1,823.06 um
+   * - notch at the northeast, 0.4W x 0.5H
+     - 1,458.72 x 910.98 um
+   * - core margin
+     - 20 um
+   * - L-shaped core area
+     - 5,101,563 um2
+   * - utilization at the floorplan, scan included
+     - 51.9%
 
 Bank pairs
 ----------

@@ -181,12 +181,12 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - ``make sky130-synth``, RTL of commit 7665d38
    * - IHP SG13G2
      - 9.708 ns
-     -
-     -
-     -
+     - 23,961
+     - 5,661
+     - 452,595.6
      - 8
-     -
-     - to be filled from the IHP synthesis run (``make synth``)
+     - 2,111,569.2
+     - ``make synth``, RTL of commit 9b3d65a
 
 The reference has one more register in each ``map_sram`` (the half select),
 eight in all. Its macro area is over four times IHP's, because four sky130
