@@ -789,8 +789,8 @@ fill 52% of it. The first estimate gives:
 
 The outline is fixed at RTL freeze from the measured cell area, with the same
 formula. The RTL froze at commit 9b3d65a. The measured figures are 452,655 um2
-of standard cells after synthesis (RTL 9f4b037, whose logic is the frozen
-RTL's but for two reset flops), 82,156 um2 that the scan flip-flops add, and
+of standard cells after synthesis of RTL 9f4b037 (452,596 um2 at the frozen
+RTL, under 0.1% apart), 82,156 um2 that the scan flip-flops add, and
 2,111,569 um2 of macros, which at 52% give the frozen outline below. Later RTL
 changes need a reason from a report, a review or a failing test.
 
