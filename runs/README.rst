@@ -119,7 +119,7 @@ next run compares with.
      - route_1
    * - route-2
      - 9b3d65a
-     - GDS, sign-off
+     - GDS, sign-off pass
      - +1.295
      - 0
      - +0.030

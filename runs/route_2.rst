@@ -60,6 +60,13 @@ synchronizers and the two sets that the handshakes hold, which gained a
 synchroniser and a qualified ``[[crossing]]`` entry. With them both checks
 passed in a partial run on the same layout.
 
+The scan port buffers then took their supplies at the stitch instead of at
+the final report, which the placed-layout check in CI needs. The flow was
+run again from global placement and gave the same figures, and the whole
+run on it, with both entries, ended in ``SIGNOFF PASS`` (29 checks passed,
+frozen, rebuilt, levels, faults and record not applicable, the kit's extra
+DRC rules left out as at a release).
+
 .. list-table:: Sign-off figures
    :header-rows: 1
    :widths: 50 50
