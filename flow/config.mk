@@ -18,8 +18,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# floorplan: the L outline comes from the synthesized area
+# floorplan: the L outline, frozen with the RTL at 9b3d65a from its
+# synthesized area at 52%, of which outline.tcl still reports the utilization
 export CORE_FILL = 0.52
+export DIE_AREA = 0.00 0.00 3646.40 0.00 3646.40 912.08 2187.68 912.08 2187.68 1823.06 0.00 1823.06
+export CORE_AREA = 20.00 20.00 3626.40 20.00 3626.40 892.08 2167.68 892.08 2167.68 1803.06 20.00 1803.06
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
