@@ -227,3 +227,4 @@ clean:
 # the project's own checks, and continuous integration
 include tools/checks.mk scripts/checks.mk tools/unit.mk
 include ci.mk
+include flow/handoff.mk
