@@ -166,33 +166,34 @@ the 40 ns period.
 Hand-off views
 ==============
 
+``make handoff`` writes the views of the final layout to
+build/region_stabilizer/handoff and checks each of them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 30 70
 
    * - view
      - file
-     - made by
-   * - layout
-     - build/region_stabilizer/final/region_stabilizer.gds
-     - ``make final``
-   * - placement and wiring
-     - build/region_stabilizer/final/region_stabilizer.def
-     - ``make final``
+   * - layout, with the SRAMs' and cells' layouts and the fill cells merged in
+     - region_stabilizer.gds
+   * - abstract
+     - region_stabilizer.lef
+   * - timing models
+     - region_stabilizer_slow_1p08V_125C.lib, region_stabilizer_typ_1p20V_25C.lib,
+       region_stabilizer_fast_1p32V_m40C.lib
+   * - parasitics
+     - region_stabilizer_slow_1p08V_125C.spef, region_stabilizer_fast_1p32V_m40C.spef
    * - netlist
-     - build/region_stabilizer/final/region_stabilizer.v
-     - ``make final``
+     - region_stabilizer.v
    * - constraints
-     - constraints/func.sdc and constraints/shift.sdc, with constraints/interfaces.sdc
-     - committed
-   * - supply sources for IR drop
-     - signoff/region_stabilizer.sources.toml
-     - ``make power-sources``
+     - func.sdc and shift.sdc, with interfaces.sdc
 
-The GDS holds the SRAMs' and the standard cells' layouts merged in, and the
-fill cells. The DEF is written from the final database before parasitic
-extraction. The constraints hold the port budgets against the mean clock
-arrival, so they serve the block's own sign-off. The chip's timing of the
-block needs an abstract (LEF and Liberty at each corner), which must be
-written from constraints without set_driving_cell, one corner a session, so
-that no view takes another corner's clock-to-output.
+The abstract blocks every layer up to TopMetal1 over the bounding box, the
+notch included, and leaves TopMetal2 open. Its OVERLAP layer holds the L as
+two rectangles, so the sensor receiver can be placed in the notch. Each timing
+model is written in a session with only its corner's libraries, from
+constraints without the driving cell. ``make final`` also copies the DEF,
+written from the final database before parasitic extraction, to
+build/region_stabilizer/final. The supply sources of the IR drop analysis are
+in signoff/region_stabilizer.sources.toml, written by ``make power-sources``.
