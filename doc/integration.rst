@@ -197,3 +197,13 @@ constraints without the driving cell. ``make final`` also copies the DEF,
 written from the final database before parasitic extraction, to
 build/region_stabilizer/final. The supply sources of the IR drop analysis are
 in signoff/region_stabilizer.sources.toml, written by ``make power-sources``.
+
+The timing models carry the block's 5% derates in their arcs, so the chip must
+not derate the block's cell again. Their hold arcs include the block's clock
+insertion delay (about 2.1 ns on clk at the slow corner), so an input that
+changes right at the chip's clock edge fails hold at the block by about that
+much, and the chip's tree must deliver its launching clock late enough. Shift
+mode is not modelled. The constraints source the sign-off helper that gives
+the mean clock arrival at the registers, so reading them needs that helper
+(sign-off's sdc.tcl) or a replacement of at_mean_arrival by the arrival that
+this document gives.
