@@ -17,7 +17,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 # The routed netlist that make final writes, outside CI. A proof straight from
 # the RTL ran out of a 2,400 s budget, so it goes through the placed netlist of the
 # same run: the RTL against that, then the routed netlist against it cell for cell.
-equiv-final:
+equiv-final: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 	$(EQUIV_RUN) --netlist $(EQUIV_FINAL_NETLIST) --via $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --rtl-list $(RTL_LIST) --work $(EQUIV_WORK)/final --budget $(EQUIV_BUDGET_S)
 
