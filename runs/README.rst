@@ -127,3 +127,13 @@ next run compares with.
      - 0
      - 606,768
      - route_2
+   * - rebuild-1
+     - 9b3d65a
+     - GDS, sign-off pass, clean checkout
+     - +1.295
+     - 0
+     - +0.030
+     - 1 on 1 edge
+     - 0
+     - 606,768
+     - signoff_rebuild
