@@ -9,11 +9,11 @@ outline. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Status:** the whole sign-off run on the routed layout `route-2` (frozen RTL, commit 9b3d65a) ended in
-SIGNOFF PASS, with every check that applies passed and no pending item. The kit's extra
-DRC rules were left out of that run (`[decks] extra_rules = false`, as a release of over 10,000 cells does); they
-ran on the first routed layout with no marker. The clean rebuild with `make signoff`, which also runs the
-project's own checks, is recorded in `runs/signoff_rebuild.rst`.
+**Status: signed off.** `make signoff` from a clean checkout (run `rebuild-1`, frozen RTL of commit 9b3d65a)
+gave SIGNOFF PASS with 29 checks passed and no pending item, and the project's own checks passed, the
+routed-netlist equivalence after its missing prerequisite was added (`runs/signoff_rebuild.rst`). The kit's extra
+DRC rules were left out of the passing run (`[decks] extra_rules = false`, as a release of over 10,000 cells does);
+they ran on the first routed layout with no marker.
 
 ## Targets and results
 
@@ -83,3 +83,21 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 | `doc/` | specification, interface, design review, integration notes, port note |
 | `runs/` | run table and records, layout pictures |
 | `tools/` | tool commands and versions, synthesis script, log excerpts |
+
+## Known limits
+
+- Hold at the fast corner is the thinnest figure, +0.030 ns at sign-off.
+- The equivalence proofs hold scan_en and test_mode at 0, let an unknown of the RTL take any value, and leave
+  glitches and clock crossings to sign-off's crossing check. The routed netlist is proved through the placed one.
+- Eight mutants survive (the bars are met). Their analysis in the bench's records rests on reasoning, not proof.
+- The RTL latency assertion can fire before the first reset in a run that starts from a random state, because no
+  state can show that a reset has happened. Every sign-off run applies reset first.
+- The resets run applies each reset for 4 cycles of its own clock, shorter than the specification's minimum of
+  4 cycles of both clocks.
+- The hand-off LEF gives the bounding box with the notch blocked, and the L as OVERLAP rectangles. The timing
+  models carry the block's derates and are for the functional mode alone (`doc/integration.rst`).
+- The sky130 reference has no layout. Its timing rests on synthesis's estimate and on the SRAM's typical-only
+  model, and the 0.04 ns slew limit of that SRAM's pins is not checked. Its Verilator runs use cell models built
+  from the Liberty, because the kit's models let two flip-flops shift in one edge there.
+- The frame number in bits [3:1] of `s_mask_tuser` and `s_vec_tuser` widens these ports against the plan, so
+  that a mask frame is always fused with its own vectors after a reset or a framing error (`doc/interface.rst`).
