@@ -137,3 +137,13 @@ next run compares with.
      - 0
      - 606,768
      - signoff_rebuild
+   * - rebuild-2
+     - 9b3d65a
+     - GDS, sign-off pass, every own check
+     - +1.295
+     - 0
+     - +0.030
+     - 1 on 1 edge
+     - 0
+     - 606,768
+     - signoff_rebuild

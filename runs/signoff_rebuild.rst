@@ -50,3 +50,17 @@ clock crossings to sign-off's crossing check.
 
 The kit's extra DRC rules were not part of this run. They ran once, on the
 first routed layout (``route-1``), and found nothing.
+
+Second rebuild
+==============
+
+Run ``rebuild-2``: ``make signoff`` again in a fresh clone of commit 3a3e2b9,
+which adds that prerequisite, in 40 minutes. Every step passed, with the same
+sign-off figures.
+
+::
+
+   SIGNOFF PASS region_stabilizer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS equiv    3_3_place_gp.v equals the RTL in functional mode, 13 s
+   PASS equiv    region_stabilizer.v equals 3_3_place_gp.v in functional mode, 3 s
+   signoff: 9 passed, 0 failed

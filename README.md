@@ -9,9 +9,9 @@ outline. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Status: signed off.** `make signoff` from a clean checkout (run `rebuild-1`, frozen RTL of commit 9b3d65a)
-gave SIGNOFF PASS with 29 checks passed and no pending item, and the project's own checks passed, the
-routed-netlist equivalence after its missing prerequisite was added (`runs/signoff_rebuild.rst`). The kit's extra
+**Status: signed off.** `make signoff` from a clean checkout (run `rebuild-2`, frozen RTL of commit 9b3d65a)
+gave SIGNOFF PASS with 29 checks passed and no pending item, and every own check of the project passed
+(`runs/signoff_rebuild.rst`). The kit's extra
 DRC rules were left out of the passing run (`[decks] extra_rules = false`, as a release of over 10,000 cells does);
 they ran on the first routed layout with no marker.
 
