@@ -76,3 +76,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_update_cycles"
 max = 8500
+
+# outline frozen with the RTL: the L at 52% utilization, whose bounding box
+# is 3,646.40 x 1,823.06 um
+[[goal]]
+figure = "die_area_um2"
+min = 6647000
+max = 6648200
