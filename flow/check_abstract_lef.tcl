@@ -85,6 +85,16 @@ proc covered {rectangle shapes} {
     }
     return 0
 }
+proc overlapping {shape rectangles} {
+    lassign $shape left bottom right top
+    foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        if {max($left, $x0) < min($right, $x1) && max($bottom, $y0) < min($top, $y1)} {
+            return 1
+        }
+    }
+    return 0
+}
 set inside [bands $outline $box inside]
 set notch [bands $outline $box outside]
 
@@ -126,8 +136,8 @@ foreach {net type} {VDD POWER VSS GROUND} {
     }
 }
 
-# The block and its notch are blocked on every routing layer up to the supply
-# pins', and the layers above them are left to the chip.
+# The L is blocked on every routing layer up to the supply pins', and the
+# layers above them are left to the chip.
 set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -144,21 +154,72 @@ foreach layer [[ord::get_db_tech] getLayers] {
             fault "The block {$rectangle} is open on $name."
         }
     }
-    foreach rectangle $notch {
-        if {![covered $rectangle $shapes]} {
-            fault "The notch {$rectangle} is open on $name."
+}
+
+# nothing of the block in the notch, on any layer
+dict for {name shapes} $obstructions {
+    foreach shape $shapes {
+        if {[overlapping $shape $notch]} {
+            fault "Obstruction {$shape} on $name lies in the notch."
+        }
+    }
+}
+foreach mterm [$master getMTerms] {
+    foreach pin [$mterm getMPins] {
+        foreach geometry [$pin getGeometry] {
+            set shape [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+            if {[overlapping $shape $notch]} {
+                fault "Pin [$mterm getName] has a shape {$shape} in the notch."
+            }
         }
     }
 }
 
-# every port of the netlist a pin of the same direction, and no other signal pin
+# antenna figures, read from the text since the reader keeps them out of
+# reach: a gate area on every signal pin, and a diffusion area on every output
+set stream [open $::env(CHECK_LEF)]
+set pin ""
+while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        PIN {
+            set pin [lindex $words 1]
+        }
+        END {
+            if {[lindex $words 1] eq $pin} {
+                set pin ""
+            }
+        }
+        ANTENNAGATEAREA - ANTENNADIFFAREA {
+            if {$pin ne "" && [string is double -strict [lindex $words 1]]} {
+                dict set figures $pin [lindex $words 0] [lindex $words 1]
+            }
+        }
+    }
+}
+close $stream
+set signal_pins 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$mterm getName]
+    if {![dict exists $figures $name ANTENNAGATEAREA]} {
+        fault "Pin $name has no ANTENNAGATEAREA."
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && !([dict exists $figures $name ANTENNADIFFAREA]
+            && [dict get $figures $name ANTENNADIFFAREA] > 0)} {
+        fault "Output $name has no ANTENNADIFFAREA."
+    }
+}
+
+# the netlist's ports and the pins, by name and direction
 read_verilog $::env(CHECK_WRAPPER)
 link_design ${design}_wrapper
 set block [ord::get_db_block]
 set instance [$block findInst u_block]
-set ports 0
+set ports {}
 foreach bterm [$block getBTerms] {
-    incr ports
+    dict set ports [$bterm getName] 1
     set iterm [$instance findITerm [$bterm getName]]
     if {$iterm eq "NULL"} {
         fault "Port [$bterm getName] has no pin."
@@ -166,18 +227,17 @@ foreach bterm [$block getBTerms] {
         fault "Pin [$bterm getName] is [[$iterm getMTerm] getIoType], the port [$bterm getIoType]."
     }
 }
-set pins 0
 foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr pins
+    if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $ports [$mterm getName]]} {
+        fault "Pin [$mterm getName] is no port of the netlist."
     }
 }
-if {$pins != $ports} {
-    fault "$pins signal pins for $ports ports."
+if {$signal_pins != [dict size $ports]} {
+    fault "$signal_pins signal pins for [dict size $ports] ports."
 }
 
 if {$faults} {
     utl::error FLW 874 "$faults faults in $::env(CHECK_LEF)."
 }
-utl::info FLW 875 "$ports ports as pins, supply pins on $supply_layer, the outline in OVERLAP,\
-    the block and its notch blocked up to $supply_layer, nothing above."
+utl::info FLW 875 "[dict size $ports] ports as pins with antenna figures, supply pins on $supply_layer, the outline in OVERLAP,\
+    the L blocked up to $supply_layer, nothing in the notch or above."

@@ -16,7 +16,19 @@ foreach lib $::env(CHECK_LIBS) {
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_DESIGN)
 
-# constraints as the block's sign-off reads them, on the built tree
+# The hand-off constraints stand alone: they source nothing and call no
+# sign-off helper.
+set stream [open $::env(CHECK_SDC)]
+set lines [split [read $stream] \n]
+close $stream
+foreach line $lines {
+    if {[regexp {^\s*source\s|at_mean_arrival|mean_clock_arrival} $line]} {
+        puts "FAIL [file tail $::env(CHECK_SDC)] is not standalone: $line"
+        exit 1
+    }
+}
+
+# constraints on the built tree
 set ::clock_tree_built 1
 set text [captured [list read_sdc $::env(CHECK_SDC)]]
 if {[string trim $text] ne ""} {
@@ -74,5 +86,14 @@ if {$kind eq ""} {
     puts "FAIL no parasitic annotation report"
     exit 1
 }
+# worst slack with these constraints, for the record
+foreach side {max min} {
+    set text [captured [list report_worst_slack -$side -digits 3]]
+    if {![regexp {^worst slack \S+ (-?\d+\.\d+)$} [string trim $text] -> slack($side)]} {
+        puts "FAIL no $side slack: $text"
+        exit 1
+    }
+}
 puts "PASS [file tail $::env(CHECK_SDC)] and [file tail $::env(CHECK_SPEF)] on [file tail $::env(CHECK_NETLIST)],\
+    setup slack $slack(max) ns, hold slack $slack(min) ns,\
     [dict size $dropped] antenna diodes left out, [llength $idle] outputs that drive nothing ([join $idle])"
