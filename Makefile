@@ -20,7 +20,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
 include flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route final signoff-run signoff-only timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff-run signoff-only signoff-extra-drc timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
 all: place
 
 # synthesis
@@ -77,17 +77,18 @@ route: $(FLOW_RESULTS)/inputs.stamp
 # final layout: the flow's report stage writes the DEF from the final database
 # before extraction, and the GDS merges the cells' and the SRAMs' layouts in
 FINAL_DIR := $(BUILD_DIR)/final
+FINAL_RESULTS := $(FLOW_RESULTS)
 final: $(FLOW_RESULTS)/inputs.stamp
 	$(FLOW) finish
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
 
 # Supply sources for the IR drop analysis lie where the chip's TopMetal2 rails,
 # one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.
 SOURCE_PITCH := 150
-power-sources: $(FLOW_RESULTS)/6_final.odb flow/power_sources.tcl
+power-sources: $(FINAL_RESULTS)/6_final.odb flow/power_sources.tcl
 	env SOURCES_DB=$< SOURCES_FILE=signoff/$(DESIGN).sources.toml SOURCE_PITCH=$(SOURCE_PITCH) \
 	    $(OPENROAD_EXE) -no_init -exit flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/power_sources.log; exit 1; }
@@ -103,6 +104,11 @@ signoff-run: final
 signoff-only: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \
 	    --out $(BUILD_DIR)/signoff-$(subst $(comma),-,$(SIGNOFF_ONLY))
+
+# the kit's extra DRC rules on the final layout, outside make signoff for
+# their time
+signoff-extra-drc:
+	signoff run signoff/$(DESIGN)_drc.toml -j $(SIGNOFF_CORES) --only drc --out $(BUILD_DIR)/signoff-extra-drc
 
 # timing at the slow corner in the functional mode, after global and detailed placement
 timing: place

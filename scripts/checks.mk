@@ -41,8 +41,8 @@ CLOCK_REPORT = env CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(CURDIR)/constraints/fu
     CLOCK_SPEF_slow=$$slow CLOCK_SPEF_fast=$$fast
 CLOCK_SPEFS = slow=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef; fast=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef; \
     if [ $$slow -nt $(CLOCK_REPORT_DB) ] && [ $$fast -nt $(CLOCK_REPORT_DB) ]; then :; \
-    elif [ $(CLOCK_REPORT_DB) = $(CLOCK_FINAL_DEF) ] && [ $(FLOW_RESULTS)/6_final.spef -nt $(FLOW_RESULTS)/6_final.odb ]; then \
-        slow=$(FLOW_RESULTS)/6_final.spef; fast=$$slow; \
+    elif [ $(CLOCK_REPORT_DB) = $(CLOCK_FINAL_DEF) ] && [ $(FINAL_RESULTS)/6_final.spef -nt $(FINAL_RESULTS)/6_final.odb ]; then \
+        slow=$(FINAL_RESULTS)/6_final.spef; fast=$$slow; \
     else slow=; fast=; fi
 
 .PHONY: clock-report clock-report-fault
