@@ -26,7 +26,7 @@ all: place
 # synthesis
 RTL_FILES := $(shell sed -e 's/\#.*//' -e '/^+/d' $(RTL_LIST) 2>/dev/null)
 SYNTH_SDC := constraints/flow.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(SYNTH_SDC) constraints/interfaces.sdc
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -77,13 +77,57 @@ route: $(FLOW_RESULTS)/inputs.stamp
 # final layout: the flow's report stage writes the DEF from the final database
 # before extraction, and the GDS merges the cells' and the SRAMs' layouts in
 FINAL_DIR := $(BUILD_DIR)/final
-FINAL_RESULTS := $(FLOW_RESULTS)
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
+FINAL_RESULTS := $(ECO_RESULTS)
 final: $(FLOW_RESULTS)/inputs.stamp
 	$(FLOW) finish
+	$(MAKE) --no-print-directory eco
 	mkdir -p $(FINAL_DIR)
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+
+# ECO on the routed layout: repair on parasitics extracted at each corner,
+# then the flow's report and GDS steps in a variant of their own, and the
+# timing of both modes before and after. Only a change in the content of its
+# inputs runs it again.
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
+ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
+ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
+ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) constraints/interfaces.sdc \
+    constraints/func.sdc constraints/shift.sdc flow/config.mk flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
+    flow/pre_grt.tcl flow/channels.tcl
+ECO_MODES := func shift
+eco_report = env ECO_MODE=$(1) ECO_REPORT_DB=$(2) ECO_REPORT_SDC=$(CURDIR)/constraints/$(1).sdc \
+    ECO_REPORT_FILE=$(ECO_REPORTS)/$(3)_$(1).rpt $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+    RUN_LOG_NAME_STEM=6_eco_report_$(3)_$(1) > /dev/null || { tail -n 20 $(ECO_LOGS)/6_eco_report_$(3)_$(1).log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/eco.stamp
+
+$(ECO_RESULTS)/eco.stamp: $(ECO_INPUTS)
+	cat $(ECO_INPUTS) | sha1sum > $(BUILD_DIR)/eco_inputs.sha1
+	if cmp -s $(BUILD_DIR)/eco_inputs.sha1 $(ECO_RESULTS)/eco_inputs.sha1; then \
+	    echo "eco: inputs unchanged, the ECO of $$(date -r $(ECO_RESULTS)/eco_inputs.sha1) stands"; \
+	else \
+	    rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS); \
+	    env ECO_BASE=$(FLOW_RESULTS) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+	        || { tail -n 30 $(ECO_LOGS)/6_0_eco.log; exit 1; }; \
+	    test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc \
+	        || { echo "eco: no 6_1_fill.odb and .sdc written"; exit 1; }; \
+	    $(ECO_FLOW) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 \
+	        || { tail -n 30 $(ECO_LOGS)/6_eco_finish.log; exit 1; }; \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	    for mode in $(ECO_MODES); do \
+	        $(call eco_report,$$mode,$(FLOW_RESULTS)/6_final.odb,before); \
+	        $(call eco_report,$$mode,$(ECO_RESULTS)/6_final.odb,after); \
+	    done; \
+	    cp $(BUILD_DIR)/eco_inputs.sha1 $(ECO_RESULTS)/eco_inputs.sha1; \
+	fi
+	grep -hE 'FLW-101[0134]' $(ECO_LOGS)/6_0_eco.log
+	for mode in $(ECO_MODES); do head -q -n 2 $(ECO_REPORTS)/before_$$mode.rpt $(ECO_REPORTS)/after_$$mode.rpt; done
+	touch $@
 
 # Supply sources for the IR drop analysis lie where the chip's TopMetal2 rails,
 # one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.

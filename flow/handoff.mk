@@ -66,7 +66,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/abstract_lef.tcl
 # logs.
 # $(call timing_view,MODE,CORNER,LIBS,SDC,LIBERTY,SPEF,SDC_RECORD,EXTRACT,FIGURES)
 timing_view = env VIEW_LIBS="$(3)" VIEW_DB=$(HANDOFF_DB) VIEW_SDC=$(4) VIEW_SDC_RECORD=$(7) VIEW_MODE=$(1) \
-    VIEW_CORNER=$(2) VIEW_RULES=$(RC_RULES) VIEW_SPEF=$(6) VIEW_EXTRACT=$(8) VIEW_LIBERTY=$(5) VIEW_FIGURES=$(9) \
+    VIEW_CORNER=$(2) VIEW_RULES=$(RC_RULES) VIEW_TECH_LEF=$(TECH_LEF) VIEW_SPEF=$(6) VIEW_EXTRACT=$(8) VIEW_LIBERTY=$(5) VIEW_FIGURES=$(9) \
     $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit flow/timing_view.tcl
 # the constraints that a view was written from, as the session read them
 no_driving_cell = if grep -l set_driving_cell $(1); then echo "a view was written with a driving cell"; exit 1; fi
@@ -78,7 +78,7 @@ handoff_model = $(call handoff_step,liberty_$(1)_$(2),$(call timing_view,$(1),$(
 	if grep -E '$(NAME_MISMATCH)' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log; then echo "abstract_$(1).sdc names what the design lacks"; exit 1; fi; \
 	$(call no_driving_cell,$(HANDOFF_LOGS)/abstract_$(1)_$(2).sdc)
 
-$(HANDOFF_DIR)/$(DESIGN)_func_%.lib: $(HANDOFF_DB) flow/timing_view.tcl constraints/abstract_func.sdc constraints/func.sdc \
+$(HANDOFF_DIR)/$(DESIGN)_func_%.lib: $(HANDOFF_DB) flow/timing_view.tcl flow/parasitics.tcl constraints/abstract_func.sdc constraints/func.sdc \
     constraints/interfaces.sdc
 	$(call handoff_model,func,$*,1)
 

@@ -10,11 +10,13 @@ set_propagated_clock [all_clocks]
 write_sdc $::env(VIEW_SDC_RECORD)
 
 # Parasitics of the routed layout are extracted once a corner, in its
-# functional session, and the shift session reads them.
+# functional session, with the corner's capacitance scale, and the shift
+# session reads them.
 if {$::env(VIEW_EXTRACT)} {
-    define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
-    extract_parasitics -ext_model_file $::env(VIEW_RULES)
-    write_spef $::env(VIEW_SPEF)
+    source [file join [file dirname [info script]] parasitics.tcl]
+    extract_nominal_spef $::env(VIEW_TECH_LEF) $::env(VIEW_RULES) $::env(VIEW_SPEF).nominal
+    scale_spef $::env(VIEW_SPEF).nominal $::env(VIEW_SPEF) [corner_scale $::env(VIEW_CORNER)]
+    file delete $::env(VIEW_SPEF).nominal
 }
 read_spef $::env(VIEW_SPEF)
 

@@ -1,0 +1,277 @@
+========================
+ECO on the routed layout
+========================
+
+Run ``eco-1``: the ECO stage of ``make final`` on the routed layout of
+``rebuild-2`` (RTL 9b3d65a). The stage repaired hold at the fast corner on
+parasitics extracted as sign-off extracts them, and took sign-off's worst hold
+from +0.030 ns to +0.101 ns in both modes, with setup unchanged at +1.295 ns.
+It added 43 cells, resized 23 and routed 131 nets again, in 13 s on 8 threads.
+The whole ECO target, with the flow's report stage, the GDS and the timing of
+both modes before and after, took about a minute.
+
+The stage
+=========
+
+``flow/eco.tcl`` runs after the flow's finish stage in a flow variant of its
+own (``eco``). It reads the base variant's ``6_final.odb`` and extracts it with
+the platform's extraction rules, the technology LEF's via resistance and the
+capacitance at 1.12 times nominal for the slow corner and 0.88 for the fast
+one, each read for its own corner. These are the parasitics that sign-off
+times, and the stage's own figures came within 2 ps of sign-off's hold at
+the fast corner and 8 ps of its setup at the slow corner, before and after
+the repair. Sign-off's SPEF itself was not used, since sign-off reads the final
+layout that the ECO writes.
+
+The constraints are the flow's own, with scan_en and test_mode free, so one
+session holds the hold paths of both modes. Anything that misses or lies
+inside the flow's margins (hold 0.1 ns, setup 0) is repaired, hold at the fast
+corner first, then setup, slew and capacitance. The repair moves no cell that
+it leaves unchanged and rebuilds no logic. The unchanged cells are locked while the new and resized ones are
+legalized, the nets whose pins changed or moved lose their wires and are
+routed again incrementally, and fill and the supply connections follow. A
+round ends with a new extraction, and rounds go on while anything lies inside
+the margins, up to three. The result is written as ``6_1_fill.odb`` and
+``6_1_fill.sdc`` of the ``eco`` variant, and the flow's own report and GDS
+steps make its ``6_final`` files, which ``make final`` copies to
+``build/region_stabilizer/final/``. With nothing inside the margins the stage
+copies the base database and constraints unchanged and says so in its log,
+and the ``eco`` files then equal the base ones. It runs again only when the
+content of its inputs changes: the base database and constraints, the SDC
+files, the flow's settings and the scripts that it sources.
+
+.. list-table:: Files of the ``eco`` variant
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``results/.../eco/6_0_eco_place_N.odb``
+     - round N after legalization, before routing
+   * - ``results/.../eco/6_0_eco_route_N.odb``
+     - round N routed and filled
+   * - ``results/.../eco/6_1_fill.odb``, ``6_final.*``
+     - the ECO's layout and the flow's final files made from it
+   * - ``reports/.../eco/before_MODE.rpt``, ``after_MODE.rpt``
+     - worst slacks, the 20 worst hold paths at the fast corner and the 10
+       worst setup paths at the slow corner, for func and shift
+   * - ``logs/.../eco/6_0_eco.log``
+     - the repair, with one line for each round
+
+The cause of the hold gap
+=========================
+
+Sign-off read +0.030 ns of hold at the fast corner where the flow's repair on
+the global routes had left 0.1 ns. The 20 worst hold paths of both modes at
+that corner were all port registers, from the vector stream's data inputs into
+the vector buffer's slots:
+
+::
+
+   slack min hold  0.030407  u_vector_buffer.gen_slot[14].vector_q[1]$_DFF_P_/D  s_vec_tdata[1]
+   slack min hold  0.035487  u_vector_buffer.gen_slot[12].vector_q[4]$_DFF_P_/D  s_vec_tdata[4]
+   slack min hold  0.041962  u_vector_buffer.gen_slot[19].vector_q[3]$_DFF_P_/D  s_vec_tdata[3]
+
+The other classes follow at some distance. The two modes gave the same
+figures, except that the shift mode has no reset release check, because
+test_mode takes the resets past their synchronizers and the reset ports have
+no hold check.
+
+.. list-table:: Worst hold slack by class, fast corner, sign-off (ns)
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - class
+     - worst path before
+     - rebuild-2
+     - eco-1
+   * - port registers
+     - s_vec_tdata[1] into a vector slot
+     - +0.030
+     - +0.101
+   * - scan shift
+     - a vector slot into the next one's scan input
+     - +0.072
+     - +0.103
+   * - register paths into the shifter
+     - mask delay line into the mask element
+     - +0.089
+     - +0.103
+   * - configuration handshake
+     - received set into the applied set
+     - +0.098
+     - +0.105
+   * - SRAM data inputs
+     - packer into A_DIN of pair 1
+     - +0.114
+     - +0.114
+   * - output ports
+     - prdata
+     - +0.141
+     - +0.141
+   * - reset release (func)
+     - APB reset synchronizer into the label registers
+     - +0.404
+     - +0.404
+
+The worst of them, in sign-off's fast-corner report:
+
+::
+
+                              0.0000    0.8578 v input external delay
+     1   81.4965    0.0538    0.0412    0.8990 v s_vec_tdata[1] (in)
+     4   16.4839    0.0266    0.0685    0.9675 v input6617/X (sg13g2_buf_2)
+                    0.0267    0.0007    0.9683 v u_vector_buffer.gen_slot[14].vector_q[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+The pin s_vec_tdata[1] lies on the west edge at (0, 997) um and its input
+buffer beside the slots at (548, 877) um, 669 um of Metal3 and Metal4 away.
+The same path was timed on each kind of parasitics in turn, with the
+constraints read afresh on each:
+
+.. list-table:: Worst hold path at the fast corner, func mode (ns)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - parasitics
+     - reference clock
+     - port to D
+     - capture clock
+     - hold time
+     - slack
+   * - global routes, the platform's wire RC (the flow's repair)
+     - 0.9596
+     - 0.1724
+     - 1.0754
+     - 0.0967
+     - +0.1032
+   * - extracted, nominal, one SPEF for both corners (the flow's final report)
+     - 0.8344
+     - 0.1160
+     - 0.9537
+     - 0.0961
+     - +0.0428
+   * - extracted, 0.88 of nominal capacitance at the fast corner
+     - 0.8101
+     - 0.1079
+     - 0.9261
+     - 0.0960
+     - +0.0378
+   * - the same, with the LEF's via resistance (the ECO)
+     - 0.8607
+     - 0.1090
+     - 0.9872
+     - 0.0960
+     - +0.0284
+   * - sign-off
+     - 0.8578
+     - 0.1105
+     - 0.9838
+     - 0.0959
+     - +0.0304
+
+Most of the 73 ps came from the port net. The platform's wire RC gives
+Metal3 1.54 ohm/um, three times the kit's 0.103 ohm per square at the 0.2 um
+width, and 1.8e-4 pF/um. On the global routes the net had 0.120 pF and 50 ps
+of wire delay, so the input buffer saw a 0.122 ns slew and took 88 ps.
+Extracted at the fast corner it has 0.078 pF and 10 ps, with a 0.057 ns slew
+and 68 ps in the buffer. The hold repair therefore met 0.1 ns on a port path
+63 ps slower than the one that was built. The clock latencies fell by about
+0.12 ns on both sides and changed the difference by only 3.5 ps. The fast
+corner's lower capacitance, which the flow's final report leaves out by
+reading one SPEF for both corners, took 5 ps more. The database holds 2 ohm
+for each via cut, a tenth of the technology LEF's 20 ohm, which the
+platform's RC script set for its estimates. With the LEF's value the gated
+clock branch of the slots grew 10.5 ps slower than the reference register's,
+and took 9 ps more. The derates are 5% in both, from the same constraints.
+
+Fix and result
+==============
+
+The ECO repairs hold on those extracted parasitics with the flow's own margin
+of 0.1 ns. It found 108 endpoints under the margin at the fast corner, the
+stream and APB port registers, scan shift paths and a few handshake registers,
+and met them with 37 sg13g2_buf_1 and 6 sg13g2_dlygate4sd1_1 cells, 21 delay
+cells made larger and 2 buffers made delay cells. Placed, the repair read
++0.1005 ns at the fast corner. Routed and extracted, the first round left one
+mask input (s_mask_tdata[2]) at +0.087 ns, 14 ps under its placed estimate,
+and a second round resized one cell:
+
+::
+
+   [INFO FLW-1010] Routed layout: hold 0.0284 ns fast, 0.1773 ns slow; setup 1.2871 ns slow, 3.6198 ns fast; 0 slew or capacitance misses.
+   [INFO FLW-1013] Round 1: 43 cells added, 75 changed or moved, 129 nets to route again.
+   [INFO FLW-1010] Round 1 routed: hold 0.0865 ns fast, 0.2957 ns slow; setup 1.2871 ns slow, 3.6198 ns fast; 0 slew or capacitance misses.
+   [INFO FLW-1013] Round 2: 0 cells added, 1 changed or moved, 2 nets to route again.
+   [INFO FLW-1010] Round 2 routed: hold 0.1005 ns fast, 0.2957 ns slow; setup 1.2871 ns slow, 3.6198 ns fast; 0 slew or capacitance misses.
+
+A cell that only changed its connections loses the wires of those pins
+alone, so no clock net was routed again. The detailed router ended both
+rounds without violations, and cured 8 antenna violations on the rerouted
+nets with 9 jumpers. Sign-off's slack and electrical checks then passed on
+the ECO's layout:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 127 s
+   PASS  slack        39 of 39 items passed, 127 s
+   figures: period_ns=9.708 setup_slack_ns=1.295 hold_slack_ns=0.10075
+
+.. list-table:: Sign-off figures before and after
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - rebuild-2
+     - eco-1
+   * - hold, fast corner, func and shift
+     - +0.030 ns
+     - +0.101 ns
+   * - hold, typical corner
+     - +0.089 ns
+     - +0.173 ns
+   * - hold, slow corner
+     - +0.181 ns
+     - +0.296 ns
+   * - setup, slow corner, func
+     - +1.295 ns
+     - +1.295 ns
+   * - setup, slow corner, shift
+     - +18.791 ns
+     - +18.791 ns
+   * - fast-corner hold endpoints under 0.1 ns
+     - 103
+     - 0
+   * - slew, capacitance, fanout
+     - pass
+     - pass
+   * - placed cells without fill
+     - 31,776
+     - 31,819
+   * - standard cell area without fill
+     - 606,768 um2
+     - 607,140 um2
+   * - signal wire (router)
+     - 2,524,964 um
+     - 2,525,298 um
+
+The worst hold path is now the mask input s_mask_tdata[13] at +0.101 ns, and
+the 20 worst of both modes are port registers (9), scan shift (7), register
+paths into the shifter (2) and the configuration handshake (2). The SRAM data
+inputs start at +0.114 ns.
+
+What was checked and what was not
+=================================
+
+``make equiv-final`` proved the ECO's routed netlist equal to the placed one,
+and that equal to the RTL, with scan_en and test_mode at 0. The stage was run
+once more on its own result, found nothing inside the margins and left the
+layout unchanged. The DEF, netlist, SDC, SPEF and database that the flow's
+report step then wrote were equal to the first ones, and the GDS differed
+only in its time stamps.
+
+Only sign-off's slack and electrical checks ran on the ECO's layout. Its DRC,
+LVS, antenna, routing, clock, port skew and IR drop checks did not, nor the
+project's clock-tree and scan shift checks. The ECO reroutes no clock net,
+but those checks are left to the next whole sign-off run. The incremental
+global route stored no congestion markers of its own, and its report only
+repeats the base layout's single overflowed edge.
