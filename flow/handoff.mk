@@ -26,7 +26,7 @@ HANDOFF_LIBS_fast_1p32V_m40C := $(FAST_LIB_FILES)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).lef \
     $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
-    $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_DIR)/clock_insertion.rst
+    $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/lef.check $(HANDOFF_NAMES:%=$(HANDOFF_LOGS)/liberty_%.check) \
     $(HANDOFF_NAMES:%=$(HANDOFF_LOGS)/netlist_%.check)
 
@@ -53,6 +53,10 @@ handoff_step = mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS); \
 $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN).%: $(FINAL_DIR)/$(DESIGN).% $(HANDOFF_DB)
 	cmp -s $< $(FINAL_RESULTS)/6_final.$* || { echo "$< is not the flow's final $*: run make final"; exit 1; }
 	$(call handoff_step,copy_$*,cp $< $@,$@)
+
+# scan chain order, from scan_in to scan_out, as stitched after placement
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(FLOW_RESULTS)/scan_chains.txt
+	$(call handoff_step,copy_scan_chains,cp $< $@,$@)
 
 # LEF abstract, with the antenna figures of the cells' pins that each port reaches
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/abstract_lef.tcl
