@@ -142,8 +142,11 @@ power-sources: $(FINAL_RESULTS)/6_final.odb flow/power_sources.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= slack,electrical
+# A release run compares its figures with runs/signoff.csv instead of
+# renewing it: make signoff SIGNOFF_RUN_FLAGS=--release
+SIGNOFF_RUN_FLAGS ?= --record
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out $(BUILD_DIR)/signoff
 
 signoff-only: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \
