@@ -7,7 +7,7 @@ outline is an L of 3,646.40 x 1,823.06 um whose northeast corner of
 1,458.72 x 910.98 um belongs to the sensor receiver and holds no shape of the
 block. Signals route on Metal1 to Metal5, the supply straps are on TopMetal1,
 and TopMetal2 is left entirely to the chip. The figures below come from the
-run ``route-2`` of the run records.
+run ``eco-1`` of the run records, the routed layout after its ECO stage.
 
 
 Supply
@@ -74,10 +74,11 @@ Clocks and resets
      - APB registers and the pclk side of the crossings
 
 clk and pclk are asynchronous. In scan shift both run at 25 MHz. The mean
-clock arrival at the registers, at the slow corner, is 2.12 ns on clk and
-1.10 ns on pclk (0.90 ns and 0.46 ns at the fast corner). The port budgets below count from that mean,
-so the chip must balance its own registers at a port to the block's
-registers, not to the clock pin.
+clock arrival at the registers, at the slow corner, is 2.13 ns on clk and
+1.11 ns on pclk (0.91 ns and 0.47 ns at the fast corner). The port budgets
+below count from that mean, so the chip must balance its own registers at a
+port to the block's registers, not to the clock pin. The insertion delays
+are given under Clock insertion delay.
 
 rst_n resets the clk domain and presetn the pclk domain. Each is asserted
 asynchronously and released through a two-stage synchronizer on its own
@@ -167,11 +168,13 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the final layout to
-build/region_stabilizer/handoff and checks each of them.
+build/region_stabilizer/handoff and checks each of them. ``make
+handoff-faults`` runs the same checks on broken copies of the views, each of
+which must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - view
      - file
@@ -179,31 +182,202 @@ build/region_stabilizer/handoff and checks each of them.
      - region_stabilizer.gds
    * - abstract
      - region_stabilizer.lef
-   * - timing models
-     - region_stabilizer_slow_1p08V_125C.lib, region_stabilizer_typ_1p20V_25C.lib,
-       region_stabilizer_fast_1p32V_m40C.lib
+   * - timing models, per mode and corner
+     - region_stabilizer_MODE_CORNER.lib, MODE func or shift, CORNER
+       slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
    * - parasitics
      - region_stabilizer_slow_1p08V_125C.spef, region_stabilizer_fast_1p32V_m40C.spef
    * - netlist
      - region_stabilizer.v
-   * - constraints
-     - func.sdc and shift.sdc, with interfaces.sdc
+   * - constraints, per mode and corner
+     - MODE_CORNER.sdc
+   * - scan chain order
+     - region_stabilizer_scan_chains.txt
+   * - clock insertion delays
+     - clock_insertion.rst
 
-The abstract blocks every layer up to TopMetal1 over the bounding box, the
-notch included, and leaves TopMetal2 open. Its OVERLAP layer holds the L as
-two rectangles, so the sensor receiver can be placed in the notch. Each timing
-model is written in a session with only its corner's libraries, from
-constraints without the driving cell. ``make final`` also copies the DEF,
-written from the final database before parasitic extraction, to
-build/region_stabilizer/final. The supply sources of the IR drop analysis are
-in signoff/region_stabilizer.sources.toml, written by ``make power-sources``.
+.. list-table:: Checks that make handoff runs
+   :header-rows: 1
+   :widths: 24 76
 
-The timing models carry the block's 5% derates in their arcs, so the chip must
-not derate the block's cell again. Their hold arcs include the block's clock
-insertion delay (about 2.1 ns on clk at the slow corner), so an input that
-changes right at the chip's clock edge fails hold at the block by about that
-much, and the chip's tree must deliver its launching clock late enough. Shift
-mode is not modelled. The constraints source the sign-off helper that gives
-the mean clock arrival at the registers, so reading them needs that helper
-(sign-off's sdc.tcl) or a replacement of at_mean_arrival by the arrival that
-this document gives.
+   * - view
+     - check
+   * - LEF
+     - every netlist port is a pin and every pin a port, every signal pin has
+       its antenna figures, the supply pins are on TopMetal1, OVERLAP holds
+       the L, and no obstruction or pin shape lies in the notch or on
+       TopMetal2
+   * - timing models
+     - each model has every port, OpenSTA reads it without a warning, its
+       clock to output agrees with the block's own timing on the routed
+       netlist and SPEF within 5 ps, its stated insertion delays equal the
+       measured ones, and clock to output falls from the slow model to the
+       fast one
+   * - netlist, SPEF and SDC
+     - the routed netlist reads with each standalone SDC and the SPEF of its
+       corner, every net is annotated, no constraint names a missing object,
+       and no SDC sources another file or a helper
+
+The abstract draws its obstructions on every layer up to TopMetal1 over the L
+alone, as two rectangles, and leaves the notch and TopMetal2 free. OVERLAP
+holds the same two rectangles, so the sensor receiver can be placed in the
+notch. ``make final`` also copies the DEF, written from the final database
+before parasitic extraction, to build/region_stabilizer/final. The supply
+sources of the IR drop analysis are in signoff/region_stabilizer.sources.toml,
+written by ``make power-sources``.
+
+
+Timing the block at the chip
+============================
+
+The block can be timed flat at the chip, or through its timing models.
+
+Flat timing reads the routed netlist region_stabilizer.v with the chip's
+netlist, the block's SPEF of the same corner with ``read_spef -path`` on the
+block's instance, and the standalone constraints of the mode and corner
+(MODE_CORNER.sdc). The typical corner has no SPEF of its own in the hand-off,
+and the slow one serves there. The SPEFs are extracted with the kit's rules,
+the technology LEF's via resistance and the capacitance at 1.12 of nominal at
+the slow corner and 0.88 at the fast one, as sign-off extracts them.
+
+The standalone constraints are the block's func.sdc and shift.sdc with every
+sourced file inlined and the periods written as numbers. Port delays count
+from the mean clock arrival at the block's registers, which is written into
+each file as a number for its corner (``clk_arrival``, ``pclk_arrival``). The
+block's own sign-off times each input from the late arrival of one reference
+register for setup and from its early arrival for hold, so on input paths it
+is about 0.1 ns more pessimistic than these files. Outputs agree within 4 ps.
+
+The timing models carry the block's 5% derates in their arcs, so the chip
+must not derate the block's cells again. Their hold arcs include the block's
+clock insertion delay, so an input that changes right at the chip's clock
+edge fails hold at the block by about that much, and the chip's tree must
+deliver its launching clock late enough. The models leave out the block's
+clk to pclk bounds (set_max_delay -through), because write_timing_model drops
+exceptions with -through or -to, and their min and max clock tree path arcs
+carry no derates, while the insertion delays below do.
+
+
+Clock insertion delay
+=====================
+
+The insertion delay is the rising-edge latency from the clock port to the
+earliest and the latest register or SRAM clock pin, with the block's 5%
+derates and an ideal edge at the port. The earliest sink on clk is an SRAM,
+which is clocked ahead of the registers. Each timing model states the figures
+of its corner as the clock pins' attributes clock_insertion_delay_min and
+clock_insertion_delay_max, and ``make handoff`` writes them to
+clock_insertion.rst. Both modes give the same figures.
+
+.. list-table:: Clock insertion delay and mean arrival at the registers (ns), run eco-1
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - corner
+     - clock
+     - earliest sink
+     - latest sink
+     - mean arrival
+     - port budgets count from
+   * - slow_1p08V_125C
+     - clk
+     - 1.414
+     - 3.262
+     - 2.129
+     - mean arrival
+   * - slow_1p08V_125C
+     - pclk
+     - 0.979
+     - 1.131
+     - 1.109
+     - mean arrival
+   * - typ_1p20V_25C
+     - clk
+     - 0.876
+     - 2.040
+     - 1.347
+     - mean arrival
+   * - typ_1p20V_25C
+     - pclk
+     - 0.617
+     - 0.716
+     - 0.697
+     - mean arrival
+   * - fast_1p32V_m40C
+     - clk
+     - 0.581
+     - 1.334
+     - 0.906
+     - mean arrival
+   * - fast_1p32V_m40C
+     - pclk
+     - 0.410
+     - 0.485
+     - 0.465
+     - mean arrival
+
+The chip balances its registers at the block's ports to the mean arrival,
+not to the earliest or latest sink.
+
+
+Antenna figures
+===============
+
+Every signal pin of the abstract carries ANTENNAGATEAREA, the gate area of
+the cell pins that its net reaches inside the block, summed from the cells'
+and the SRAM's LEF. Outputs carry ANTENNADIFFAREA, the diffusion area of their
+driver, and the inputs that end on an antenna diode carry its diffusion area
+too. The diode cell sg13g2_antennanp counts as diffusion only.
+
+.. list-table:: Antenna figures of the abstract, run eco-1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - largest gate area on an input (scan_en)
+     - 0.9672 um2
+   * - gate area over all inputs
+     - 25.93 um2
+   * - diffusion area of each output
+     - 0.7086 um2
+   * - inputs that reach no gate (paddr[1:0], pwdata[31:16])
+     - ANTENNAGATEAREA 0
+
+The chip's router must keep the antenna ratio of the wire that it attaches to
+each input within the kit's rule against that gate area.
+
+
+Scan chains
+===========
+
+Every flip-flop is on one of eight chains, stitched by location after the
+first global placement. Each chain runs from scan_in[N] to scan_out[N] and
+shifts on the rising edge of its clock with scan_en at 1 and test_mode at 1.
+region_stabilizer_scan_chains.txt lists each chain's flip-flops in shift
+order, from scan_in to scan_out.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - flip-flops
+     - ports
+   * - 0 to 5
+     - clk
+     - 681 each
+     - scan_in[0:5], scan_out[0:5]
+   * - 6
+     - clk
+     - 680
+     - scan_in[6], scan_out[6]
+   * - 7
+     - pclk
+     - 895
+     - scan_in[7], scan_out[7]
+
+Shift runs at 25 MHz on both clocks, with the port budgets of 40% of the
+40 ns period given under Port timing. No chain ends on a synchronizer's first
+stage.

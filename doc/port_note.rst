@@ -146,6 +146,14 @@ with the interfaces in ``constraints/interfaces.sdc``. The reference uses
    * - clk to pclk and pclk to clk
      - one period of the capturing clock, no hold check
      - 20 ns and 12.5 ns, no hold check
+   * - timing-model constraints
+     - ``constraints/abstract_func.sdc`` and ``abstract_shift.sdc``, the
+       modes' constraints without the driving cell
+     - none, since the reference has no layout
+   * - hand-off constraints
+     - one standalone file per mode and corner, with the mean clock arrival
+       as a number, written by ``make handoff``
+     - none
 
 The port delays stay in nanoseconds because they come from the distances to
 the neighbouring blocks, not from the clock.
@@ -159,7 +167,7 @@ the wire estimate, with every register of the source kept and none stored as
 its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
 ``build/sky130/area.rpt``.
 
-.. list-table:: Cells and area after synthesis
+.. list-table:: Cells and area after synthesis, and IHP after routing
    :header-rows: 1
    :widths: 16 10 12 12 14 10 14 12
 
@@ -187,6 +195,19 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - 8
      - 2,111,569.2
      - ``make synth``, RTL of commit 9b3d65a
+   * - IHP SG13G2, routed
+     - 9.708 ns
+     - 31,819
+     - 5,661
+     - 607,140
+     - 8
+     - 2,111,569.2
+     - ``make final`` with its ECO stage, run eco-1
+
+The routed IHP block counts its placed standard cells without fill and tap
+cells, after scan insertion, the clock trees, timing repair and the ECO's hold
+cells. Scan flip-flops, the trees and repair account for the growth from
+synthesis. The reference has no layout, so it has no routed figures.
 
 The reference has one more register in each ``map_sram`` (the half select),
 eight in all. Its macro area is over four times IHP's, because four sky130
