@@ -147,3 +147,13 @@ next run compares with.
      - 0
      - 606,768
      - signoff_rebuild
+   * - eco-1
+     - 9b3d65a
+     - ECO on the routed layout, sign-off layout checks pass
+     - +1.295
+     - 0
+     - +0.101
+     - 1 on 1 edge
+     - 0
+     - 607,140
+     - eco, worst_paths

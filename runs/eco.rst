@@ -269,9 +269,23 @@ layout unchanged. The DEF, netlist, SDC, SPEF and database that the flow's
 report step then wrote were equal to the first ones, and the GDS differed
 only in its time stamps.
 
-Only sign-off's slack and electrical checks ran on the ECO's layout. Its DRC,
-LVS, antenna, routing, clock, port skew and IR drop checks did not, nor the
-project's clock-tree and scan shift checks. The ECO reroutes no clock net,
-but those checks are left to the next whole sign-off run. The incremental
+A second sign-off run on the ECO's layout took every layout check: size,
+structure, equivalence, rtl, crossings, placement, macros, grid, routing,
+antenna, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constrained and exceptions all passed. It left out the
+function checks, so its goals check failed for want of the bench's update
+cycles, which only the bench measures:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1177 s
+   PASS  lvs          10 of 10 items passed, 1256 s
+   ERROR goals        2 of 3 items passed, 0 s
+           error bench_update_cycles: this run measured no figure bench_update_cycles; ...
+   figures: ... cell_area_um2=6.0714e+05 wire_length_um=2.5253e+06 power_mw=30.616 period_ns=9.708 setup_slack_ns=1.295 hold_slack_ns=0.10075
+
+IR drop stayed at 0.044% (0.533 mV) and power at 30.6 mW. The project's
+clock-tree and scan shift checks were not run on this layout here; they run
+in the next whole ``make signoff``. The incremental
 global route stored no congestion markers of its own, and its report only
 repeats the base layout's single overflowed edge.
