@@ -11,7 +11,13 @@ module region_stabilizer_tb;
 
   // a configuration transfer ends within 8 cycles of each clock, metastable stages included
   localparam int TRANSFER_PCLK_CYCLES = 8;
-  localparam int TRANSFER_CLK_CYCLES = 16;
+
+  // a configuration transfer takes 160 ns from its COMMIT and a status transfer repeats every 165 ns here,
+  // so resets 0 to 19 clk cycles after a COMMIT fall in every cycle of both
+  localparam int RESET_OFFSETS = 20;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real PCLK_START = 3.3;
 
   // inputs change 1 ns after the clock edge, because at the edge itself they would race with the flops behind
   // the block's clock gates, whose clock rises a delta later
@@ -128,8 +134,8 @@ module region_stabilizer_tb;
 
   // pclk, offset from clk
   initial begin
-    #3.3;
-    forever #10.0 pclk = ~pclk;
+    #(PCLK_START);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
   string test_name = "workload";
@@ -309,13 +315,14 @@ module region_stabilizer_tb;
   end
 
   // readout sink
-  bit [63:0] expected_words [SLOTS][2][MAP_WORDS];
+  bit [63:0] expected_words [SLOTS][3][MAP_WORDS];
   int expected_candidates [SLOTS];
+  int expected_forbidden [SLOTS];
   int expected_frame [SLOTS];
   int expected_head = 0;
   int expected_count = 0;
   int readout_word = 0;
-  bit [1:0] readout_alive = 2'b11;
+  bit [2:0] readout_alive = 3'b111;
   int readout_reference = 0;
   int readout_errors = 0;
   int maps_read = 0;
@@ -356,16 +363,16 @@ module region_stabilizer_tb;
       fail($sformatf("m_map_tlast %b on word %0d of frame %0d", last, readout_word, expected_frame[slot]));
     if (readout_word == 0) begin
       readout_first_cycle.push_back(cycle);
-      readout_alive = (expected_candidates[slot] == 2) ? 2'b11 : 2'b01;
+      readout_alive = 3'((1 << expected_candidates[slot]) - 1);
       readout_reference = 0;
     end
-    if (readout_alive != 2'b00) begin
+    if (readout_alive != 3'b000) begin
       for (int c = 0; c < expected_candidates[slot]; c++) begin
         if (readout_alive[c] && data != expected_words[slot][c][readout_word]) readout_alive[c] = 1'b0;
         if (readout_alive[c]) readout_reference = c;
       end
     end
-    if (readout_alive == 2'b00 && data != expected_words[slot][readout_reference][readout_word]) begin
+    if (readout_alive == 3'b000 && data != expected_words[slot][readout_reference][readout_word]) begin
       readout_errors++;
       if (readout_errors <= 8) report_word(slot, readout_reference, data);
       if (readout_errors == 8) fail($sformatf("frame %0d read out with mismatching words", expected_frame[slot]));
@@ -374,14 +381,16 @@ module region_stabilizer_tb;
     if (readout_word == MAP_WORDS) begin
       if (readout_errors != 0)
         fail($sformatf("frame %0d read out with %0d mismatching words", expected_frame[slot], readout_errors));
-      chosen = readout_alive[0] ? 0 : 1;
+      chosen = readout_alive[0] ? 0 : (readout_alive[1] ? 1 : 2);
+      if (chosen == expected_forbidden[slot])
+        fail($sformatf("frame %0d matched only candidate %0d, which the specification rules out", expected_frame[slot], chosen));
       readout_candidate.push_back(chosen);
       readout_end_cycle.push_back(cycle);
       maps_read++;
       expected_head = (expected_head + 1) % SLOTS;
       expected_count--;
       readout_word = 0;
-      readout_alive = 2'b11;
+      readout_alive = 3'b111;
       readout_reference = 0;
     end
   endtask
@@ -409,11 +418,18 @@ module region_stabilizer_tb;
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit aligned,
                             output bit [31:0] read_data, output bit error, output int waits);
     if (!aligned) @(posedge pclk);
-    psel <= #DRIVE_DELAY 1'b1;
-    penable <= #DRIVE_DELAY 1'b0;
-    pwrite <= #DRIVE_DELAY write;
-    paddr <= #DRIVE_DELAY address;
-    pwdata <= #DRIVE_DELAY write ? data : step_random(apb_idle_state);
+    #(DRIVE_DELAY);
+    apb_access_now(write, address, data, read_data, error, waits);
+  endtask
+
+  // an access whose setup phase starts at this instant
+  task automatic apb_access_now(input bit write, input bit [11:0] address, input bit [31:0] data,
+                                output bit [31:0] read_data, output bit error, output int waits);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= write ? data : step_random(apb_idle_state);
     @(posedge pclk);
     penable <= #DRIVE_DELAY 1'b1;
     waits = 0;
@@ -555,7 +571,7 @@ module region_stabilizer_tb;
   // frame-level state of the block
   map_t front_map;
   map_t result_map;
-  map_t candidate_maps [2];
+  map_t candidate_maps [3];
   case_count_t fusion_counts;
   int maps_expected = 0;
   int mask_gap_percent = 0;
@@ -568,15 +584,15 @@ module region_stabilizer_tb;
   vector_frame_t vector_store [STORE];
   mask_frame_t mask_store [STORE];
 
-  task automatic push_expected(input int candidates, input int frame);
+  task automatic push_expected(input int candidates, input int frame, input int forbidden = -1);
     int slot;
     if (expected_count == SLOTS) fail("bench: too many maps awaiting readout");
     slot = (expected_head + expected_count) % SLOTS;
     for (int i = 0; i < MAP_WORDS; i++) begin
-      expected_words[slot][0][i] = candidate_maps[0][i];
-      expected_words[slot][1][i] = candidate_maps[1][i];
+      for (int c = 0; c < 3; c++) expected_words[slot][c][i] = candidate_maps[c][i];
     end
     expected_candidates[slot] = candidates;
+    expected_forbidden[slot] = forbidden;
     expected_frame[slot] = frame;
     expected_count++;
     maps_expected++;
@@ -584,8 +600,7 @@ module region_stabilizer_tb;
 
   task automatic expect_frame(input int index, input int frame);
     warp_fuse_map_counted(front_map, vector_store[index], mask_store[index], core_set, result_map, fusion_counts);
-    candidate_maps[0] = result_map;
-    candidate_maps[1] = result_map;
+    foreach (candidate_maps[c]) candidate_maps[c] = result_map;
     push_expected(1, frame);
     front_map = result_map;
   endtask
@@ -733,7 +748,7 @@ module region_stabilizer_tb;
   task automatic forget_core();
     expected_count = 0;
     readout_word = 0;
-    readout_alive = 2'b11;
+    readout_alive = 3'b111;
     readout_reference = 0;
     readout_errors = 0;
     last_offer_pending = 1'b0;
@@ -1418,60 +1433,236 @@ module region_stabilizer_tb;
     check_status(0, 0, 0, 0, 6);
   endtask
 
+  // resets at the specification's minimum, 4 cycles of each clock, which is 4 cycles of the slower one
+  function automatic real reset_minimum_ns();
+    return 4.0 * ((clk_period > PCLK_PERIOD) ? clk_period : PCLK_PERIOD);
+  endfunction
+
+  task automatic minimum_reset(input int kind);
+    if (kind != RESET_CORE) begin
+      presetn = 1'b0;
+      forget_registers();
+    end
+    if (kind != RESET_APB) begin
+      rst_n = 1'b0;
+      forget_core();
+    end
+    #(reset_minimum_ns());
+    if (kind != RESET_CORE) presetn = 1'b1;
+    if (kind != RESET_APB) rst_n = 1'b1;
+  endtask
+
+  // the reset is placed 1 ns after a clk edge, and moved off a pclk edge that falls on the same instant
+  task automatic step_to_reset(input int kind);
+    real phase;
+    #(DRIVE_DELAY);
+    phase = $realtime - PCLK_START - PCLK_PERIOD / 2.0;
+    phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+    if (kind != RESET_CORE && (phase < 0.05 || phase > PCLK_PERIOD - 0.05)) #0.5;
+  endtask
+
+  // an APB access whose setup phase is the cycle in which the reset ends, and the beats on offer at the next edge
+  task automatic access_after_reset(input int kind, input int choice);
+    bit [31:0] read_data;
+    bit [31:0] data;
+    bit error;
+    int waits;
+    int label;
+    int expected_waits;
+    label = stimulus_below(LABELS);
+    data = step_random(stimulus_state);
+    expected_waits = (kind == RESET_CORE) ? 0 : 2;
+    fork
+      begin
+        @(posedge clk);
+        if (!s_mask_tvalid || !s_vec_tvalid)
+          fail($sformatf("bench: no beat on offer in the first cycle after the reset (mask %b, vector %b)",
+                         s_mask_tvalid, s_vec_tvalid));
+      end
+      begin
+        case (choice % 4)
+          0: apb_access_now(1'b0, CONFIG_STATUS_ADDRESS, 32'h0, read_data, error, waits);
+          1: apb_access_now(1'b0, UPDATES_ADDRESS, 32'h0, read_data, error, waits);
+          2: apb_access_now(1'b0, LABEL_CFG_ADDRESS + 12'(4 * label), 32'h0, read_data, error, waits);
+          default: apb_access_now(1'b1, LABEL_CFG_ADDRESS + 12'(4 * label), data, read_data, error, waits);
+        endcase
+      end
+    join
+    if (error || waits != expected_waits)
+      fail($sformatf("access %0d in the first cycle after the reset: pslverr %b after %0d wait states, expected %0d",
+                     choice % 4, error, waits, expected_waits));
+    case (choice % 4)
+      0: if (kind != RESET_CORE && read_data != 32'h1)
+           fail($sformatf("CONFIG_STATUS in the first cycle after presetn reads %08h", read_data));
+      1: if (kind != RESET_CORE && read_data != 32'h0)
+           fail($sformatf("UPDATES in the first cycle after presetn reads %08h", read_data));
+      2: if (read_data != label_word(staging_set, label))
+           fail($sformatf("LABEL_CFG[%0d] in the first cycle after the reset reads %08h, expected %08h", label,
+                          read_data, label_word(staging_set, label)));
+      default: begin
+        staging_set.gain[label] = data[7:0];
+        staging_set.threshold[label] = data[15:8];
+      end
+    endcase
+  endtask
+
+  // the upstream engines end the frame that a core reset cut: the rest of the mask row and one more, and the
+  // rest of the vector row
+  task automatic cut_sources();
+    int rows;
+    int keep;
+    rows = 0;
+    keep = 0;
+    while (keep < mask_queue.size() && rows < 2) begin
+      if (mask_queue[keep].last) rows++;
+      keep++;
+    end
+    while (mask_queue.size() > keep) void'(mask_queue.pop_back());
+    keep = 0;
+    while (keep < vector_queue.size() && !vector_queue[keep].last) keep++;
+    while (vector_queue.size() > keep + 1) void'(vector_queue.pop_back());
+  endtask
+
+  // rst_n or both resets in mid-update, with a COMMIT in flight and the next frame behind the cut one
+  task automatic reset_in_update(input int kind, input int offset, inout int frame);
+    longint base;
+    int index;
+    wait_maps(maps_expected);
+    write_staging(distinct_config(committed_set), 0, LABELS - 1);
+    frame++;
+    index = frame % 2;
+    make_random(index, 40, LABELS);
+    queue_vectors(index, frame % 8, FAULT_NONE, -1, -1);
+    base = mask_taken;
+    queue_mask(index, frame % 8, 1'b0, FAULT_NONE, -1, -1);
+    wait_mask_taken(base + 2 * ROW_WORDS);
+    commit_staging();
+    repeat (offset) @(posedge clk);
+    step_to_reset(kind);
+    frame++;
+    index = frame % 2;
+    make_random(index, 40, LABELS);
+    fork
+      begin
+        minimum_reset(kind);
+        access_after_reset(kind, offset);
+      end
+      begin
+        step_off_edge();
+        cut_sources();
+        queue_vectors(index, frame % 8, FAULT_NONE, -1, -1);
+        queue_mask(index, frame % 8, 1'b1, FAULT_NONE, -1, -1);
+      end
+    join
+    expect_frame(index, frame);
+    wait_maps(maps_expected);
+    check_status(0, 0, 0, 0, 1);
+  endtask
+
+  // presetn alone while a map streams out, with a COMMIT in flight and an update that starts inside the reset, so
+  // that its map shows the set the core held: the previous one, or the committed one if it arrived whole
+  int presetn_offset = -1;
+  real presetn_time = 0.0;
+
+  task automatic reset_in_readout(input int offset, inout int frame, inout int updates);
+    string sets [3];
+    config_t previous;
+    config_t settings;
+    int index;
+    int chosen;
+    int reads;
+    longint release_cycle;
+    if (expected_count == 0) begin
+      frame++;
+      index = frame % 2;
+      make_random(index, 40, LABELS);
+      queue_vectors(index, frame % 8, FAULT_NONE, -1, -1);
+      expect_frame(index, frame);
+      queue_mask(index, frame % 8, 1'b1, FAULT_NONE, -1, -1);
+      updates++;
+    end
+
+    // the newest map is in readout, and its words show which candidate it is
+    while (expected_count > 1) @(posedge clk);
+    reads = maps_read;
+    while (maps_read == reads && (readout_word < 200 || !$onehot(readout_alive))) @(posedge clk);
+    if (maps_read != reads) fail("bench: the map ended its readout before presetn");
+    chosen = readout_alive[0] ? 0 : (readout_alive[1] ? 1 : 2);
+    if (presetn_offset >= 0) begin
+      sets = '{"previous", "committed", "default"};
+      $display("presetn %0d clk edges after the COMMIT, at %0.3f ns: the update started inside it used the %s set",
+               presetn_offset, presetn_time, sets[chosen]);
+      if (chosen == 2)
+        fail($sformatf("the update started inside presetn at %0.3f ns used the default set, which the core loaded in the reset, not the previous or the committed one",
+                       presetn_time));
+    end
+    for (int i = 0; i < MAP_WORDS; i++) front_map[i] = expected_words[expected_head][chosen][i];
+    check_status(0, 0, 0, 0, updates);
+
+    previous = distinct_config(core_set);
+    change_config(previous);
+    settings = distinct_config(previous);
+    write_staging(settings, 0, LABELS - 1);
+    frame++;
+    index = frame % 2;
+    make_random(index, 40, LABELS);
+    warp_fuse_map_counted(front_map, vector_store[index], mask_store[index], previous, candidate_maps[0],
+                          fusion_counts);
+    warp_fuse_map(front_map, vector_store[index], mask_store[index], settings, candidate_maps[1]);
+    warp_fuse_map(front_map, vector_store[index], mask_store[index], default_config(), candidate_maps[2]);
+    push_expected(3, frame, 2);
+    queue_mask(index, frame % 8, 1'b1, FAULT_NONE, -1, -1);
+    commit_staging();
+    repeat (offset) @(posedge clk);
+    step_to_reset(RESET_APB);
+    presetn_offset = offset;
+    presetn_time = $realtime;
+    fork
+      begin
+        minimum_reset(RESET_APB);
+        release_cycle = cycle;
+        access_after_reset(RESET_APB, offset);
+      end
+      begin
+        step_off_edge();
+        queue_vectors(index, frame % 8, FAULT_NONE, -1, -1);
+      end
+    join
+    wait_mask_starts();
+    if (mask_start_edge[mask_start_edge.size() - 1] >= release_cycle)
+      fail("bench: the update did not start inside presetn");
+    updates++;
+    core_set = default_config();
+  endtask
+
   task automatic run_resets();
     int frame;
-    int index;
     int updates;
-    int offsets;
-    config_t settings;
 
     // the block starts from whatever state it powered up in
     forget_registers();
     core_set = default_config();
     empty_map(front_map);
     repeat (5) @(posedge clk);
-    both_reset_pulse(4, 4);
+    step_to_reset(RESET_BOTH);
+    minimum_reset(RESET_BOTH);
+    $display("every reset is held for %0.3f ns", reset_minimum_ns());
     frame = 1;
     make_random(0, 40, LABELS);
     run_frame(0, frame);
-    updates = 1;
+    check_status(0, 0, 0, 0, 1);
 
-    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
-      offsets = (kind == RESET_CORE) ? TRANSFER_CLK_CYCLES : TRANSFER_PCLK_CYCLES;
-      for (int offset = 0; offset <= offsets; offset++) begin
-        settings = distinct_config(committed_set);
-        write_staging(settings, 0, LABELS - 1);
-        wait_maps(maps_expected);
-        commit_staging();
-        case (kind)
-          RESET_CORE: begin
-            repeat (offset) @(negedge clk);
-            core_reset_pulse(4);
-            updates = 0;
-          end
-          RESET_APB: begin
-            repeat (offset) @(negedge pclk);
-            apb_reset_pulse(4);
-          end
-          default: begin
-            repeat (offset) @(negedge pclk);
-            fork
-              apb_reset_pulse(4);
-              core_reset_pulse(4);
-            join
-            updates = 0;
-          end
-        endcase
-        repeat (8) @(posedge pclk);
-        if (kind != RESET_CORE) wait_config_settled();
-        frame++;
-        index = frame % 2;
-        make_random(index, 40, LABELS);
-        run_frame(index, frame % 8);
-        updates++;
-        check_status(0, 0, 0, 0, updates);
-      end
-    end
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) reset_in_update(RESET_CORE, offset, frame);
+
+    set_ready(1'b0, 90);
+    updates = 1;
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) reset_in_readout(offset, frame, updates);
+    wait_maps(maps_expected);
+    presetn_offset = -1;
+    set_ready(1'b0, 100);
+    check_status(0, 0, 0, 0, updates);
+
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) reset_in_update(RESET_BOTH, offset, frame);
   endtask
 
   task automatic run_registers();
