@@ -31,7 +31,10 @@ module config_transfer (
   logic         applied_clk;
 
   // pclk side: presetn release and a core reset both mark the committed set pending
-  assign take = pending_q & ~request_q & ~acknowledge_synced;
+
+  // The transfer register holds still while presetn is asserted, because the
+  // core can still load it on the request that the reset has just withdrawn.
+  assign take = presetn & pending_q & ~request_q & ~acknowledge_synced;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin

@@ -21,7 +21,10 @@ module status_transfer (
   logic        shown_clk;
 
   // clk side: a new snapshot as soon as the last one has crossed
-  assign take = ~request_q & ~acknowledge_synced;
+
+  // The snapshot holds still while rst_n is asserted, because the pclk side
+  // can still load it on the request that the reset has just withdrawn.
+  assign take = rst_n & ~request_q & ~acknowledge_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
