@@ -59,7 +59,10 @@ it. Bench runs are named by their plusargs. No target was relaxed.
      - A four-phase handshake on a transfer register that changes only while
        request and acknowledge are low. The core keeps its last complete set
        and, after a core reset, starts no update until a set has arrived.
-       Each reset lasts 4 cycles of both clocks.
+       Each reset lasts 4 cycles of both clocks. The transfer register and
+       the status snapshot also hold still while their own side's reset is
+       asserted, because the bench's resets run at the minimum length found
+       the copy in presetn reloading the register while the core loaded it.
      - +test=config_cdc, +test=resets
    * - R6
      - Where all four neighbours lay outside the map every score was 0, and

@@ -521,8 +521,8 @@ The committed set is marked pending by a COMMIT, by the release of presetn
 reset. The transfer is a four-phase handshake, each request and acknowledge
 passing a two-stage synchronizer:
 
-1. At a pclk edge where the set is pending, req = 0 and the synchronized
-   ack = 0, the committed set is copied into the transfer register, pending
+1. At a pclk edge where presetn is released, the set is pending, req = 0
+   and the synchronized ack = 0, the committed set is copied into the transfer register, pending
    is cleared and req rises. The transfer register has no reset and changes
    only here.
 2. At the first clk edge where the synchronized req = 1 and ack = 0, the
@@ -532,8 +532,11 @@ passing a two-stage synchronizer:
 4. At the first clk edge where the synchronized req = 0, ack falls.
 
 The transfer register changes only while req and the synchronized ack are both
-low, so the clk side never samples it while it changes, and a presetn in any
-cycle of a transfer cannot tear the set. The clk side keeps its last complete
+low and presetn is released, so the clk side never samples it while it
+changes. A presetn drops req at once, but the clk side can still load on the
+req that it has already synchronized, so the copy waits for the release, and
+a presetn in any cycle of a transfer cannot tear the set. The status snapshot
+is held the same way while rst_n is asserted. The clk side keeps its last complete
 set. A COMMIT during a transfer only marks the set pending again, and a new
 transfer follows the current one.
 
