@@ -795,7 +795,9 @@ formula. The RTL froze at commit 9b3d65a. The measured figures are 452,655 um2
 of standard cells after synthesis of RTL 9f4b037 (452,596 um2 at the frozen
 RTL, under 0.1% apart), 82,156 um2 that the scan flip-flops add, and
 2,111,569 um2 of macros, which at 52% give the frozen outline below. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. One has
+followed so far: the transfer registers' reset gating of commit 1347d3c, for
+the bench's resets run, which adds two gate inputs and keeps the outline.
 
 .. list-table:: Frozen outline
    :header-rows: 1
