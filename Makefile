@@ -48,7 +48,7 @@ FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 
 # Only a change in content restarts the flow: a netlist synthesized again
 # from unchanged RTL keeps every stage.
-FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/interfaces.sdc
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/interfaces.sdc flow/config.mk
 $(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
 	cat $(FLOW_INPUTS) | sha1sum > $(BUILD_DIR)/flow_inputs.sha1
 	if ! cmp -s $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; then \

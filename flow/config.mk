@@ -41,6 +41,12 @@ export IO_PLACER_V = Metal4
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# Repair keeps slew and load well inside the cells' limits: one routed
+# layout left a single a22oi_1 driving 0.19 pF at a 2.4 ns slew, 97% of the
+# library's limit, for 1.9 ns on a readout path.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channels.tcl
 
