@@ -110,10 +110,21 @@ module bank_pair (
   assign empty_selected = select_b_q ? empty_b : empty_a;
   assign word = (select_b_q ? capture_b_q : capture_a_q) & {64{~empty_selected}};
 
+`ifndef SYNTHESIS
+  // The access checks stay off until the first reset, because a run that starts from a random state
+  // can hold a fetch, a write and a read at once until a reset clears them.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // one access a macro a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({fetch_a, write_a, read_a}))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({fetch_a, write_a, read_a}))
     else $error("bank_pair: two accesses on macro a");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({fetch_b, write_b, read_b}))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({fetch_b, write_b, read_b}))
     else $error("bank_pair: two accesses on macro b");
+`endif
 
 endmodule

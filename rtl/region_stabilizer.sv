@@ -479,19 +479,30 @@ module region_stabilizer #(
     .status_valid_q (status_valid)
   );
 
+`ifndef SYNTHESIS
+  // The latency checks stay off until rst_n is first asserted, because a run that starts from a random state
+  // holds arbitrary beats and writes in the pipeline until a reset clears them.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // every accepted beat is written exactly LATENCY edges later, to the bank and address of its own position
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     write_valid |-> $past(beat_accept, LATENCY)
       && write_bank == $past({position_row[0], position_word[0]}, LATENCY)
       && write_address == $past(10'(position_row[6:1]) * 10'd20 + 10'(position_word[5:1]), LATENCY))
     else $error("region_stabilizer: write without a beat taken %0d edges before", LATENCY);
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!reset_seen)
     $past(beat_accept, LATENCY)
       && &{core_rst_n, $past(core_rst_n, 1), $past(core_rst_n, 2), $past(core_rst_n, 3), $past(core_rst_n, 4),
            $past(core_rst_n, 5), $past(core_rst_n, 6), $past(core_rst_n, 7), $past(core_rst_n, 8),
            $past(core_rst_n, 9), $past(core_rst_n, 10), $past(core_rst_n, 11), $past(core_rst_n, 12)}
       |-> write_valid)
     else $error("region_stabilizer: beat taken %0d edges before was not written", LATENCY);
+`endif
 
 endmodule
