@@ -87,3 +87,9 @@ tm2-cases:
 	    cat $(TM2_CASES)/close.log; echo "FAIL tm2_cases    the close straps passed"; exit 1; fi
 	grep '^FAIL TM2.bR ' $(TM2_CASES)/close.log || { cat $(TM2_CASES)/close.log; exit 1; }
 	echo "PASS tm2_cases    the close straps fail and the clean layout passes"
+
+# mutants that survive the bench, proved equal to their module at its ports
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(CHECKS_DIR)/mutant_proofs
+	tests/cases/mutant_proofs/run.sh $(CHECKS_DIR)/mutant_proofs

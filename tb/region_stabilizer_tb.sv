@@ -1117,6 +1117,28 @@ module region_stabilizer_tb;
     make_random(1, 64, 8);
     run_frame(1, frame % 8);
     check_status(0, 1, 3, 0, 5);
+
+    // VECTOR_ERRORS saturates
+    queue_vector_errors(32768);
+    queue_vector_errors(32764);
+    check_status(0, 1, 65535, 0, 5);
+    queue_vector_errors(2);
+    check_status(0, 1, 65535, 0, 5);
+  endtask
+
+  // one-beat rows with tuser and tlast between frames, each a vector framing error
+  task automatic queue_vector_errors(input int count);
+    vector_beat_t beat;
+    step_off_edge();
+    for (int i = 0; i < count; i++) begin
+      beat.data = 16'(step_random(stimulus_state));
+      beat.user = {3'(stimulus_below(8)), 1'b1};
+      beat.last = 1'b1;
+      beat.start = 1'b0;
+      beat.gap = 8'd0;
+      vector_queue.push_back(beat);
+    end
+    wait_queues_empty();
   endtask
 
   task automatic run_reset_edges();
