@@ -2058,6 +2058,7 @@ module region_stabilizer_tb;
   initial begin
     int seed;
     real limit_us;
+    real period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     apb_trace = $test$plusargs("apb_trace");
     if ($value$plusargs("seed=%d", seed)) begin
@@ -2072,6 +2073,9 @@ module region_stabilizer_tb;
       "fusion_rules", "config_cdc", "framing": limit_us = 3000.0;
       default: limit_us = 1500.0;
     endcase
+
+    // the limits hold at 9.708 ns and grow with a slower clock
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 9.708) limit_us = limit_us * period_ns / 9.708;
     fork
       begin
         #(limit_us * 1000.0);
