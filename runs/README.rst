@@ -157,3 +157,23 @@ next run compares with.
      - 0
      - 607,140
      - eco, worst_paths
+   * - fix-1
+     - 1347d3c
+     - ECO on the routed layout, the ECO stage's own extraction
+     - +0.911
+     - 0
+     - +0.100
+     -
+     - 0
+     -
+     - eco
+   * - eco-2
+     - 9b11285
+     - GDS, ECO, sign-off pass, own checks but the sky130 bench, clean checkout
+     - +1.225
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 609,544
+     - eco, worst_paths, mutants

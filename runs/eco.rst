@@ -289,3 +289,192 @@ clock-tree and scan shift checks were not run on this layout here; they run
 in the next whole ``make signoff``. The incremental
 global route stored no congestion markers of its own, and its report only
 repeats the base layout's single overflowed edge.
+
+Run eco-2 on the closing layout
+===============================
+
+Run ``eco-2`` is the same stage on the closing layout, built at commit
+9b11285 from the RTL of 1347d3c with the flow's new slew and load margins.
+In that RTL the configuration and status transfer registers hold still while
+their own side's reset is asserted. The stage took the fast-corner hold from +0.026 ns to +0.100 ns in
+one round and left setup at +1.205 ns.
+
+The layout before it
+--------------------
+
+The reset gating changed the netlist, and the first layout from it
+(``fix-1``) routed at +0.911 ns of setup at the slow corner. Its worst path
+ran from u_buffer_control.empty_b_q to
+u_map_readout.gen_entry[1].stored_q[4] through an sg13g2_a22oi_1 that drove
+0.19 pF at a 2.4 ns slew, 97% of the library's limit. The flow's repair had
+no margin then, and a pin inside the limit was left as it was. The ECO took
+fix-1's fast-corner hold from +0.086 ns to +0.100 ns in two rounds with 19
+cells and did not change its setup.
+
+The flow's repair now keeps slew inside 60% and load inside 80% of each
+cell's limit (``SLEW_MARGIN`` 40, ``CAP_MARGIN`` 20). The same RTL then
+routed at +1.205 ns. On that path the a22oi_1 (``_20997_``) now drives 3.5 fF
+into a sg13g2_buf_2 that the repair put after it, and the path has
++2.880 ns on the ECO's extraction.
+
+Before the margins, a setup margin of 1.05 ns for the ECO stage alone was
+tried on fix-1's routed layout, to repair that path after routing. Its first
+round added 720 cells, and a placed estimate of +0.956 ns turned into
+-1.145 ns once the touched nets were routed again. After three rounds setup
+stood at -1.667 ns with 11 slew or capacitance misses. That layout was
+discarded, why the routed timing fell so far from the placed estimate was
+not analysed, and the stage keeps a setup margin of 0. The slew and load
+margins then went into the flow's settings. ``flow/config.mk`` was not yet an
+input of the flow, so the first build after the change ran only the ECO
+again. It is now an input of the whole flow, and a change of the settings
+rebuilds the layout.
+
+Repair
+------
+
+The stage found 108 endpoints under the 0.1 ns margin at the fast corner.
+The 20 worst of them were stream port registers (10 of the mask beat and 5
+of the vector slots), readout output ports (3) and scan shift paths (2), led
+by s_vec_tdata[15] into u_vector_buffer.gen_slot[8].vector_q[15] at
++0.026 ns. The repair met them with 85 hold buffers and 12 resized cells,
+and the routed and extracted layout read the same +0.100 ns as the placed
+estimate, so one round was enough:
+
+::
+
+   [INFO FLW-1010] Routed layout: hold 0.0260 ns fast, 0.1781 ns slow; setup 1.2052 ns slow, 3.6627 ns fast; 0 slew or capacitance misses.
+   [INFO FLW-1013] Round 1: 85 cells added, 100 changed or moved, 192 nets to route again.
+   [INFO FLW-1010] Round 1 routed: hold 0.1003 ns fast, 0.2613 ns slow; setup 1.2052 ns slow, 3.6617 ns fast; 0 slew or capacitance misses.
+
+The detailed router cleared the 20 Metal2 shorts and spacing violations of
+its first pass in the second, and cured one antenna violation with a jumper.
+Signal wire grew from 2,540,228 um to 2,540,777 um.
+
+.. list-table:: Figures before and after eco-2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - before, ECO stage
+     - after, ECO stage
+     - after, sign-off
+   * - hold, fast corner, func and shift
+     - +0.026 ns
+     - +0.100 ns
+     - +0.100 ns
+   * - hold, typical corner
+     - not timed
+     - not timed
+     - +0.164 ns
+   * - hold, slow corner
+     - +0.178 ns
+     - +0.261 ns
+     - +0.269 ns
+   * - setup, slow corner, func
+     - +1.205 ns
+     - +1.205 ns
+     - +1.225 ns
+   * - setup, slow corner, shift
+     - +19.330 ns
+     - +19.330 ns
+     - +19.358 ns
+   * - slew and capacitance misses
+     - 0
+     - 0
+     - pass
+   * - placed cells without fill
+     - 31,811
+     - 31,896
+     - 31,896
+   * - standard cell area without fill
+     - 608,833 um2
+     - 609,544 um2
+     - 609,544 um2
+   * - signal wire (router)
+     - 2,540,228 um
+     - 2,540,777 um
+     - 2,540,777 um
+
+No sign-off run was made on the closing layout before the ECO, so the
+table gives the stage's own figures for it, from its extraction and the
+flow's final report. They do not cover the typical corner. On the ECO's
+layout the stage's figures came within 0.1 ps of sign-off's hold at the fast
+corner, 8 ps of its hold at the slow corner and 19 ps of its setup, and the
+cell count and area were equal.
+
+In the stage's after reports the 20 worst hold paths at the fast corner are
+the same in both modes and all in the core clock's group:
+
+.. list-table:: The 20 worst hold paths after eco-2, fast corner
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - class
+     - paths
+     - worst
+   * - scan shift into SCD pins
+     - 8
+     - +0.1008 ns, u_status_transfer.snapshot_q[57]
+   * - status snapshot from the event counters
+     - 6
+     - +0.1003 ns, wait_count_q[11] into snapshot_q[11]
+   * - output ports
+     - 2
+     - +0.1005 ns, m_map_tdata[32]
+   * - port registers
+     - 2
+     - +0.1006 ns, s_mask_tdata[3] into u_mask_input.beat_data_q[3]
+   * - register paths into the shifter
+     - 2
+     - +0.1010 ns, u_mask_input.mask_cycle4_q[30] into
+       gen_lane[2].mask_element_q[6]
+
+The APB clock's group starts at +0.1037 ns (pwdata[14] into a label
+threshold) and the reset release checks at +0.406 ns.
+
+What was checked and what was not
+---------------------------------
+
+Sign-off ran whole on a clean checkout of 9b11285, whose layout has the same
+DEF as this one, and ended in ``SIGNOFF PASS`` with the kit's extra DRC
+rules left out as at a release:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 601 s
+   PASS  slack        39 of 39 items passed, 610 s
+   PASS  routing      6 of 6 items passed, 695 s
+   PASS  lvs          10 of 10 items passed, 1281 s
+   SIGNOFF PASS region_stabilizer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=6.0954e+05 wire_length_um=2.5408e+06 power_mw=30.816 period_ns=9.708 setup_slack_ns=1.2246 hold_slack_ns=0.10025 ...
+
+Its equivalence check compared the netlists with scan_en and test_mode at
+0. IR drop came out at 0.054% (0.651 mV) and power at 30.8 mW. The largest
+clock-pin slew at the typical corner is 109 ps and the skew of the port
+registers 0.150 ns, against 62 ps and 0.102 ns on route-2.
+
+The same ``make signoff`` then ran the project's own checks on that layout.
+The scan shift simulation passed on all 8 chains, the floorplan and scan
+check on its 23 items, the four-state reset check of the synthesized netlist
+on its 9 items, the clock-tree report on its 16 items and the TopMetal2
+spacing check with no TopMetal2 shape. The routed netlist was proved equal to
+the placed one, and that to the RTL, in functional mode. The macros' clock
+pins arrive 0.43 to 0.56 ns before the registers' mean at the slow corner.
+The hand-off views were written and checked, and each broken view failed as
+it should.
+
+The whole ``make signoff`` still failed in its last step, which runs the
+sky130 reference's testbench. Its resets run stopped at the testbench's watchdog in both
+simulators, and its other eleven runs passed, the workload at 4,019 cycles:
+
+::
+
+   BENCH FAIL: watchdog: run still going after 6000 us (57 maps read, 236527 mask beats taken) (run resets, cycle 480000, 6000000.0 ns)
+   signoff: failed: sky130-bench
+
+The failure was not analysed in this record, and until that run passes the
+whole ``make signoff`` does not. The kit's extra DRC rules are not part of
+this record. Nothing is left of fix-1's layout, so its figures above come
+from the flow's and the ECO stage's logs of that run. No figure before the
+ECO was measured by sign-off, and the typical corner before it was not timed
+at all.
