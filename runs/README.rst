@@ -177,3 +177,13 @@ next run compares with.
      - 0
      - 609,544
      - eco, worst_paths, mutants
+   * - extra-drc-2
+     - 1347d3c
+     - the kit's extra DRC rules on eco-2's layout
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc

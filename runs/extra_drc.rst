@@ -1,0 +1,44 @@
+===============
+Extra DRC rules
+===============
+
+Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
+cells, so they run on the final layout in a configuration of their own,
+signoff/region_stabilizer_drc.toml, which includes the specification's limits
+and the supply sources and turns ``extra_rules`` on. ``make
+signoff-extra-drc`` runs its drc check alone, with its own output folder, on
+4 threads. Most of the extra rules run on one core, and two of the six rule
+sets took 44 and 54 minutes on their own in extra-drc-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 14 32
+
+   * - run
+     - layout
+     - rules
+     - time
+     - result
+   * - extra-drc-1
+     - eco-1
+     - 862, main and extra
+     - 3,634 s
+     - pass, 0 markers in every rule set
+   * - extra-drc-2
+     - eco-2, the release layout
+     - 862, main and extra
+     - 3,693 s
+     - pass, 0 markers in every rule set
+
+Run ``extra-drc-2``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3693 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Both runs held the GDS to the database first (no shape missing, no cell
+different) and found no marker in the front-end, well, back-end or any of the
+six extra rule sets. The SRAMs are the kit's black boxes and were not checked
+inside, and density was not checked, as in the main sign-off run.
