@@ -7,7 +7,7 @@ outline is an L of 3,646.40 x 1,823.06 um whose northeast corner of
 1,458.72 x 910.98 um belongs to the sensor receiver and holds no shape of the
 block. Signals route on Metal1 to Metal5, the supply straps are on TopMetal1,
 and TopMetal2 is left entirely to the chip. The figures below come from the
-run ``eco-1`` of the run records, the routed layout after its ECO stage.
+run ``eco-2`` of the run records, the routed layout after its ECO stage.
 
 
 Supply
@@ -42,8 +42,8 @@ is analysed with the chip's rails running east to west, one rail of each net
 every 150 um (VDD at y = 75 + 150 k um and VSS at y = 150 + 150 k um), and a
 source at every crossing of a rail with a strap of its own net. That gives
 426 VDD and 432 VSS sources. With these sources the drop must stay within the
-specification's 3% on each rail, and it is 0.53 mV (0.044%) at the workload's
-30.6 mW. The 3% is the block's share only, and the
+specification's 3% on each rail, and it is 0.65 mV (0.054%) at the workload's
+30.8 mW. The 3% is the block's share only, and the
 drop in the chip's grid adds to it. A coarser rail pitch than 150 um must be
 analysed again.
 
@@ -74,8 +74,8 @@ Clocks and resets
      - APB registers and the pclk side of the crossings
 
 clk and pclk are asynchronous. In scan shift both run at 25 MHz. The mean
-clock arrival at the registers, at the slow corner, is 2.13 ns on clk and
-1.11 ns on pclk (0.91 ns and 0.47 ns at the fast corner). The port budgets
+clock arrival at the registers, at the slow corner, is 2.19 ns on clk and
+1.02 ns on pclk (0.92 ns and 0.45 ns at the fast corner). The port budgets
 below count from that mean, so the chip must balance its own registers at a
 port to the block's registers, not to the clock pin. The insertion delays
 are given under Clock insertion delay.
@@ -269,7 +269,7 @@ of its corner as the clock pins' attributes clock_insertion_delay_min and
 clock_insertion_delay_max, and ``make handoff`` writes them to
 clock_insertion.rst. Both modes give the same figures.
 
-.. list-table:: Clock insertion delay and mean arrival at the registers (ns), run eco-1
+.. list-table:: Clock insertion delay and mean arrival at the registers (ns), run eco-2
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -281,39 +281,39 @@ clock_insertion.rst. Both modes give the same figures.
      - port budgets count from
    * - slow_1p08V_125C
      - clk
-     - 1.414
-     - 3.262
-     - 2.129
+     - 1.415
+     - 2.370
+     - 2.194
      - mean arrival
    * - slow_1p08V_125C
      - pclk
-     - 0.979
-     - 1.131
-     - 1.109
+     - 0.889
+     - 1.035
+     - 1.022
      - mean arrival
    * - typ_1p20V_25C
      - clk
-     - 0.876
-     - 2.040
-     - 1.347
+     - 0.878
+     - 1.496
+     - 1.384
      - mean arrival
    * - typ_1p20V_25C
      - pclk
-     - 0.617
-     - 0.716
-     - 0.697
+     - 0.566
+     - 0.667
+     - 0.656
      - mean arrival
    * - fast_1p32V_m40C
      - clk
-     - 0.581
-     - 1.334
-     - 0.906
+     - 0.583
+     - 0.995
+     - 0.918
      - mean arrival
    * - fast_1p32V_m40C
      - pclk
-     - 0.410
-     - 0.485
-     - 0.465
+     - 0.389
+     - 0.459
+     - 0.447
      - mean arrival
 
 The chip balances its registers at the block's ports to the mean arrival,
@@ -329,16 +329,16 @@ and the SRAM's LEF. Outputs carry ANTENNADIFFAREA, the diffusion area of their
 driver, and the inputs that end on an antenna diode carry its diffusion area
 too. The diode cell sg13g2_antennanp counts as diffusion only.
 
-.. list-table:: Antenna figures of the abstract, run eco-1
+.. list-table:: Antenna figures of the abstract, run eco-2
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - largest gate area on an input (scan_en)
-     - 0.9672 um2
+     - 1.9344 um2
    * - gate area over all inputs
-     - 25.93 um2
+     - 28.12 um2
    * - diffusion area of each output
      - 0.7086 um2
    * - inputs that reach no gate (paddr[1:0], pwdata[31:16])

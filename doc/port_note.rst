@@ -181,28 +181,28 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - run
    * - sky130 reference
      - 12.5 ns
-     - 17,363
+     - 17,322
      - 5,669
-     - 212,346.2
+     - 212,442.5
      - 32
      - 9,105,231.0
-     - ``make sky130-synth``, RTL of commit 7665d38
+     - ``make sky130-synth``, RTL of commit 9b11285, run eco-2
    * - IHP SG13G2
      - 9.708 ns
-     - 23,961
+     - 23,995
      - 5,661
-     - 452,595.6
+     - 453,403.7
      - 8
      - 2,111,569.2
-     - ``make synth``, RTL of commit 9b3d65a
+     - ``make synth``, RTL of commit 9b11285, run eco-2
    * - IHP SG13G2, routed
      - 9.708 ns
-     - 31,819
+     - 31,896
      - 5,661
-     - 607,140
+     - 609,544
      - 8
      - 2,111,569.2
-     - ``make final`` with its ECO stage, run eco-1
+     - ``make final`` with its ECO stage, run eco-2
 
 The routed IHP block counts its placed standard cells without fill and tap
 cells, after scan insertion, the clock trees, timing repair and the ECO's hold
@@ -214,7 +214,7 @@ eight in all. Its macro area is over four times IHP's, because four sky130
 macros, each with a second port, take the place of one IHP macro. Synthesis
 meets 12.5 ns by its own layout estimate with 0.01 ns to spare, on the vote
 adders of the fusion lanes. With ideal wires by fan-out alone and before any
-buffering, the worst slack is -3.50 ns. The reference has no layout, so both
+buffering, the worst slack is -3.27 ns. The reference has no layout, so both
 figures are estimates, and those through a macro rest on its typical model.
 Synthesis takes about 5 s.
 
@@ -236,7 +236,7 @@ The IHP RTL's workload run at the same 12.5 ns gives the update cycles that
 the netlist must match. The target fails on any failed run and on any
 difference in update cycles.
 
-.. list-table:: Reference netlist from the RTL of commit 7665d38, run times in brackets
+.. list-table:: Reference netlist from the RTL of commit 9b11285 with the testbench of commit ae0d2c2, run times in brackets
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -246,59 +246,59 @@ difference in update cycles.
      - update cycles
    * - IHP RTL, workload, 12.5 ns
      -
-     - pass (4 s)
+     - pass (5 s)
      - 4,019
    * - IHP RTL, workload, 9.708 ns
      -
-     - pass (4 s)
+     - pass (5 s)
      - 4,021
    * - ``+test=workload``
      - pass (4 s)
-     - pass (3 s)
+     - pass (4 s)
      - 4,019
    * - ``+test=overlap``
-     - pass (3 s)
-     - pass (3 s)
+     - pass (2 s)
+     - pass (4 s)
      -
    * - ``+test=early_tuser``
-     - pass (2 s)
+     - pass (3 s)
      - pass (3 s)
      -
    * - ``+test=framing``
-     - pass (10 s)
-     - pass (7 s)
+     - pass (14 s)
+     - pass (12 s)
      -
    * - ``+test=reset_edges``
-     - pass (6 s)
-     - pass (5 s)
+     - pass (7 s)
+     - pass (8 s)
      -
    * - ``+test=config_cdc``
-     - pass (12 s)
-     - pass (9 s)
+     - pass (11 s)
+     - pass (8 s)
      -
    * - ``+test=borders``
-     - pass (4 s)
-     - pass (4 s)
+     - pass (5 s)
+     - pass (5 s)
      -
    * - ``+test=resets``
-     - pass (28 s)
-     - pass (18 s)
+     - pass (57 s)
+     - pass (31 s)
      -
    * - ``+test=registers``
      - pass (0 s)
      - pass (1 s)
      -
    * - ``+test=stalls``
-     - pass (5 s)
-     - pass (3 s)
-     -
-   * - ``+test=frame_pairing``
-     - pass (7 s)
+     - pass (6 s)
      - pass (6 s)
      -
-   * - ``+test=fusion_rules``
+   * - ``+test=frame_pairing``
+     - pass (9 s)
      - pass (12 s)
-     - pass (8 s)
+     -
+   * - ``+test=fusion_rules``
+     - pass (21 s)
+     - pass (18 s)
      -
 
 Frames 2 to 5 of the workload take 4,018 cycles in every run. The first frame

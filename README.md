@@ -9,11 +9,14 @@ outline. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Status: signed off.** `make signoff` from a clean checkout (run `rebuild-2`, frozen RTL of commit 9b3d65a)
-gave SIGNOFF PASS with 29 checks passed and no pending item, and every own check of the project passed
-(`runs/signoff_rebuild.rst`). The kit's extra
-DRC rules were left out of the passing run (`[decks] extra_rules = false`, as a release of over 10,000 cells does);
-they ran on the first routed layout with no marker.
+**Release 1.0.** The release signs off the layout of run `eco-2`: `make signoff` from a clean checkout of commit
+9b11285, with the ECO stage on the routed layout, gave SIGNOFF PASS with 29 checks passed and no pending item.
+Every own check passed there but the sky130 reference's testbench, whose resets run outgrew the testbench's
+watchdog at 12.5 ns; the watchdog now scales with the clock period. Later commits up to the release change only
+the testbench, simulation-only assertion state and the documents, and they build the same layout, DEF for DEF.
+The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells, ran on that layout in a
+configuration of their own (`make signoff-extra-drc`). `doc/release_notes.rst` says what the release contains
+and what was run for it.
 
 ## Targets and results
 
@@ -22,29 +25,48 @@ every corner with 5% OCV and extracted parasitics.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, func mode | 103 MHz (9.708 ns), setup uncertainty 0.3 ns | setup WNS +1.295 ns (slow), TNS 0 | route-2 |
-| hold | uncertainty 0.05 ns, slow and fast | worst +0.030 ns (fast), +0.181 ns (slow) | route-2 |
-| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met in the same slack check | route-2 |
-| scan shift | 25 MHz on both clocks | met in the shift mode's slack check | route-2 |
-| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met; port-register skew 0.102 ns | route-2 |
+| core clock, func mode | 103 MHz (9.708 ns), setup uncertainty 0.3 ns | setup WNS +1.225 ns (slow), TNS 0 | eco-2 |
+| hold | uncertainty 0.05 ns, slow and fast | worst +0.100 ns (fast, func and shift), +0.269 ns (slow) | eco-2 |
+| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met in the same slack check | eco-2 |
+| scan shift | 25 MHz on both clocks | setup +19.36 ns, hold +0.100 ns in the shift mode | eco-2 |
+| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met; port-register skew 0.150 ns | eco-2 |
 | update time | at most 8,500 cycles | 4,021 cycles (`FIGURE update_cycles`) | bench, RTL |
 | latency, beat to word | at most 12 cycles | 11 (10 + 4/LANES), RTL assertion in every bench run | bench, RTL |
-| cells | about 31,000 placed | 31,776 placed standard cells without fill, 606,768 um2 | route-2 |
-| starting utilization | 52% | 51.9% at the floorplan (scan estimated), 53.3% routed | floorplan, route-2 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | route-2 |
-| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, 0 TopMetal2 shapes | route-2 |
-| static IR drop | within 3% per rail | 0.044% (0.53 mV), sources every 150 um | route-2 |
-| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.45 to 0.54 ns early, 0.055 ns, 8 | route-2 |
-| power, workload | | 30.6 mW at the typical corner | route-2 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | CI |
-| mutants | 85% overall, 70% in control | 86.7% and 75% | CI |
-| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns as the RTL | sky130-bench |
+| cells | about 31,000 placed | 31,896 placed standard cells without fill, 609,544 um2 | eco-2 |
+| starting utilization | 52% | 52.8% on the L after placement, scan included | eco-2 |
+| outline | the frozen L, 3,646.40 x 1,823.06 um bounding box | 6,647,606 um2, as frozen | eco-2 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | eco-2 |
+| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, 0 TopMetal2 shapes | eco-2 |
+| static IR drop | within 3% per rail | 0.054% (0.65 mV), sources every 150 um | eco-2 |
+| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.43 to 0.56 ns early, 0.109 ns at the clock pins | eco-2 |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-2) | eco-2 |
+| power, workload | | 30.8 mW at the typical corner | eco-2 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | eco-2 |
+| mutants | 85% overall, 70% in control | 93.3% and 80% | mutants-2 |
+| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs in both simulators, 4,019 cycles at 12.5 ns as the RTL | sky130-bench at ae0d2c2 |
 
 LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (`runs/trial_synthesis.rst`), and 4 lanes
 place at the cell count nearest 31,000. The outline, frozen with the RTL, is 3,646.40 x 1,823.06 um with the
 sensor receiver's notch of 1,458.72 x 910.98 um at the northeast; the L-shaped core is 5,101,563 um2. Sign-off
 reports utilization and core area over the core's bounding box (6.42 mm2), so its figure is lower than the one
 on the L, which `scripts/check_floorplan.sh` measures.
+
+## Closed and open
+
+Closed for this release:
+
+- An ECO stage after detailed routing (`flow/eco.tcl`, in `make final`) repairs on parasitics extracted per corner
+  as sign-off extracts them. The fast corner's hold rose from +0.030 to +0.100 ns (`runs/eco.rst`).
+- The testbench applies each reset at exactly the specified minimum of 80 ns, alone and together, in each cycle of
+  the transfers between the clocks. This found a crossing hazard in presetn, fixed in the RTL (commit 1347d3c).
+- The latency and macro-access assertions are armed from the first reset, so runs from a random state check too.
+- Surviving mutants are settled one by one (`runs/mutants.rst`).
+- The kit's extra DRC rules ran on the signed-off layout with no marker, in about an hour (`runs/extra_drc.rst`).
+- The hand-off views: a LEF that leaves the notch free with antenna figures on every pin, timing models for both
+  modes at three corners with clock insertion delays, standalone constraints per mode and corner, and the scan
+  chain order (`doc/integration.rst`).
+
+Open items are the known limits below. No item of sign-off is pending.
 
 ## Building and testing
 
@@ -61,7 +83,10 @@ and sign-off's early checks on the placed DEF. It takes about 15 minutes on 8 co
 |---|---|
 | `make synth` | synthesized netlist, `build/region_stabilizer/synth/` |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow by stage; each stage's database is kept |
-| `make signoff` | every level from a clean checkout to GDS, sign-off and the own checks |
+| `make signoff` | every level from a clean checkout to GDS with the ECO stage, sign-off and the own checks |
+| `make signoff SIGNOFF_RUN_FLAGS=--release` | the same with sign-off's release bars, compared with `runs/signoff.csv` |
+| `make handoff` | the hand-off views and their checks, `build/region_stabilizer/handoff/` |
+| `make signoff-extra-drc` | the kit's extra DRC rules on the final layout |
 | `make sky130-synth`, `make sky130-bench` | the sky130 reference and its testbench run on the netlist |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
@@ -75,27 +100,28 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 | `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers |
 | `model/` | untimed reference model |
 | `tb/` | self-checking top-level testbench (twelve runs) |
-| `tests/` | unit testbench, and the broken inputs that each own check must fail on |
-| `constraints/` | SDC for the func and shift modes, the flow and the sky130 reference |
-| `flow/` | flow settings and hooks: outline, macros, pins, power grid, scan, clock tree, routing |
+| `tests/` | unit testbench, mutant proofs, and the broken inputs that each own check must fail on |
+| `constraints/` | SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
+| `flow/` | flow settings and hooks: outline, macros, pins, power grid, scan, clock tree, routing, ECO, hand-off views |
 | `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing |
-| `signoff/` | sign-off configuration, the specification's locked limits, and the open items |
-| `doc/` | specification, interface, design review, integration notes, port note |
+| `signoff/` | sign-off configuration, the specification's locked limits, the supply sources, and the configuration with the kit's extra DRC rules |
+| `doc/` | specification, interface, design review, integration notes, port note, release notes |
 | `runs/` | run table and records, layout pictures |
 | `tools/` | tool commands and versions, synthesis script, log excerpts |
 
 ## Known limits
 
-- Hold at the fast corner is the thinnest figure, +0.030 ns at sign-off.
+- Hold at the fast corner is +0.100 ns, the flow's own margin, on stream and APB port registers and scan shift
+  paths. The ECO stage repairs setup only up to 0 ns of slack, since a wider setup repair on the routed layout did
+  not converge (`runs/eco.rst`).
 - The equivalence proofs hold scan_en and test_mode at 0, let an unknown of the RTL take any value, and leave
   glitches and clock crossings to sign-off's crossing check. The routed netlist is proved through the placed one.
-- Eight mutants survive (the bars are met). Their analysis in the bench's records rests on reasoning, not proof.
-- The RTL latency assertion can fire before the first reset in a run that starts from a random state, because no
-  state can show that a reset has happened. Every sign-off run applies reset first.
-- The resets run applies each reset for 4 cycles of its own clock, shorter than the specification's minimum of
-  4 cycles of both clocks.
-- The hand-off LEF gives the bounding box with the notch blocked, and the L as OVERLAP rectangles. The timing
-  models carry the block's derates and are for the functional mode alone (`doc/integration.rst`).
+- Four surviving mutants (11, 13, 99 and 101) rest on reasoning only, and one (90) is proved only within ten
+  cycles (`runs/mutants.rst`).
+- The standalone hand-off constraints count port delays from the mean clock arrival, so on input paths they are
+  about 0.1 ns less pessimistic than sign-off, which counts from one reference register's late or early arrival.
+  The timing models leave out the clk to pclk bounds, and their clock tree path arcs carry no derates
+  (`doc/integration.rst`).
 - The sky130 reference has no layout. Its timing rests on synthesis's estimate and on the SRAM's typical-only
   model, and the 0.04 ns slew limit of that SRAM's pins is not checked. Its Verilator runs use cell models built
   from the Liberty, because the kit's models let two flip-flops shift in one edge there.
