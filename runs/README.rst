@@ -187,3 +187,13 @@ next run compares with.
      - 0
      -
      - extra_drc
+   * - release-1.0
+     - 96c0ac0
+     - GDS, ECO, sign-off pass with --release, every own check, clean checkout
+     - +1.225
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 609,544
+     - release_1_0

@@ -9,14 +9,13 @@ outline. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.0.** The release signs off the layout of run `eco-2`: `make signoff` from a clean checkout of commit
-9b11285, with the ECO stage on the routed layout, gave SIGNOFF PASS with 29 checks passed and no pending item.
-Every own check passed there but the sky130 reference's testbench, whose resets run outgrew the testbench's
-watchdog at 12.5 ns; the watchdog now scales with the clock period. Later commits up to the release change only
-the testbench, simulation-only assertion state and the documents, and they build the same layout, DEF for DEF.
-The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells, ran on that layout in a
-configuration of their own (`make signoff-extra-drc`). `doc/release_notes.rst` says what the release contains
-and what was run for it.
+**Release 1.0** is commit 96c0ac0. `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of it (run
+`release-1.0`, `runs/release_1_0.rst`, 56 minutes) gave SIGNOFF PASS with 30 checks passed and nothing open,
+its figures equal to those recorded, and every own check passed. It built the layout of run `eco-2` (a clean
+checkout of 9b11285) DEF for DEF, so the figures below, which come from eco-2, are the release's. The kit's extra
+DRC rules, which sign-off leaves out of a release of over 10,000 cells, ran on that layout in a configuration of
+their own (`make signoff-extra-drc`). `doc/release_notes.rst` says what the release contains and what was run
+for it.
 
 ## Targets and results
 
