@@ -5,7 +5,15 @@ RTL_LIST ?= rtl/region_stabilizer_ihp.f
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Speed grades: the core clock in MHz (constraints/grade.tcl). Synthesis and
+# the layout close at the fastest grade, and sign-off runs the same layout at
+# every grade, each but 103 as the configuration's variant $(DESIGN)-GRADE.
+LAYOUT_GRADE := 120
+SIGNOFF_GRADES := 120 103
+export GRADE := $(LAYOUT_GRADE)
 BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+signoff_vars = $(if $(filter-out 103,$(1)),-D grade=$(1) -D grade_tag=-$(1))
+signoff_out = $(BUILD_DIR)/signoff$(if $(filter-out 103,$(1)),-$(1))
 VARIANT := $(if $(filter-out 4,$(LANES)),_lanes$(LANES))
 SYNTH_DIR := $(BUILD_DIR)/synth$(VARIANT)
 FLOW_WORK := $(BUILD_DIR)/flow$(VARIANT)
@@ -20,13 +28,13 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
 include flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route final signoff-run signoff-only signoff-extra-drc timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff-run signoff-grade signoff-only signoff-extra-drc timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
 all: place
 
 # synthesis
 RTL_FILES := $(shell sed -e 's/\#.*//' -e '/^+/d' $(RTL_LIST) 2>/dev/null)
 SYNTH_SDC := constraints/flow.sdc
-SDC_FILES := $(SYNTH_SDC) constraints/interfaces.sdc
+SDC_FILES := $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -48,7 +56,7 @@ FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 
 # Only a change in content restarts the flow: a netlist synthesized again
 # from unchanged RTL keeps every stage.
-FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/interfaces.sdc flow/config.mk
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc flow/config.mk
 $(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
 	cat $(FLOW_INPUTS) | sha1sum > $(BUILD_DIR)/flow_inputs.sha1
 	if ! cmp -s $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; then \
@@ -95,7 +103,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
 ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
-ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) constraints/interfaces.sdc \
+ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc \
     constraints/func.sdc constraints/shift.sdc flow/config.mk flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
     flow/pre_grt.tcl flow/channels.tcl
 ECO_MODES := func shift
@@ -146,11 +154,20 @@ SIGNOFF_ONLY ?= slack,electrical
 # renewing it: make signoff SIGNOFF_RUN_FLAGS=--release
 SIGNOFF_RUN_FLAGS ?= --record
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out $(BUILD_DIR)/signoff
+	failed=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory signoff-grade SIGNOFF_GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-run: failed at grade$$failed"; exit 1; fi
+
+SIGNOFF_GRADE ?= $(LAYOUT_GRADE)
+signoff-grade:
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(SIGNOFF_GRADE)) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) \
+	    --out $(call signoff_out,$(SIGNOFF_GRADE))
 
 signoff-only: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \
-	    --out $(BUILD_DIR)/signoff-$(subst $(comma),-,$(SIGNOFF_ONLY))
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(SIGNOFF_GRADE)) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) \
+	    --out $(call signoff_out,$(SIGNOFF_GRADE))-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
 # the kit's extra DRC rules on the final layout, outside make signoff for
 # their time

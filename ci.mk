@@ -25,7 +25,7 @@ ci-layout:
 	$(MAKE) --no-print-directory tm2-cases xprop-fault latency-fault equiv-fault
 
 ci-early: ci-layout
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
 
 # The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
 # Every step runs even when one before it fails, and the target fails if any did.

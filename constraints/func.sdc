@@ -1,5 +1,6 @@
-# clocks
-create_clock -name clk -period 9.708 [get_ports clk]
+# clocks: the core clock's period follows the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk -period $clk_grade_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

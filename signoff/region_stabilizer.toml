@@ -1,4 +1,5 @@
 include = ["signoff/region_stabilizer.limits.toml", "signoff/region_stabilizer.sources.toml"]
+name = "region_stabilizer$grade_tag"
 design = "design.json"
 patience = 3
 
@@ -7,12 +8,17 @@ synth = "build/region_stabilizer/synth/synth.v"
 def = "build/region_stabilizer/final/region_stabilizer.def"
 gds = "build/region_stabilizer/final/region_stabilizer.gds"
 
+[vars]
+grade = "103"
+grade_tag = ""
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -57,3 +63,4 @@ reason = "the request, acknowledge and need flags of the four-phase handshakes, 
 scheme = "qualified"
 from = ["u_config_transfer.transfer_q", "u_status_transfer.snapshot_q"]
 reason = "the configuration and status sets, which the handshake holds still while the other side loads them on its synchronized request"
+
