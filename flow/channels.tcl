@@ -5,7 +5,8 @@
 # step just inside, and repeaters on long nets keep their places. A clock tree
 # buffer with several loads in one channel joins from anywhere and moves to
 # the middle of its loads, since the tree builder keeps its cells out of the
-# fences. Cells under dont_touch join only from inside. Joining repeats until
+# fences. So does a tie cell, since repair splits the ties of the macros'
+# unused inputs and has left the new ones hundreds of microns from their pins. Cells under dont_touch join only from inside. Joining repeats until
 # no cell joins, so that whole branches of a tree follow their leaves.
 set block [ord::get_db_block]
 set channel_groups [dict create]
@@ -89,11 +90,12 @@ while {$joined} {
         lassign [$inst getLocation] x y
         set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
         set tree [expr {[$output getSigType] eq "CLOCK" && $loads > 1}]
-        if {$distance > $reach && !$tree || $distance > 0 && [$inst isDoNotTouch]} continue
+        set tie [expr {[regexp {^sg13g2_tie} [[$inst getMaster] getName]] && $loads > 0}]
+        if {$distance > $reach && !$tree && !$tie || $distance > 0 && [$inst isDoNotTouch]} continue
         $group addInst $inst
         dict incr joined_to $channel
         incr joined
-        if {$distance > 0 && $tree} {
+        if {$distance > 0 && ($tree || $tie)} {
             set x [expr {$sum_x / $loads}]
             set y [expr {$sum_y / $loads}]
         }

@@ -50,6 +50,10 @@ export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channels.tcl
 
+# The capture registers stand at the SRAMs' read-data pins from global
+# placement on, and spare cells join after it.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture.tcl
+
 # clock tree: the macros' clock pins hang on a branch of their own, built after
 # the register tree, and the constraints are read again on the built tree
 # before timing repair
@@ -81,7 +85,8 @@ $(HOOKED_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorpl
     $(FLOW_DIR)/scan_swap.tcl
 $(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl
 $(HOOKED_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(HOOKED_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(HOOKED_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture.tcl \
+    $(FLOW_DIR)/spares.tcl
 $(HOOKED_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/channels.tcl
 $(HOOKED_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/channels.tcl
 $(HOOKED_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_detach.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/clock_macros.tcl \

@@ -32,3 +32,5 @@ foreach bterm [$block getBTerms] {
 # the new buffers take their supplies from the floorplan's rules
 global_connect
 utl::info FLW 971 "Scan ports buffered."
+
+source [file join [file dirname [info script]] spares.tcl]
