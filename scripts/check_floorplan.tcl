@@ -447,8 +447,17 @@ report [expr { $count > 0 && [llength $misplaced] == 0 }] pin_sides \
 # scan chains, traced in the netlist from scan_in to scan_out
 set flops [dict create]
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # a spare flop drives nothing and stays off the chains until a fix uses it
+  if { [regexp {^spare_\d+_flop$} [$inst getName]] && [regexp {^sg13g2_sdf} $master] } {
+    set q [[$inst findITerm Q] getNet]
+    if { $q == "NULL" || [llength [$q getITerms]] + [llength [$q getBTerms]] <= 1 } {
+      incr spares
+      continue
+    }
+  }
   if { [regexp {^sg13g2_sdf} $master] } {
     dict set flops [$inst getName] $inst
   } elseif { [regexp {^sg13g2_(df|dl[hl])} $master] } {
@@ -525,7 +534,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
 set lengths [lmap members $chains { llength $members }]
 set unchained [expr { [dict size $flops] - [dict size $on_chain] }]
 report [expr { [llength $problems] == 0 && $on_clk == 7 && $on_pclk == 1 && $unchained == 0 && [llength $plain] == 0 }] scan_chains \
-  "lengths [join $lengths], $on_clk on clk and $on_pclk on pclk, $unchained of [dict size $flops] scan flops on no chain, [llength $plain] flops without scan[expr { [llength $problems] ? ", [lindex $problems 0]" : "" }]"
+  "lengths [join $lengths], $on_clk on clk and $on_pclk on pclk, $unchained of [dict size $flops] scan flops on no chain, [llength $plain] flops without scan, $spares unused spare flops apart[expr { [llength $problems] ? ", [lindex $problems 0]" : "" }]"
 
 if { [llength $clk_lengths] > 0 } {
   set spread [expr { [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] }]

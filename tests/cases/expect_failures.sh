@@ -37,6 +37,14 @@ else
     failed=$((failed + 1))
 fi
 
+if "$root/tests/cases/floorplan_used_spare/use_spare.sh" "$def" "$work/used_spare.def"; then
+    expect floorplan_used_spare '^FAIL scan_chains .* 1 of [0-9]+ scan flops on no chain' \
+        "$root/scripts/check_floorplan.sh" "$work/used_spare.def" "$chains"
+else
+    echo "FAIL floorplan_used_spare: the layout could not be changed"
+    failed=$((failed + 1))
+fi
+
 if python3 "$root/tests/cases/scan_shift_broken_chain/rewire.py" --netlist "$netlist" --chains "$chains" \
         --output "$work/broken_chain.v"; then
     expect scan_shift_broken_chain '^scan shift: chain 3 on clk, .* [1-9][0-9]* mismatches$' \
