@@ -74,7 +74,8 @@ proc spare_tie {cluster kind x y} {
     dict set ::spare_tie_names $key/$count 1
     set master [expr {$kind eq "lo" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
     set inst [spare_inst $master $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    # a net may not share its cell's name in the Verilog netlist
+    set net [odb::dbNet_create $block [format "spare_%02d_%s%d" $cluster [expr {$kind eq "lo" ? "low" : "high"}] $count]]
     [$inst findITerm [expr {$kind eq "lo" ? "L_LO" : "L_HI"}]] connect $net
     $inst setDoNotTouch 1
     lappend ::spare_tie_nets $net

@@ -34,7 +34,7 @@ latency-fault:
 # newer than it, else the flow's own extraction of the final layout, else estimates
 CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
 CLOCK_REPORT_DB ?= $(CLOCK_FINAL_DEF)
-CLOCK_PARASITICS ?= $(BUILD_DIR)/signoff/parasitics
+CLOCK_PARASITICS ?= $(call signoff_out,$(LAYOUT_GRADE))/parasitics
 CLOCK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 CLOCK_REPORT = env CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(CURDIR)/constraints/func.sdc \
     CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_LIBS_slow="$(SLOW_LIB_FILES)" CLOCK_LIBS_fast="$(FAST_LIB_FILES)" \
