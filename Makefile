@@ -12,7 +12,8 @@ LAYOUT_GRADE := 120
 SIGNOFF_GRADES := 120 103
 export GRADE := $(LAYOUT_GRADE)
 BUILD_DIR := $(CURDIR)/build/$(DESIGN)
-signoff_vars = $(if $(filter-out 103,$(1)),-D grade=$(1) -D grade_tag=-$(1))
+grade_period = $(shell echo 'set ::GRADE $(1); source constraints/grade.tcl; puts $$clk_grade_period' | tclsh)
+signoff_vars = $(if $(filter-out 103,$(1)),-D grade=$(1) -D grade_tag=-$(1) -D period=$(call grade_period,$(1)))
 signoff_out = $(BUILD_DIR)/signoff$(if $(filter-out 103,$(1)),-$(1))
 VARIANT := $(if $(filter-out 4,$(LANES)),_lanes$(LANES))
 SYNTH_DIR := $(BUILD_DIR)/synth$(VARIANT)

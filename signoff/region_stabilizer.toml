@@ -11,6 +11,7 @@ gds = "build/region_stabilizer/final/region_stabilizer.gds"
 [vars]
 grade = "103"
 grade_tag = ""
+period = "9.708"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -32,7 +33,7 @@ reason = "scan chains are stitched by location after global placement"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=$period"
 
 [decks]
 extra_rules = false
