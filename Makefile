@@ -29,7 +29,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
 include flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route final signoff-run signoff-grade signoff-only signoff-extra-drc timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff-run signoff-grade signoff-only signoff-extra-drc spare-list timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
 all: place
 
 # synthesis
@@ -137,6 +137,17 @@ $(ECO_RESULTS)/eco.stamp: $(ECO_INPUTS)
 	grep -hE 'FLW-101[0134]' $(ECO_LOGS)/6_0_eco.log
 	for mode in $(ECO_MODES); do head -q -n 2 $(ECO_REPORTS)/before_$$mode.rpt $(ECO_REPORTS)/after_$$mode.rpt; done
 	touch $@
+
+# spare cells of the final layout, with the check that each is unused
+SPARE_LIST := $(BUILD_DIR)/handoff/$(DESIGN)_spares.csv
+.PHONY: spare-list
+spare-list: $(SPARE_LIST)
+
+$(SPARE_LIST): $(FINAL_RESULTS)/6_final.odb flow/spare_list.tcl
+	mkdir -p $(dir $@)
+	env SPARE_DB=$< SPARE_LIST=$@ $(OPENROAD_EXE) -no_init -exit flow/spare_list.tcl > $(BUILD_DIR)/spare_list.log 2>&1 \
+	    || { rm -f $@; tail -n 5 $(BUILD_DIR)/spare_list.log; exit 1; }
+	grep '^spares:' $(BUILD_DIR)/spare_list.log
 
 # Supply sources for the IR drop analysis lie where the chip's TopMetal2 rails,
 # one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.

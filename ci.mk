@@ -29,7 +29,7 @@ ci-early: ci-layout
 
 # The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
 # Every step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run handoff handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
+SIGNOFF_STEPS := handoff signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
 .PHONY: signoff
 signoff: final
 	failed=""; \

@@ -76,7 +76,8 @@ foreach line [split $text \n] {
         puts "FAIL parasitics: $kind driver $line"
         exit 1
     }
-    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
         puts "FAIL parasitics: no wire on $line, which drives a load"
         exit 1
     }
