@@ -29,6 +29,11 @@ sets took 44 and 54 minutes on their own in extra-drc-2.
      - 862, main and extra
      - 3,693 s
      - pass, 0 markers in every rule set
+   * - extra-drc-11
+     - route-120-1, the 1.1 layout (DEF sha1 c2802e58)
+     - 862, main and extra
+     - 4,129 s
+     - pass, 0 markers in every rule set
 
 Run ``extra-drc-2``:
 
@@ -42,3 +47,12 @@ Both runs held the GDS to the database first (no shape missing, no cell
 different) and found no marker in the front-end, well, back-end or any of the
 six extra rule sets. The SRAMs are the kit's black boxes and were not checked
 inside, and density was not checked, as in the main sign-off run.
+
+Run ``extra-drc-11``, on the release 1.1 layout with its spare cells, at
+the content of commit fb7633a, while other runs shared the machine:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4129 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
