@@ -2,12 +2,16 @@
 Integration notes
 =================
 
-``region_stabilizer`` is delivered as one flat hard block on IHP SG13G2. Its
-outline is an L of 3,646.40 x 1,823.06 um whose northeast corner of
-1,458.72 x 910.98 um belongs to the sensor receiver and holds no shape of the
-block. Signals route on Metal1 to Metal5, the supply straps are on TopMetal1,
-and TopMetal2 is left entirely to the chip. The figures below come from the
-run ``eco-2`` of the run records, the routed layout after its ECO stage.
+``region_stabilizer`` is delivered as one flat hard block on IHP SG13G2, in
+two speed grades of the core clock, 120 MHz and 103 MHz, that share one
+layout and one set of views. Its outline is an L of 3,646.40 x 1,823.06 um
+whose northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver
+and holds no shape of the block. Signals route on Metal1 to Metal5, the
+supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
+
+The figures below are those of the release 1.1 layout. Sign-off's come from
+the run ``record-1.1`` of the run records, and those of the views from the
+files in views/, which ``make views`` wrote from the same layout.
 
 
 Supply
@@ -42,10 +46,11 @@ is analysed with the chip's rails running east to west, one rail of each net
 every 150 um (VDD at y = 75 + 150 k um and VSS at y = 150 + 150 k um), and a
 source at every crossing of a rail with a strap of its own net. That gives
 426 VDD and 432 VSS sources. With these sources the drop must stay within the
-specification's 3% on each rail, and it is 0.65 mV (0.054%) at the workload's
-30.8 mW. The 3% is the block's share only, and the
-drop in the chip's grid adds to it. A coarser rail pitch than 150 um must be
-analysed again.
+specification's 3% on each rail. It is 0.65 mV (0.054%) at the workload's
+36.1 mW at the 120 MHz grade, and 0.56 mV (0.047%) at 31.1 mW at the 103 MHz
+grade (run ``record-1.1``). The 3% is the block's share only, and the drop in
+the chip's grid adds to it. A coarser rail pitch than 150 um must be analysed
+again.
 
 TopMetal2 rails over the block are free of any shape of the block. Rails
 wider than 5 um that run side by side for over 50 um must keep 5 um apart
@@ -65,7 +70,7 @@ Clocks and resets
      - tree
    * - clk
      - south edge, x = 2,168 um
-     - 103 MHz
+     - 120 MHz or 103 MHz, by speed grade
      - registers, and a branch of its own to the eight SRAMs, which are clocked
        about 0.5 ns ahead of the registers' mean
    * - pclk
@@ -74,8 +79,8 @@ Clocks and resets
      - APB registers and the pclk side of the crossings
 
 clk and pclk are asynchronous. In scan shift both run at 25 MHz. The mean
-clock arrival at the registers, at the slow corner, is 2.19 ns on clk and
-1.02 ns on pclk (0.92 ns and 0.45 ns at the fast corner). The port budgets
+clock arrival at the registers, at the slow corner, is 2.06 ns on clk and
+1.04 ns on pclk (0.89 ns and 0.45 ns at the fast corner). The port budgets
 below count from that mean, so the chip must balance its own registers at a
 port to the block's registers, not to the clock pin. The insertion delays
 are given under Clock insertion delay.
@@ -195,6 +200,8 @@ which must fail.
      - region_stabilizer_scan_chains.txt
    * - clock insertion delays
      - clock_insertion.rst
+   * - spare cells, with their places
+     - region_stabilizer_spares.csv
 
 .. list-table:: Checks that make handoff runs
    :header-rows: 1
@@ -216,7 +223,8 @@ which must fail.
    * - netlist, SPEF and SDC
      - the routed netlist reads with each standalone SDC and the SPEF of its
        corner, every net is annotated, no constraint names a missing object,
-       and no SDC sources another file or a helper
+       no SDC sources another file or a helper or keeps a grade variable, and
+       the only outputs that drive nothing are the 312 of the spare cells
 
 The abstract draws its obstructions on every layer up to TopMetal1 over the L
 alone, as two rectangles, and leaves the notch and TopMetal2 free. OVERLAP
@@ -225,6 +233,41 @@ notch. ``make final`` also copies the DEF, written from the final database
 before parasitic extraction, to build/region_stabilizer/final. The supply
 sources of the IR drop analysis are in signoff/region_stabilizer.sources.toml,
 written by ``make power-sources``.
+
+Committed views
+---------------
+
+The small views are committed in the folder views/, so that the integrator
+receives them as files. ``make views`` runs ``make handoff`` and, once its
+checks have passed, copies these files there. The GDS, the routed netlist and
+the SPEFs stay in the build, since they are too large to commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - generator
+   * - region_stabilizer.lef
+     - flow/abstract_lef.tcl
+   * - region_stabilizer_MODE_CORNER.lib (six)
+     - flow/timing_view.tcl
+   * - MODE_CORNER.sdc (six)
+     - flow/standalone_sdc.tcl
+   * - region_stabilizer_scan_chains.txt
+     - flow/scan_stitch.tcl
+   * - clock_insertion.rst
+     - flow/insertion_table.tcl
+   * - region_stabilizer_spares.csv
+     - flow/spare_list.tcl
+
+Each file names its generator in its first line, except the scan chain
+order, whose format has no comment. Sign-off compares every committed file
+with the one just built. The LEF, the constraints, the chain order, the
+insertion table and the spare list must be equal, and the figures of a timing
+model must agree within 1%. A change to the layout or to a generator
+therefore fails sign-off until the views are renewed with ``make views`` and
+committed with that change.
 
 
 Timing the block at the chip
@@ -246,7 +289,41 @@ from the mean clock arrival at the block's registers, which is written into
 each file as a number for its corner (``clk_arrival``, ``pclk_arrival``). The
 block's own sign-off times each input from the late arrival of one reference
 register for setup and from its early arrival for hold, so on input paths it
-is about 0.1 ns more pessimistic than these files. Outputs agree within 4 ps.
+is about 0.1 ns more pessimistic than these files, and outputs agreed within
+4 ps on the release 1.0 layout.
+
+The func files are written at the 120 MHz grade. They give clk 8.333 ns in
+two places, the clock's period and ``clk_period``, which the scan port, reset
+and crossing bounds use. A chip that runs the block at 103 MHz sets both to
+9.708 ns, and nothing else in the files depends on the grade. The shift files
+run both clocks at 40 ns at either grade. The check of ``make handoff`` times
+the routed netlist with each func file and the SPEF of its corner, and gives
+the slacks below. Sign-off on its own extraction gives +0.226 ns of setup at
+the slow corner (run ``record-1.1``).
+
+.. list-table:: Routed netlist with the standalone func constraints at 8.333 ns and the SPEF (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - corner
+     - setup slack
+     - hold slack
+   * - slow_1p08V_125C
+     - +0.181
+     - +0.256
+   * - typ_1p20V_25C
+     - +1.773
+     - +0.164
+   * - fast_1p32V_m40C
+     - +2.459
+     - +0.101
+
+The typical figures are on a typical SPEF that the check extracts for itself
+and that the hand-off leaves out.
+
+The timing models hold no period of the constraints, so one set serves both
+grades. Each model agrees with the block's own timing
+on the routed netlist within 0.002 ns on every port.
 
 The timing models carry the block's 5% derates in their arcs, so the chip
 must not derate the block's cells again. Their hold arcs include the block's
@@ -256,6 +333,18 @@ deliver its launching clock late enough. The models leave out the block's
 clk to pclk bounds (set_max_delay -through), because write_timing_model drops
 exceptions with -through or -to, and their min and max clock tree path arcs
 carry no derates, while the insertion delays below do.
+
+The check of each model also times it in a wrapper, with an ideal clock at
+the block's clk and pclk pins and the port budgets counted from that edge. It
+prints the slack and does not judge it. At the slow corner in the func mode
+the slack is -0.049 ns, on s_mask_tready, whose clock to output of 3.682 ns
+exceeds the 8.333 - 0.3 - 4.4 = 3.633 ns that the budget leaves. The release
+1.0 views printed +1.499 ns there at 9.708 ns. The budgets count from the mean
+clock arrival at the block's registers (2.062 ns), where sign-off meets them.
+At the chip, the register that captures s_mask_tready must therefore be
+clocked at least 0.049 ns after the block's clk pin at the slow corner, which
+a chip that balances its port registers to the block's mean arrival does
+with about 2 ns to spare.
 
 
 Clock insertion delay
@@ -269,7 +358,7 @@ of its corner as the clock pins' attributes clock_insertion_delay_min and
 clock_insertion_delay_max, and ``make handoff`` writes them to
 clock_insertion.rst. Both modes give the same figures.
 
-.. list-table:: Clock insertion delay and mean arrival at the registers (ns), run eco-2
+.. list-table:: Clock insertion delay and mean arrival at the registers (ns), views of release 1.1
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -281,43 +370,75 @@ clock_insertion.rst. Both modes give the same figures.
      - port budgets count from
    * - slow_1p08V_125C
      - clk
-     - 1.415
-     - 2.370
-     - 2.194
+     - 1.386
+     - 2.268
+     - 2.062
      - mean arrival
    * - slow_1p08V_125C
      - pclk
-     - 0.889
-     - 1.035
-     - 1.022
+     - 0.911
+     - 1.054
+     - 1.040
      - mean arrival
    * - typ_1p20V_25C
      - clk
-     - 0.878
-     - 1.496
-     - 1.384
+     - 0.860
+     - 1.442
+     - 1.317
      - mean arrival
    * - typ_1p20V_25C
      - pclk
-     - 0.566
-     - 0.667
-     - 0.656
+     - 0.580
+     - 0.676
+     - 0.663
      - mean arrival
    * - fast_1p32V_m40C
      - clk
-     - 0.583
-     - 0.995
-     - 0.918
+     - 0.572
+     - 0.961
+     - 0.887
      - mean arrival
    * - fast_1p32V_m40C
      - pclk
-     - 0.389
-     - 0.459
-     - 0.447
+     - 0.398
+     - 0.462
+     - 0.449
      - mean arrival
 
 The chip balances its registers at the block's ports to the mean arrival,
 not to the earliest or latest sink.
+
+
+Clock to output
+===============
+
+The timing models give each output's clock to output from the clock port,
+the insertion delay included. At the slow corner in the func mode they range
+from 1.402 to 4.634 ns, at the typical corner from 0.884 to 2.845 ns and at
+the fast corner from 0.599 to 1.830 ns.
+
+.. list-table:: Clock to output at slow_1p08V_125C, func mode, views of release 1.1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - output
+     - clock
+     - clock to output (ns)
+   * - scan_out[6], the largest
+     - clk
+     - 4.634
+   * - s_mask_tready
+     - clk
+     - 3.682
+   * - s_vec_tready
+     - clk
+     - 3.211
+   * - m_map_tdata
+     - clk
+     - 3.115
+   * - prdata
+     - pclk
+     - 2.213
 
 
 Antenna figures
@@ -329,7 +450,7 @@ and the SRAM's LEF. Outputs carry ANTENNADIFFAREA, the diffusion area of their
 driver, and the inputs that end on an antenna diode carry its diffusion area
 too. The diode cell sg13g2_antennanp counts as diffusion only.
 
-.. list-table:: Antenna figures of the abstract, run eco-2
+.. list-table:: Antenna figures of the abstract, views of release 1.1
    :header-rows: 1
    :widths: 60 40
 
@@ -338,7 +459,7 @@ too. The diode cell sg13g2_antennanp counts as diffusion only.
    * - largest gate area on an input (scan_en)
      - 1.9344 um2
    * - gate area over all inputs
-     - 28.12 um2
+     - 27.33 um2
    * - diffusion area of each output
      - 0.7086 um2
    * - inputs that reach no gate (paddr[1:0], pwdata[31:16])
@@ -351,9 +472,10 @@ each input within the kit's rule against that gate area.
 Scan chains
 ===========
 
-Every flip-flop is on one of eight chains, stitched by location after the
-first global placement. Each chain runs from scan_in[N] to scan_out[N] and
-shifts on the rising edge of its clock with scan_en at 1 and test_mode at 1.
+Every flip-flop of the logic is on one of eight chains, stitched by location
+after the first global placement, and the 26 spare flip-flops are on none
+(Spare cells). Each chain runs from scan_in[N] to scan_out[N] and shifts on
+the rising edge of its clock with scan_en at 1 and test_mode at 1.
 region_stabilizer_scan_chains.txt lists each chain's flip-flops in shift
 order, from scan_in to scan_out.
 
@@ -381,3 +503,63 @@ order, from scan_in to scan_out.
 Shift runs at 25 MHz on both clocks, with the port budgets of 40% of the
 40 ns period given under Port timing. No chain ends on a synchronizer's first
 stage.
+
+
+Spare cells
+===========
+
+The layout carries 26 clusters of spare cells for metal-only fixes, added
+after global placement and the scan stitch. Each unit gets clusters in
+proportion to its registers, each cluster at the middle of a share of them:
+8 over the lanes, 4 each over the window shifter and the readout, 3 over the
+APB registers, 2 each over the warp address and the vector buffer, and one
+each over the mask input, the configuration transfer and the writeback
+packer.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - cell
+     - in a cluster
+     - in all
+   * - sg13g2_inv_1, sg13g2_buf_1, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 52 each
+   * - sg13g2_a22oi_1, sg13g2_o21ai_1, sg13g2_mux2_1
+     - 1 each
+     - 26 each
+   * - sg13g2_sdfrbpq_1 (scan flop)
+     - 1
+     - 26
+   * - sg13g2_tielo
+     - 4
+     - 104
+   * - sg13g2_tiehi
+     - 1
+     - 26
+
+That is 286 gates and 26 flops (312 spares, 1.0% of the 32,107 placed cells)
+and 130 tie cells. They take 5,000 um2, of which the gates take 2,406 um2,
+the flops 1,651 um2 and the tie cells 943 um2. Every input of a spare is
+tied, through tie-low cells of at most eight loads each and a tie-high cell
+on the flop's reset, on the nets spare_NN_lowK and spare_NN_highK of cluster
+NN. Every output is open. The flop's clock pin is on clk's tree, so a spare
+flop is clocked like any other.
+
+views/region_stabilizer_spares.csv lists every spare and tie cell with its
+role (gate, flop or tie), cell, place (lower left, um) and orientation.
+``make spare-list`` writes it from the final layout and fails on a spare that
+drives anything or on a cluster that lost a cell.
+
+A metal-only fix may use the spare gates and flops of the list. It frees the
+inputs that it needs from their tie net and joins them and the output to the
+logic on the metal and via layers. Gates, tie cells and their nets are
+dont_touch in the flow, so repair leaves them as they are. The kit has no
+OAI22, so each cluster's o21ai_1 stands in. An OAI22 takes it with a nor2_1
+and an inv_1 of the same cluster for its second OR term.
+
+The spare flops are on no scan chain. A fix that uses one leaves a flop that
+scan can't reach, unless the fix also stitches it into a chain. The
+floorplan check counts such a flop as a scan flop on no chain and fails, as
+its case tests/cases/floorplan_used_spare shows.

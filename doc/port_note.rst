@@ -3,7 +3,8 @@ Port note
 =========
 
 ``region_stabilizer`` moves from sky130 (``sky130_fd_sc_hd`` at 80 MHz) to IHP
-SG13G2 (``sg13g2_stdcell`` at 103 MHz). The technology-specific code is
+SG13G2 (``sg13g2_stdcell`` at 103 MHz in release 1.0, and at 120 MHz and
+103 MHz on one layout from release 1.1). The technology-specific code is
 confined to three wrappers, ``map_sram``, ``clock_gate`` and ``sync_cell``,
 with one set per kit in ``rtl/ihp/`` and ``rtl/sky130/``. Their module names
 and ports are the same in both kits. Every other RTL file is common to both kits, and the
@@ -106,7 +107,8 @@ Rewritten constraints
 =====================
 
 The IHP block uses ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-with the interfaces in ``constraints/interfaces.sdc``. The reference uses
+with the interfaces in ``constraints/interfaces.sdc`` and the core clock's
+period for each speed grade in ``constraints/grade.tcl``. The reference uses
 ``constraints/sky130_reference.sdc`` alone.
 
 .. list-table::
@@ -117,7 +119,8 @@ with the interfaces in ``constraints/interfaces.sdc``. The reference uses
      - IHP SG13G2
      - sky130 reference
    * - clk period
-     - 9.708 ns
+     - 9.708 ns at the 103 MHz grade, 8.333 ns at the 120 MHz grade, from
+       ``constraints/grade.tcl``
      - 12.5 ns
    * - pclk period
      - 20 ns
@@ -152,7 +155,8 @@ with the interfaces in ``constraints/interfaces.sdc``. The reference uses
      - none, since the reference has no layout
    * - hand-off constraints
      - one standalone file per mode and corner, with the mean clock arrival
-       as a number, written by ``make handoff``
+       and the periods as numbers (clk at 8.333 ns), written by ``make
+       handoff``
      - none
 
 The port delays stay in nanoseconds because they come from the distances to
@@ -164,8 +168,9 @@ Synthesis
 
 Both kits are synthesized at their slow corner with the technology LEF for
 the wire estimate, with every register of the source kept and none stored as
-its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
-``build/sky130/area.rpt``.
+its complement. IHP is synthesized at the period of the layout's grade,
+9.708 ns for release 1.0 and 8.333 ns from release 1.1. ``make sky130-synth``
+writes ``build/sky130/synth.v`` and ``build/sky130/area.rpt``.
 
 .. list-table:: Cells and area after synthesis, and IHP after routing
    :header-rows: 1
@@ -187,7 +192,7 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - 32
      - 9,105,231.0
      - ``make sky130-synth``, RTL of commit 9b11285, run eco-2
-   * - IHP SG13G2
+   * - IHP SG13G2, release 1.0
      - 9.708 ns
      - 23,995
      - 5,661
@@ -195,7 +200,15 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - 8
      - 2,111,569.2
      - ``make synth``, RTL of commit 9b11285, run eco-2
-   * - IHP SG13G2, routed
+   * - IHP SG13G2, release 1.1
+     - 8.333 ns
+     - 24,146
+     - 5,661
+     - 454,522.2
+     - 8
+     - 2,111,569.2
+     - ``make synth``, RTL of commit 1347d3c, run signoff-120-2
+   * - IHP SG13G2, release 1.0, routed
      - 9.708 ns
      - 31,896
      - 5,661
@@ -203,11 +216,23 @@ its complement. ``make sky130-synth`` writes ``build/sky130/synth.v`` and
      - 8
      - 2,111,569.2
      - ``make final`` with its ECO stage, run eco-2
+   * - IHP SG13G2, release 1.1, routed
+     - 8.333 ns
+     - 32,107
+     - 5,661 and 26 spare
+     - 612,482
+     - 8
+     - 2,111,569.2
+     - ``make final`` with its ECO stage, run signoff-120-2
 
 The routed IHP block counts its placed standard cells without fill and tap
 cells, after scan insertion, the clock trees, timing repair and the ECO's hold
 cells. Scan flip-flops, the trees and repair account for the growth from
-synthesis. The reference has no layout, so it has no routed figures.
+synthesis. The release 1.1 count holds 31,665 logic cells and 442 spare and
+tie cells (286 spare gates, 26 spare flip-flops and 130 tie cells, 5,000 um2),
+which the integration notes describe (Spare cells). Synthesis at 8.333 ns maps
+the same RTL to 151 more cells and 1,118.5 um2 more than at 9.708 ns. The
+reference has no layout, so it has no routed figures.
 
 The reference has one more register in each ``map_sram`` (the half select),
 eight in all. Its macro area is over four times IHP's, because four sky130

@@ -2,6 +2,115 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is ``region_stabilizer`` in two speed grades of the core clock,
+120 MHz (8.333 ns) and 103 MHz (9.708 ns), on one layout. The RTL (unchanged
+since commit 1347d3c), the outline, pins, routing layers, power grid, port
+budgets in nanoseconds, pclk, scan shift, uncertainties, derates, the IR
+limit and the latency and update-time targets are those of release 1.0.
+Synthesis and the layout close at 120 MHz, and sign-off runs the same layout
+at both grades, so both grades are the same silicon. The 1.1 layout
+replaces release 1.0's, which stays buildable from the tag ``v1.0``.
+
+Changes since release 1.0
+-------------------------
+
+* ``constraints/grade.tcl`` maps a grade to the core clock's period, and
+  func.sdc and the flow's constraints take it from there. The Makefile
+  builds the layout at ``LAYOUT_GRADE`` (120), and ``make signoff-run`` signs
+  it off at each grade, the 120 MHz grade as the configuration
+  ``region_stabilizer-120`` with its own output folder and record rows.
+* Synthesis runs at 8.333 ns and gives 24,146 cells, against 23,995 at
+  9.708 ns. The lane datapath's worst path went from +0.009 to +0.268 ns.
+* Each SRAM's read-data capture registers are placed beside its read-data
+  pins before global placement (``flow/capture.tcl``). The buffer that
+  synthesis put on each read-data net is taken out, and the nets are kept
+  from repair. The reads went from -0.150 to +0.226 ns at 8.333 ns.
+* Tie cells of the macros' unused inputs that the clock tree's repair left
+  outside their channels are pulled back to their pins
+  (``flow/channels.tcl``). The global route at the grade went from 7,471
+  tracks of overflow to none.
+* 26 clusters of spare cells are added after global placement
+  (``flow/spares.tcl``), each of 11 gates and one scan flop with its tie
+  cells, 442 cells and 5,000 um2 in all. ``make spare-list`` lists them with
+  their places and fails on a spare that drives anything. The floorplan check
+  counts unused spare flops apart from the scan chains. The tie nets are
+  named apart from their cells, since sign-off's netlist reader refuses a
+  cell and a net of one name.
+* The small hand-off views are committed in ``views/`` (``make views``), and
+  sign-off compares them with the views that it finds built. ``make
+  signoff`` now writes the hand-off views before sign-off.
+* The standalone constraints give the core clock's period as a number and
+  carry nothing of the grade table, and their check fails on a leftover
+  grade variable, which ``make handoff-faults`` shows on a broken copy. The
+  netlist check of the views accepts the spares' open outputs.
+* Sign-off's power check runs the workload with the testbench's clock at the
+  period of the grade under sign-off.
+
+The placed standard cells without fill went from 31,896 to 32,107, of which
+31,665 are logic cells and 442 spare and tie cells, and the signal wire from
+2,540,777 to 2,491,078 um.
+
+Runs behind the release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it ran and gave
+   * - ``grade120-before``
+     - sign-off's timing at 8.333 ns on the release 1.0 layout: 41 of 12,022
+       endpoints missed, all SRAM reads, worst -0.150 ns
+   * - ``place-120-1`` to ``route-120-1``
+     - the layout at 120 MHz with the changes above, to the routed layout
+       after the ECO stage (setup +0.180 ns, hold +0.101 ns on the stage's
+       own extraction, 17 hold cells)
+   * - ``signoff-120-2``
+     - ``make final`` and sign-off at 120 MHz from a clean checkout of the
+       content of commit fb7633a: 27 checks passed, setup +0.226 ns, hold
+       +0.0998 ns. Power and IR drop failed, since the workload then ran at
+       9.708 ns, and the record check had no row for the grade yet
+   * - ``power-120``
+     - sign-off's power and IR drop checks at 8.333 ns on the same layout,
+       with commit 3ebd7ad: both passed, 36.1 mW, 0.054% IR drop
+   * - ``make views``
+     - the hand-off views and their checks on the same layout, copied into
+       ``views/`` and committed with 6e6e8a1
+   * - ``extra-drc-11``
+     - the kit's extra DRC rules on the same layout, at the content of
+       commit fb7633a, which sign-off leaves out of a release of over 10,000
+       cells: 0 markers
+   * - ``record-1.1``
+     - ``make signoff`` at commit 6e6e8a1, on the layout already built in
+       that tree: the hand-off views and their checks, SIGNOFF PASS at
+       120 MHz and at 103 MHz with 30 checks passed at each (setup +0.226
+       and +1.601 ns, hold +0.0998 ns, 36.1 and 31.1 mW, IR drop 0.054% and
+       0.047%), the views equal to those committed, and all 11 own checks
+       passed, the sky130 reference's testbench among them. Its figures are
+       recorded in runs/signoff.csv under each grade's configuration name
+
+The run record The 120 MHz grade (release 1.1) gives the diagnosis and the
+figures of each step.
+
+Not run for the release: gate-level simulation with back-annotated delays, a
+layout of the sky130 reference, an ATPG run on the scan chains, any check of
+the chip around the block, and any metal-only fix with the spare cells. The
+testbench check runs its workload with clk at 9.708 ns at both grades, so its
+cycle figures are at that clock. At 8.333 ns the workload ran only as the
+activity run of the power check.
+
+Known limits
+------------
+
+The README lists the known limits of this release. New in 1.1 are the small
+margins at 120 MHz, the timing-model check's setup figure at the slow
+corner, the spare flops that are on no scan chain, and the OAI22 that the
+spare clusters lack.
+
 Release 1.0
 ===========
 
@@ -11,8 +120,9 @@ eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. Its layout is the one that
 ``make signoff`` builds from a clean checkout: the run ``eco-2`` built it from
 commit 9b11285 and signed it off, and the release commit builds the same
 layout, DEF for DEF, because the commits between them change only the
-testbench, simulation-only assertion state and the documents. The README
-names the release commit and the run of ``make signoff`` from it.
+testbench, simulation-only assertion state and the documents. The release
+commit is 96c0ac0 (tag ``v1.0``), and the run record Release 1.0 gives the
+run of ``make signoff`` from it.
 
 Contents
 --------
@@ -102,4 +212,4 @@ of the chip around the block.
 Known limits
 ------------
 
-The README lists the known limits, and they hold for this release.
+The README at the tag ``v1.0`` lists the known limits of this release.

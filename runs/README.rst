@@ -4,14 +4,16 @@ Runs
 
 Each run of the layout flow that decided something is listed here, with the
 record that holds its report lines, its diagnosis and the change that
-followed. The flow and its tools are described in tools/README.rst. Setup is
+followed. The flow's tools and their versions are listed in tools/. Setup is
 the worst slack at the slow corner and hold the worst at the fast corner, on
 the parasitics of the stage reached (placement estimates, global routes, or
 extraction at sign-off). Area is standard-cell area without fill, over the
 2,111,569 um2 of the eight macros. Overflow counts tracks over the router's
 adjusted capacity, and DRC counts the detailed router's markers.
-runs/signoff.csv holds the figures of the last whole sign-off run, which the
-next run compares with.
+runs/signoff.csv holds the figures of the last whole sign-off run, by
+configuration name (region_stabilizer at 103 MHz, region_stabilizer-120 at
+120 MHz), which the next run compares with. From grade120-before on, the runs
+are at the 120 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,123 @@ next run compares with.
      - 0
      - 609,544
      - release_1_0
+   * - grade120-before
+     - 1347d3c
+     - sign-off's timing at 8.333 ns on eco-2's layout
+     - -0.150
+     - -2.805
+     - +0.100
+     -
+     -
+     -
+     - grade_120
+   * - place-120-1
+     - 1347d3c
+     - placement, capture registers at the SRAM pins
+     - -0.976 (ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     - grade_120
+   * - place-120-2
+     - 1347d3c
+     - placement, read-data nets dont_touch
+     - -0.282 (ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     - grade_120
+   * - grt-120-1
+     - 1347d3c
+     - global route
+     - +0.20
+     - 0
+     - +0.10
+     - 7,471 on 1,651 edges
+     -
+     -
+     - grade_120
+   * - grt-120-2
+     - 1347d3c
+     - global route, tie cells in their channels
+     - +0.26
+     - 0
+     - +0.10
+     - 0
+     -
+     -
+     - grade_120
+   * - route-120-1
+     - 1347d3c
+     - ECO on the routed layout, the ECO stage's own extraction
+     - +0.180
+     - 0
+     - +0.101
+     - 0
+     - 0
+     -
+     - grade_120
+   * - signoff-120-1
+     - 1347d3c
+     - GDS, sign-off: timing passed, five checks failed on a tie cell and a net of one name
+     - +0.226
+     - 0
+     - +0.100
+     - 0
+     -
+     -
+     - grade_120
+   * - signoff-120-2
+     - fb7633a
+     - GDS, ECO, sign-off at 120 MHz, clean checkout: 27 passed, power and IR drop failed, no record row
+     - +0.226
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 612,482
+     - grade_120
+   * - power-120
+     - 3ebd7ad
+     - sign-off's power and IR drop at 8.333 ns on signoff-120-2's layout, both pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_120
+   * - extra-drc-11
+     - fb7633a
+     - the kit's extra DRC rules on the 1.1 layout
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc
+   * - record-1.1
+     - 6e6e8a1
+     - GDS, ECO, sign-off pass at 120 MHz and at 103 MHz (setup +1.601 ns), every own check, on the layout already built
+     - +0.226
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 612,482
+     -
+   * - release-1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -288,7 +288,7 @@ the worst macro is the one whose clock lead is smallest.
 Sign-off
 ========
 
-Run ``record-1.1`` (``make signoff`` at commit a7646f3, which renewed
+Run ``record-1.1`` (``make signoff`` at commit 6e6e8a1, which renewed
 runs/signoff.csv with ``--record``) signed the layout off at both grades from
 the same DEF (sha1 c2802e58), with every own check run after it.
 

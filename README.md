@@ -4,68 +4,84 @@
 labels, confidences and ages for the 1280 x 800 image in two SRAM buffers. In each vertical blanking it warps
 the stored map by the motion estimator's vectors, fuses it with the segmentation engine's new coarse mask in four
 fusion lanes, and writes the result to the other buffer, which the ISP then reads out. The block is ported from
-sky130 to IHP SG13G2 and implemented flat at 103 MHz, with eight 1024 x 64 single-port SRAMs in an L-shaped
-outline. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
+sky130 to IHP SG13G2 and implemented flat, with eight 1024 x 64 single-port SRAMs in an L-shaped outline. It comes
+in two speed grades of the core clock, 120 MHz and 103 MHz. The same RTL with sky130 wrappers is the sky130
+reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.0** is commit 96c0ac0. `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of it (run
-`release-1.0`, `runs/release_1_0.rst`, 56 minutes) gave SIGNOFF PASS with 30 checks passed and nothing open,
-its figures equal to those recorded, and every own check passed. It built the layout of run `eco-2` (a clean
-checkout of 9b11285) DEF for DEF, so the figures below, which come from eco-2, are the release's. The kit's extra
-DRC rules, which sign-off leaves out of a release of over 10,000 cells, ran on that layout in a configuration of
-their own (`make signoff-extra-drc`). `doc/release_notes.rst` says what the release contains and what was run
-for it.
+**Release 1.1** adds the 120 MHz grade to the 103 MHz of release 1.0, with the same RTL (unchanged since commit
+1347d3c), outline, pins, power grid, port budgets and targets. Synthesis and the layout close at 120 MHz, and
+sign-off runs that one layout at both grades, so both grades are the same silicon. The layout also
+carries spare cells for metal-only fixes, and the small hand-off views are committed in `views/`. `make signoff`
+at commit 6e6e8a1 (run `record-1.1`), on the layout already built in that tree, gave SIGNOFF PASS at both grades,
+with 30 checks passed at each and nothing open, and all 11 own checks passed. Release 1.0 (commit 96c0ac0), signed off at 103 MHz on a layout of its
+own, stays buildable from its tag `v1.0`. The release notes (Release 1.1) say what changed and what was run for
+the release, and the run record The 120 MHz grade (release 1.1) describes the closure.
 
 ## Targets and results
 
-Figures come from the run named in the last column (run records in `runs/`). Timing is from sign-off at
-every corner with 5% OCV and extracted parasitics.
+Each figure comes from the run named in its row, and the commit column names the content that the run built
+from (run table and records in `runs/`). Timing is sign-off's at every corner with 5% OCV and extracted
+parasitics. Rows that depend on the grade are given for each grade.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock, func mode | 103 MHz (9.708 ns), setup uncertainty 0.3 ns | setup WNS +1.225 ns (slow), TNS 0 | eco-2 |
-| hold | uncertainty 0.05 ns, slow and fast | worst +0.100 ns (fast, func and shift), +0.269 ns (slow) | eco-2 |
-| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met in the same slack check | eco-2 |
-| scan shift | 25 MHz on both clocks | setup +19.36 ns, hold +0.100 ns in the shift mode | eco-2 |
-| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met; port-register skew 0.150 ns | eco-2 |
-| update time | at most 8,500 cycles | 4,021 cycles (`FIGURE update_cycles`) | bench, RTL |
-| latency, beat to word | at most 12 cycles | 11 (10 + 4/LANES), RTL assertion in every bench run | bench, RTL |
-| cells | about 31,000 placed | 31,896 placed standard cells without fill, 609,544 um2 | eco-2 |
-| starting utilization | 52% | 52.8% on the L after placement, scan included | eco-2 |
-| outline | the frozen L, 3,646.40 x 1,823.06 um bounding box | 6,647,606 um2, as frozen | eco-2 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | eco-2 |
-| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, 0 TopMetal2 shapes | eco-2 |
-| static IR drop | within 3% per rail | 0.054% (0.65 mV), sources every 150 um | eco-2 |
-| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.43 to 0.56 ns early, 0.109 ns at the clock pins | eco-2 |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-2) | eco-2 |
-| power, workload | | 30.8 mW at the typical corner | eco-2 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | eco-2 |
-| mutants | 85% overall, 70% in control | 93.3% and 80% | mutants-2 |
-| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs in both simulators, 4,019 cycles at 12.5 ns as the RTL | sky130-bench at ae0d2c2 |
+| target | requirement | measured | run | commit |
+|---|---|---|---|---|
+| core clock, 120 MHz grade | 8.333 ns, setup uncertainty 0.3 ns | setup WNS +0.226 ns (slow, func), TNS 0 | record-1.1 | 6e6e8a1 |
+| core clock, 103 MHz grade | 9.708 ns, setup uncertainty 0.3 ns | setup WNS +1.601 ns (slow, func), TNS 0 | record-1.1 | 6e6e8a1 |
+| hold, 120 MHz grade | uncertainty 0.05 ns, slow and fast | worst +0.0998 ns (fast, func and shift), +0.254 ns (slow) | record-1.1 | 6e6e8a1 |
+| hold, 103 MHz grade | uncertainty 0.05 ns, slow and fast | worst +0.0998 ns (fast, func and shift), +0.254 ns (slow) | record-1.1 | 6e6e8a1 |
+| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met in the same slack check at both grades | record-1.1 | 6e6e8a1 |
+| scan shift | 25 MHz on both clocks | setup +19.28 ns, hold +0.0998 ns in the shift mode | record-1.1 | 6e6e8a1 |
+| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met at both grades, port-register skew 0.130 ns | record-1.1 | 6e6e8a1 |
+| update time | at most 8,500 cycles | 4,021 cycles (`FIGURE update_cycles`, testbench clock 9.708 ns) | record-1.1, bench on RTL | 6e6e8a1 |
+| latency, beat to word | at most 12 cycles | 11 (10 + 4/LANES), RTL assertion in every bench run | record-1.1, bench on RTL | 6e6e8a1 |
+| cells | about 31,000 placed | 31,665 logic cells and 442 spare and tie cells, 32,107 placed without fill, 612,482 um2 | record-1.1 | 6e6e8a1 |
+| starting utilization | 52% | 52.8% on the L after placement, scan and spares included | record-1.1 | 6e6e8a1 |
+| outline | the frozen L, 3,646.40 x 1,823.06 um bounding box | 6,647,606 um2, as frozen | record-1.1 | 6e6e8a1 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | record-1.1 | 6e6e8a1 |
+| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, 0 TopMetal2 shapes | record-1.1 | 6e6e8a1 |
+| static IR drop, 120 MHz grade | within 3% per rail | 0.054% (0.65 mV), sources every 150 um | record-1.1 | 6e6e8a1 |
+| static IR drop, 103 MHz grade | within 3% per rail | 0.047% (0.56 mV), sources every 150 um | record-1.1 | 6e6e8a1 |
+| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.46 to 0.53 ns early, 0.050 ns slew at the SRAM clock pins, 0.053 ns at the clock pins | record-1.1 | 6e6e8a1 |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean, and 0 markers with the extra rules (extra-drc-11, content of fb7633a) | record-1.1 | 6e6e8a1 |
+| power, workload, 120 MHz grade |  | 36.1 mW at the typical corner, clk at 8.333 ns | record-1.1 | 6e6e8a1 |
+| power, workload, 103 MHz grade |  | 31.1 mW at the typical corner, clk at 9.708 ns | record-1.1 | 6e6e8a1 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | record-1.1 | 6e6e8a1 |
+| mutants | 85% overall, 70% in control | 93.3% and 80% | record-1.1 | 6e6e8a1 |
+| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs in both simulators, 4,019 cycles at 12.5 ns as the RTL | record-1.1 | 6e6e8a1 |
 
-LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (`runs/trial_synthesis.rst`), and 4 lanes
-place at the cell count nearest 31,000. The outline, frozen with the RTL, is 3,646.40 x 1,823.06 um with the
-sensor receiver's notch of 1,458.72 x 910.98 um at the northeast; the L-shaped core is 5,101,563 um2. Sign-off
-reports utilization and core area over the core's bounding box (6.42 mm2), so its figure is lower than the one
-on the L, which `scripts/check_floorplan.sh` measures.
+LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (run record Trial synthesis), and 4
+lanes place at the cell count nearest 31,000. The outline, frozen with the RTL, is 3,646.40 x 1,823.06 um with
+the sensor receiver's notch of 1,458.72 x 910.98 um at the northeast, and the L-shaped core is 5,101,563 um2.
+Sign-off reports utilization and core area over the core's bounding box (6.42 mm2), so its figure is lower than
+the one on the L, which `scripts/check_floorplan.sh` measures. The spare and tie cells take 5,000 um2 of the cell
+area.
 
 ## Closed and open
 
-Closed for this release:
+Closed for release 1.1:
 
-- An ECO stage after detailed routing (`flow/eco.tcl`, in `make final`) repairs on parasitics extracted per corner
-  as sign-off extracts them. The fast corner's hold rose from +0.030 to +0.100 ns (`runs/eco.rst`).
-- The testbench applies each reset at exactly the specified minimum of 80 ns, alone and together, in each cycle of
-  the transfers between the clocks. This found a crossing hazard in presetn, fixed in the RTL (commit 1347d3c).
-- The latency and macro-access assertions are armed from the first reset, so runs from a random state check too.
-- Surviving mutants are settled one by one (`runs/mutants.rst`).
-- The kit's extra DRC rules ran on the signed-off layout with no marker, in about an hour (`runs/extra_drc.rst`).
-- The hand-off views: a LEF that leaves the notch free with antenna figures on every pin, timing models for both
-  modes at three corners with clock insertion delays, standalone constraints per mode and corner, and the scan
-  chain order (`doc/integration.rst`).
+- The 120 MHz grade. On the release 1.0 layout at 8.333 ns, 41 SRAM reads into their capture registers missed by
+  up to 0.150 ns (run grade120-before). `flow/capture.tcl` now places each capture register beside its
+  read-data pin before global placement, takes out the buffer that synthesis put between them and keeps the
+  net from repair, and the reads have +0.226 ns (signoff-120-2).
+- Synthesis runs at the period of the layout's grade, which took the lane datapath from +0.009 to +0.268 ns.
+- `flow/channels.tcl` keeps the tie cells of the macros' unused inputs in their channels. Ties left outside
+  them had caused 7,471 tracks of global-route overflow (grt-120-1), and the global route now ends without
+  overflow (grt-120-2).
+- `constraints/grade.tcl` maps each grade to its period, and `make signoff-run` signs the one layout off at both
+  grades, as the configurations `region_stabilizer-120` and `region_stabilizer` (103 MHz). Power's workload
+  runs the testbench's clock at the grade's period.
+- Spare cells for metal-only fixes, in 26 clusters of 11 gates and one scan flop (312 spares, 1.0% of the
+  placed cells) with 130 tie cells, listed with their places by `make spare-list` (integration notes, Spare
+  cells).
+- The hand-off views are committed in `views/`, and sign-off compares them with the views that it finds built
+  (integration notes, Hand-off views).
 
-Open items are the known limits below. No item of sign-off is pending.
+Release 1.0 closed the ECO stage on the routed layout, the reset tests at the specified minimum length, and the
+hand-off views with their checks, as its release notes say. Open items are the known limits below. No item of
+sign-off is pending.
 
 ## Building and testing
 
@@ -76,21 +92,24 @@ The test command, which CI runs, is
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the fusion lane's unit
 testbench, the four-state reset check, the flow through global and detailed placement with its constraint,
 floorplan and scan checks, the equivalence of the placed netlist with the RTL, each own check on a broken input,
-and sign-off's early checks on the placed DEF. It takes about 15 minutes on 8 cores.
+and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 12 minutes on 8 cores at 6e6e8a1.
 
 | target | result |
 |---|---|
-| `make synth` | synthesized netlist, `build/region_stabilizer/synth/` |
+| `make synth` | synthesized netlist at the layout's grade, `build/region_stabilizer/synth/` |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow by stage; each stage's database is kept |
-| `make signoff` | every level from a clean checkout to GDS with the ECO stage, sign-off and the own checks |
+| `make signoff` | every level from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades and the own checks |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same with sign-off's release bars, compared with `runs/signoff.csv` |
+| `make signoff-grade SIGNOFF_GRADE=103\|120` | sign-off of the final layout at one grade, into `build/region_stabilizer/signoff` or `signoff-120` |
 | `make handoff` | the hand-off views and their checks, `build/region_stabilizer/handoff/` |
+| `make views` | the checked views of `make handoff` copied into `views/`, to be committed with the change that renewed them |
+| `make spare-list` | the spare cell list with places, which fails on a spare that drives anything |
 | `make signoff-extra-drc` | the kit's extra DRC rules on the final layout |
 | `make sky130-synth`, `make sky130-bench` | the sky130 reference and its testbench run on the netlist |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
 OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, and the synthesis,
-place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst`.
+place-and-route, simulation and equivalence tools listed with their versions in `tools/`.
 
 ## Contents
 
@@ -100,29 +119,45 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 | `model/` | untimed reference model |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `tests/` | unit testbench, mutant proofs, and the broken inputs that each own check must fail on |
-| `constraints/` | SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
-| `flow/` | flow settings and hooks: outline, macros, pins, power grid, scan, clock tree, routing, ECO, hand-off views |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing |
+| `constraints/` | speed grades, SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
+| `flow/` | flow settings and hooks: outline, macros, pins, power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing, setup by path class |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources, and the configuration with the kit's extra DRC rules |
+| `views/` | committed hand-off views: LEF, timing models, standalone constraints, scan chain order, clock insertion table, spare cell list |
 | `doc/` | specification, interface, design review, integration notes, port note, release notes |
 | `runs/` | run table and records, layout pictures |
 | `tools/` | tool commands and versions, synthesis script, log excerpts |
 
 ## Known limits
 
-- Hold at the fast corner is +0.100 ns, the flow's own margin, on stream and APB port registers and scan shift
-  paths. The ECO stage repairs setup only up to 0 ns of slack, since a wider setup repair on the routed layout did
-  not converge (`runs/eco.rst`).
+- Hold at the fast corner is only about the flow's own margin of 0.1 ns, on lane registers into the window
+  shifter and on stream input registers. The ECO stage repairs setup only up to 0 ns of slack, since a wider
+  setup repair on the routed layout did not converge (run record ECO on the routed layout).
+- At 120 MHz three path classes lie within 0.5 ns: the SRAM reads (+0.226 ns), the lane datapath (+0.268 ns)
+  and the stream ports (+0.471 ns). A faster grade would take the reads' time from the macros' clock lead, and
+  below about 8.07 ns (124 MHz) it needs the lane's vote-and-fuse stage split in the RTL, which adds a cycle of
+  latency (run record The 120 MHz grade (release 1.1), What limits a next grade).
+- The timing-model check times each model in a wrapper with an ideal clock at the block's clk pin and prints
+  the slack without judging it. At the slow corner in the func mode it prints -0.049 ns on s_mask_tready, where
+  the 1.0 views printed +1.499 ns at 9.708 ns. The port budgets count from the block's mean clock arrival,
+  where sign-off meets them, and the chip meets this one when its register at s_mask_tready is clocked at least
+  0.049 ns after the block's clk pin (integration notes, Timing the block at the chip).
+- The 26 spare flip-flops are on no scan chain. A fix that uses one leaves a flop that scan can't reach unless
+  it is stitched in, and the floorplan check fails on such a flop.
+- The kit has no OAI22. Each cluster's o21ai_1 stands in, and an OAI22 takes it together with a nor2_1 and an
+  inv_1 of the same cluster.
 - The equivalence proofs hold scan_en and test_mode at 0, let an unknown of the RTL take any value, and leave
-  glitches and clock crossings to sign-off's crossing check. The routed netlist is proved through the placed one.
+  glitches and clock crossings to sign-off's crossing check. The routed netlist is proved through the placed
+  one.
 - Four surviving mutants (11, 13, 99 and 101) rest on reasoning only, and one (90) is proved only within ten
-  cycles (`runs/mutants.rst`).
+  cycles (run record Surviving mutants).
 - The standalone hand-off constraints count port delays from the mean clock arrival, so on input paths they are
   about 0.1 ns less pessimistic than sign-off, which counts from one reference register's late or early arrival.
   The timing models leave out the clk to pclk bounds, and their clock tree path arcs carry no derates
-  (`doc/integration.rst`).
+  (integration notes, Timing the block at the chip).
 - The sky130 reference has no layout. Its timing rests on synthesis's estimate and on the SRAM's typical-only
   model, and the 0.04 ns slew limit of that SRAM's pins is not checked. Its Verilator runs use cell models built
   from the Liberty, because the kit's models let two flip-flops shift in one edge there.
 - The frame number in bits [3:1] of `s_mask_tuser` and `s_vec_tuser` widens these ports against the plan, so
-  that a mask frame is always fused with its own vectors after a reset or a framing error (`doc/interface.rst`).
+  that a mask frame is always fused with its own vectors after a reset or a framing error (interface, Stream
+  formats).
