@@ -10,7 +10,7 @@ reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.1** adds the 120 MHz grade to the 103 MHz of release 1.0, with the same RTL (unchanged since commit
+**Release 1.1** (tag `v1.1`) adds the 120 MHz grade to the 103 MHz of release 1.0, with the same RTL (unchanged since commit
 1347d3c), outline, pins, power grid, port budgets and targets. Synthesis and the layout close at 120 MHz, and
 sign-off runs that one layout at both grades, so both grades are the same silicon. The layout also
 carries spare cells for metal-only fixes, and the small hand-off views are committed in `views/`. `make signoff`
