@@ -92,6 +92,12 @@ Runs behind the release
        0.047%), the views equal to those committed, and all 11 own checks
        passed, the sky130 reference's testbench among them. Its figures are
        recorded in runs/signoff.csv under each grade's configuration name
+   * - ``release-1.1``
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
+       the release commit 82b4d92 (tag ``v1.1``): the same layout, DEF for
+       DEF, SIGNOFF PASS at both grades with 31 checks each and nothing open,
+       the committed views equal to those built, the figures equal to those
+       recorded, and all 11 own checks passed, in 69 minutes
 
 The run record The 120 MHz grade (release 1.1) gives the diagnosis and the
 figures of each step.

@@ -308,14 +308,14 @@ are at the 120 MHz grade.
      - 0
      - 0
      - 612,482
-     -
+     - grade_120
    * - release-1.1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 82b4d92
+     - GDS, ECO, hand-off views, sign-off pass at 120 and 103 MHz with --release, every own check, clean checkout
+     - +0.226 (120 MHz), +1.601 (103 MHz)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 612,482
+     - release_1_1

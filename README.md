@@ -10,14 +10,17 @@ reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.1** (tag `v1.1`) adds the 120 MHz grade to the 103 MHz of release 1.0, with the same RTL (unchanged since commit
-1347d3c), outline, pins, power grid, port budgets and targets. Synthesis and the layout close at 120 MHz, and
-sign-off runs that one layout at both grades, so both grades are the same silicon. The layout also
-carries spare cells for metal-only fixes, and the small hand-off views are committed in `views/`. `make signoff`
-at commit 6e6e8a1 (run `record-1.1`), on the layout already built in that tree, gave SIGNOFF PASS at both grades,
-with 30 checks passed at each and nothing open, and all 11 own checks passed. Release 1.0 (commit 96c0ac0), signed off at 103 MHz on a layout of its
-own, stays buildable from its tag `v1.0`. The release notes (Release 1.1) say what changed and what was run for
-the release, and the run record The 120 MHz grade (release 1.1) describes the closure.
+**Release 1.1** is commit 82b4d92 (tag `v1.1`). It adds the 120 MHz grade to the 103 MHz of release 1.0, with the
+same RTL (unchanged since commit 1347d3c), outline, pins, power grid, port budgets and targets. Synthesis and the
+layout close at 120 MHz, and sign-off runs that one layout at both grades, so both grades are the same silicon.
+The layout also carries spare cells for metal-only fixes, and the small hand-off views are committed in `views/`.
+`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of 82b4d92 (run `release-1.1`,
+`runs/release_1_1.rst`, 69 minutes) gave SIGNOFF PASS at both grades, 31 checks at each with nothing open, the
+committed views equal to those built and the figures equal to those recorded, and all 11 own checks passed. Its
+layout is DEF for DEF that of run `record-1.1`, whose figures the table below gives, and of `extra-drc-11`, in
+which the kit's extra DRC rules found no marker. Release 1.0 (commit 96c0ac0, tag `v1.0`), signed off at 103 MHz
+on a layout of its own, stays buildable from that commit. The release notes (Release 1.1) say what changed and
+what was run for the release, and the run record The 120 MHz grade (release 1.1) describes the closure.
 
 ## Targets and results
 
