@@ -138,16 +138,19 @@ $(ECO_RESULTS)/eco.stamp: $(ECO_INPUTS)
 	for mode in $(ECO_MODES); do head -q -n 2 $(ECO_REPORTS)/before_$$mode.rpt $(ECO_REPORTS)/after_$$mode.rpt; done
 	touch $@
 
-# spare cells of the final layout, with the check that each is unused
+# spare cells of the final layout, with the check that only those that a fix
+# names are used
 SPARE_LIST := $(BUILD_DIR)/handoff/$(DESIGN)_spares.csv
 .PHONY: spare-list
 spare-list: $(SPARE_LIST)
 
+SPARE_USED ?=
+SPARE_LOG ?= $(BUILD_DIR)/spare_list.log
 $(SPARE_LIST): $(FINAL_RESULTS)/6_final.odb flow/spare_list.tcl
 	mkdir -p $(dir $@)
-	env SPARE_DB=$< SPARE_LIST=$@ $(OPENROAD_EXE) -no_init -exit flow/spare_list.tcl > $(BUILD_DIR)/spare_list.log 2>&1 \
-	    || { rm -f $@; tail -n 5 $(BUILD_DIR)/spare_list.log; exit 1; }
-	grep '^spares:' $(BUILD_DIR)/spare_list.log
+	env SPARE_DB=$< SPARE_LIST=$@ SPARE_USED="$(SPARE_USED)" $(OPENROAD_EXE) -no_init -exit flow/spare_list.tcl > $(SPARE_LOG) 2>&1 \
+	    || { rm -f $@; tail -n 5 $(SPARE_LOG); exit 1; }
+	grep '^spares:' $(SPARE_LOG)
 
 # Supply sources for the IR drop analysis lie where the chip's TopMetal2 rails,
 # one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.
@@ -219,9 +222,11 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb flow/write_verilog.tcl
 # scan: a shift through every chain of the placed netlist, the floorplan and
 # scan check, and that check and the shift on broken copies of their inputs
 .PHONY: scan-shift check-floorplan check-scan-faults
-scan-shift: $(FLOW_RESULTS)/3_place.v
-	python3 scripts/scan_shift/run.py --netlist $(FLOW_RESULTS)/3_place.v --chains $(FLOW_RESULTS)/scan_chains.txt \
-	    --work $(BUILD_DIR)/scan_shift
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_WORK ?= $(BUILD_DIR)/scan_shift
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift/run.py --netlist $(SCAN_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
+	    --work $(SCAN_WORK)
 
 PLACED_DEF := $(BUILD_DIR)/$(DESIGN).3_place.def
 check-floorplan: $(PLACED_DEF)
@@ -307,6 +312,7 @@ clean:
 -include tools/sky130.mk
 
 # the project's own checks, and continuous integration
-include tools/checks.mk scripts/checks.mk tools/unit.mk
+include tools/checks.mk scripts/checks.mk scripts/masks.mk tools/unit.mk
 include ci.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -3,13 +3,17 @@ SIGNOFF_CONFIG := signoff/region_stabilizer.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout ci-early unit
-CI_STAGES := ci-function unit xprop ci-layout ci-early
+.PHONY: ci ci-function ci-eco ci-layout ci-early unit
+CI_STAGES := ci-function ci-eco unit xprop ci-layout ci-early
 ci: $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(CI_OUT)/ci-function
+
+# the ECO's patched RTL and testbench in their own configuration
+ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/ci-eco
 
 unit:
 	$(UNIT_SIM) rtl/fusion_lane.sv tests/unit/fusion_lane_tb.sv
@@ -27,11 +31,13 @@ ci-layout:
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
 
-# The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
+# The whole level from a clean checkout: the layout to GDS and its ECO, the sign-off runs, and the own checks on
+# both results.
 # Every step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
+SIGNOFF_STEPS := handoff signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench \
+    $(ECO_STEPS)
 .PHONY: signoff
-signoff: final
+signoff: final metal-eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -218,7 +218,7 @@ handoff-faults: handoff
 	if $(call check_netlist,$(FAST_LIB_FILES),$(CURDIR)/constraints/func.sdc,$(FAST_SPEF)) > $(HANDOFF_FAULTS)/helper.log 2>&1; then \
 	    echo "an SDC that sources the sign-off helper passed"; exit 1; fi
 	echo "the SDC that sources other files fails as it should:"; grep FAIL $(HANDOFF_FAULTS)/helper.log
-	sed '0,/^\*1 _00001_$$/s//*1 missing_net/' $(FAST_SPEF) > $(HANDOFF_FAULTS)/renamed.spef
+	sed '0,/^\(\*[0-9]*\) _[0-9]*_$$/s//\1 missing_net/' $(FAST_SPEF) > $(HANDOFF_FAULTS)/renamed.spef
 	if $(call check_netlist,$(FAST_LIB_FILES),$(FAST_SDC),$(HANDOFF_FAULTS)/renamed.spef) > $(HANDOFF_FAULTS)/spef.log 2>&1; then \
 	    echo "a SPEF that names a missing net passed"; exit 1; fi
 	echo "the SPEF that names a missing net fails as it should:"; grep FAIL $(HANDOFF_FAULTS)/spef.log

@@ -6,8 +6,9 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 xprop:
 	python3 scripts/xprop/run.py --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl
 
-xprop-netlist: $(SYNTH_DIR)/synth.v
-	python3 scripts/xprop/run.py --netlist $(SYNTH_DIR)/synth.v --work $(CHECKS_DIR)/xprop/netlist
+XPROP_NETLIST ?= $(SYNTH_DIR)/synth.v
+xprop-netlist: $(XPROP_NETLIST)
+	python3 scripts/xprop/run.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop/netlist
 
 # pslverr without its reset: the check must find it unknown
 XPROP_FAULT := $(CHECKS_DIR)/xprop/lost_reset

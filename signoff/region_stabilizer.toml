@@ -64,28 +64,3 @@ reason = "the request, acknowledge and need flags of the four-phase handshakes, 
 scheme = "qualified"
 from = ["u_config_transfer.transfer_q", "u_status_transfer.snapshot_q"]
 reason = "the configuration and status sets, which the handshake holds still while the other side loads them on its synchronized request"
-
-# committed hand-off views against the ones just built
-[[rebuilt]]
-committed = "views/region_stabilizer.lef"
-built = "build/region_stabilizer/handoff/region_stabilizer.lef"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_*.lib"
-built = "build/region_stabilizer/handoff/region_stabilizer_*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/region_stabilizer/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_scan_chains.txt"
-built = "build/region_stabilizer/handoff/region_stabilizer_scan_chains.txt"
-
-[[rebuilt]]
-committed = "views/clock_insertion.rst"
-built = "build/region_stabilizer/handoff/clock_insertion.rst"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_spares.csv"
-built = "build/region_stabilizer/handoff/region_stabilizer_spares.csv"
