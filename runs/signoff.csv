@@ -27,3 +27,31 @@ region_stabilizer-120,setup_slack_ns,0.22618
 region_stabilizer-120,synth_cells,24146
 region_stabilizer-120,timed_endpoints,25887
 region_stabilizer-120,wire_length_um,2.49108e+06
+region_stabilizer-eco,bench_update_cycles,4021
+region_stabilizer-eco,cell_area_um2,612482
+region_stabilizer-eco,core_area_um2,6.42048e+06
+region_stabilizer-eco,die_area_um2,6.64761e+06
+region_stabilizer-eco,excepted_endpoints,3046
+region_stabilizer-eco,exceptions,12
+region_stabilizer-eco,hold_slack_ns,0.099822
+region_stabilizer-eco,max_delays_ns,69.708
+region_stabilizer-eco,period_ns,9.708
+region_stabilizer-eco,power_mw,31.055
+region_stabilizer-eco,setup_slack_ns,1.60118
+region_stabilizer-eco,synth_cells,24063
+region_stabilizer-eco,timed_endpoints,25887
+region_stabilizer-eco,wire_length_um,2.49219e+06
+region_stabilizer-eco-120,bench_update_cycles,4021
+region_stabilizer-eco-120,cell_area_um2,612482
+region_stabilizer-eco-120,core_area_um2,6.42048e+06
+region_stabilizer-eco-120,die_area_um2,6.64761e+06
+region_stabilizer-eco-120,excepted_endpoints,3046
+region_stabilizer-eco-120,exceptions,12
+region_stabilizer-eco-120,hold_slack_ns,0.099822
+region_stabilizer-eco-120,max_delays_ns,68.333
+region_stabilizer-eco-120,period_ns,8.333
+region_stabilizer-eco-120,power_mw,36.1165
+region_stabilizer-eco-120,setup_slack_ns,0.22618
+region_stabilizer-eco-120,synth_cells,24063
+region_stabilizer-eco-120,timed_endpoints,25887
+region_stabilizer-eco-120,wire_length_um,2.49219e+06
