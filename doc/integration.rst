@@ -9,9 +9,11 @@ whose northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver
 and holds no shape of the block. Signals route on Metal1 to Metal5, the
 supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
 
-The figures below are those of the release 1.1 layout. Sign-off's come from
-the run ``record-1.1`` of the run records, and those of the views from the
-files in views/, which ``make views`` wrote from the same layout.
+Release 1.2 is a metal-only change of the release 1.1 layout (Release 1.2
+below). Its sign-off figures, from the run ``record-1.2`` of the run records,
+equal those of 1.1 (``record-1.1``) wherever they are given here, and its
+views, in views/, differ from those of 1.1 by at most 0.5 ps. The tables
+that name the views of release 1.1 were measured on those.
 
 
 Supply
@@ -172,10 +174,11 @@ the 40 ns period.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final layout to
-build/region_stabilizer/handoff and checks each of them. ``make
-handoff-faults`` runs the same checks on broken copies of the views, each of
-which must fail.
+``make eco-handoff`` writes the views of the release 1.2 layout to
+build/region_stabilizer/metal_eco/handoff and checks each of them, as ``make
+handoff`` does for the 1.1 layout in build/region_stabilizer/handoff. ``make
+eco-handoff-faults`` and ``make handoff-faults`` run the same checks on broken
+copies of the views, each of which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +227,8 @@ which must fail.
      - the routed netlist reads with each standalone SDC and the SPEF of its
        corner, every net is annotated, no constraint names a missing object,
        no SDC sources another file or a helper or keeps a grade variable, and
-       the only outputs that drive nothing are the 312 of the spare cells
+       the only outputs that drive nothing are those of the unused spare
+       cells (309 in release 1.2)
 
 The abstract draws its obstructions on every layer up to TopMetal1 over the L
 alone, as two rectangles, and leaves the notch and TopMetal2 free. OVERLAP
@@ -238,8 +242,9 @@ Committed views
 ---------------
 
 The small views are committed in the folder views/, so that the integrator
-receives them as files. ``make views`` runs ``make handoff`` and, once its
-checks have passed, copies these files there. The GDS, the routed netlist and
+receives them as files. ``make eco-views`` runs ``make eco-handoff`` and, once
+its checks have passed, copies these files there. The views of release 1.1
+are those of the tag ``v1.1``. The GDS, the routed netlist and
 the SPEFs stay in the build, since they are too large to commit.
 
 .. list-table::
@@ -266,8 +271,8 @@ order, whose format has no comment. Sign-off compares every committed file
 with the one just built. The LEF, the constraints, the chain order, the
 insertion table and the spare list must be equal, and the figures of a timing
 model must agree within 1%. A change to the layout or to a generator
-therefore fails sign-off until the views are renewed with ``make views`` and
-committed with that change.
+therefore fails sign-off until the views are renewed with ``make eco-views``
+and committed with that change.
 
 
 Timing the block at the chip
@@ -548,9 +553,12 @@ NN. Every output is open. The flop's clock pin is on clk's tree, so a spare
 flop is clocked like any other.
 
 views/region_stabilizer_spares.csv lists every spare and tie cell with its
-role (gate, flop or tie), cell, place (lower left, um) and orientation.
-``make spare-list`` writes it from the final layout and fails on a spare that
-drives anything or on a cluster that lost a cell.
+role (gate, flop or tie), cell, place (lower left, um), orientation and
+state. ``make spare-list`` writes it from the final layout and fails on a
+spare that drives anything that SPARE_USED does not name, on a named spare
+that drives nothing, or on a cluster that lost a cell. Release 1.2 uses three
+spares of cluster 18: spare_18_nand2_1_0, spare_18_inv_1_0 and
+spare_18_o21ai_1_0. The other 309 stay unused.
 
 A metal-only fix may use the spare gates and flops of the list. It frees the
 inputs that it needs from their tie net and joins them and the output to the
@@ -563,3 +571,25 @@ The spare flops are on no scan chain. A fix that uses one leaves a flop that
 scan can't reach, unless the fix also stitches it into a chain. The
 floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds CONFIG_STATUS bit 2, STATUS_VALID (interface, Status
+registers). Software that reads the status registers after presetn reads
+CONFIG_STATUS first and takes the counts once STATUS_VALID is 1. Every other
+register, every port and the block's timing, power and views are as in
+release 1.1. A driver written for 1.1 runs unchanged on 1.2, and one written
+for 1.2 reads STATUS_VALID as 0 on 1.1, where it must fall back to waiting a
+fixed time after presetn.
+
+The layout is that of release 1.1 with three spare gates joined to the logic
+by new wires on Metal2 and Metal3. No cell was added, moved, resized or
+removed, and the outline, pins, power grid and clock tree are unchanged. The
+masks that differ from release 1.1 are Via1, Metal2, Via2 and Metal3, all
+within x 1,199 to 1,312 um and y 1,324 to 1,539 um. Every front-end layer and
+Metal1, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged
+(``make eco-masks``, run record Metal-only ECO for STATUS_VALID). A chip
+already built with release 1.1 can take release 1.2 as new masks for those
+four layers.

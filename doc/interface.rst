@@ -396,6 +396,7 @@ Offsets are byte addresses on paddr[11:0].
      - 0x00000001
      - [0] PENDING: the committed set waits for a transfer to the core.
        [1] BUSY: a transfer is in flight.
+       [2] STATUS_VALID: the status registers show a status set.
    * - 0x010
      - WAIT_COUNT
      - RO
@@ -429,7 +430,8 @@ Offsets are byte addresses on paddr[11:0].
 
 Every other offset maps no register. CONFIG_STATUS reads 0x1 right after
 presetn is released, because the release commits the defaults, and changes
-within a few cycles as their transfer runs.
+within a few cycles as their transfer runs. STATUS_VALID was added in release
+1.2. Release 1.1 reads it as 0.
 
 The counters count these events in the clk domain:
 
@@ -493,6 +495,13 @@ loads prdata (238 ns at 50 and 103 MHz), or 12 pclk and 8 clk cycles (318 ns)
 with metastable synchronizer stages. At those clocks a testbench that reads the
 status 16 pclk cycles after the last counted event sees the final counts.
 
+The status registers read 0 from presetn until the first status set has been
+loaded on the pclk side. CONFIG_STATUS.STATUS_VALID tells the two cases apart:
+it is 0 from presetn until that first load and 1 from then until the next
+presetn, so a count of zero read with STATUS_VALID = 1 is a real count. A core
+reset alone does not clear STATUS_VALID, because the flag is kept on the pclk
+side with the status registers.
+
 
 Where requests meet
 ===================
@@ -548,8 +557,8 @@ Where requests meet
      - The counters clear. The status registers show the cleared counters
        within the staleness bound after rst_n is released.
    * - presetn during a status transfer
-     - The status registers read 0 until the first status transfer after
-       the release, which carries the current counters.
+     - The status registers and STATUS_VALID read 0 until the first status
+       transfer after the release, which carries the current counters.
    * - rst_n with a mask beat on offer
      - s_mask_tready falls at once and the beat is not accepted. Beats
        accepted before the reset are lost with the aborted update. After the

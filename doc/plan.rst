@@ -795,9 +795,27 @@ formula. The RTL froze at commit 9b3d65a. The measured figures are 452,655 um2
 of standard cells after synthesis of RTL 9f4b037 (452,596 um2 at the frozen
 RTL, under 0.1% apart), 82,156 um2 that the scan flip-flops add, and
 2,111,569 um2 of macros, which at 52% give the frozen outline below. Later RTL
-changes need a reason from a report, a review or a failing test. One has
-followed so far: the transfer registers' reset gating of commit 1347d3c, for
-the bench's resets run, which adds two gate inputs and keeps the outline.
+changes need a reason from a report, a review or a failing test, and are
+listed below.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - release
+     - change
+     - reason
+   * - 1.0
+     - The transfer registers and the status snapshot are gated by their own
+       side's reset (commit 1347d3c). Two gate inputs, outline kept.
+     - The bench's resets run found an update that started with a
+       configuration set that was never on offer.
+   * - 1.2
+     - CONFIG_STATUS bit 2, STATUS_VALID, reads the status transfer's valid
+       flag. Made as a metal-only ECO on spare cells of the release 1.1
+       layout, with the RTL and testbench changes kept as patches.
+     - Software could not tell a status count of zero from a status set that
+       had not arrived yet after presetn, and had to wait a fixed time.
 
 .. list-table:: Frozen outline
    :header-rows: 1

@@ -2,6 +2,85 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 adds CONFIG_STATUS bit 2, STATUS_VALID, which is 0 from presetn
+until the first status set has been loaded and 1 from then until the next
+presetn (interface, Status registers). Software can then tell a count of zero
+from a status set that has not arrived yet. Release 1.1 reads the bit as 0.
+Writes, PSLVERR, every other register and every port are unchanged.
+
+The change is a metal-only ECO on the routed release 1.1 layout, signed off
+at 120 MHz and 103 MHz as before. Three spare gates of the cluster over the
+APB registers (a nand2_1, an inv_1 and an o21ai_1) take the new read data of
+prdata[2], and nine nets are routed again on Metal2 and Metal3. No cell is
+added, moved, resized or removed. The masks that differ from release 1.1 are
+Via1, Metal2, Via2 and Metal3. Every front-end layer, Metal1, Via3, Metal4,
+Via4, Metal5, TopVia1 and TopMetal1 are unchanged.
+
+Changes since release 1.1
+-------------------------
+
+* The RTL and testbench of release 1.1 stay frozen, so that make still
+  builds the 1.1 layout (DEF sha1 c2802e58). The change is kept as the
+  patches eco/rtl.patch and eco/tb.patch, which ``make eco-sources`` applies
+  to a copy, and ``make eco-synth`` synthesizes that copy at the layout's
+  grade as the reference for equivalence.
+* ``make metal-eco`` builds the ECO on the routed 1.1 database: the cut,
+  the spares, the route in a copy in which every other net is held as
+  special wiring, the splice into the 1.1 DEF, and the flow's report and GDS
+  steps. ``make signoff`` runs it after the 1.1 layout.
+* The configuration signoff/region_stabilizer_eco.toml signs the ECO off at
+  both grades (region_stabilizer-eco and region_stabilizer-eco-120), with
+  the same locked limits, a [frozen] table against the 1.1 DEF and goals of
+  0 cells added, removed, moved or resized and at most 9 nets rerouted.
+* The own checks run on the ECO's layout too: hand-off views and their
+  broken copies, scan shift, floorplan and scan, four-state reset on the
+  routed netlist, clock trees, TopMetal2, and a per-layer mask comparison
+  with the 1.1 GDS that fails on any front-end or held layer.
+* The hand-off views in ``views/`` are those of the ECO's layout. The spare
+  list gives each spare's state, and three are now used. The views of
+  release 1.1 stay in the tag ``v1.1``.
+* CI runs sign-off's lock, design and bench checks on the ECO configuration
+  beside those of the base.
+
+Runs behind the release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it ran and gave
+   * - ``eco-1.2``
+     - ``make metal-eco`` on the 1.1 layout: 9 nets changed, 1,480 um of
+       global routes, 0 router violations, 0 antenna violations
+   * - ``record-1.2``
+     - sign-off of the ECO layout at both grades with --record: SIGNOFF PASS
+       with 31 checks at each, frozen 13 of 13, setup +0.226 and +1.601 ns,
+       hold +0.0998 ns, 36.1 and 31.1 mW, and every own check on the ECO
+       layout passed
+   * - ``extra-drc-12``
+     - the kit's extra DRC rules on the ECO layout: 862 rules, 0 markers
+
+The run record Metal-only ECO for STATUS_VALID (release 1.2) gives the cut,
+the routes, the mask table and the timing before and after.
+
+Not run for the release: gate-level simulation with back-annotated delays,
+an equivalence proof of the ECO's routed netlist with the project's own
+script (sign-off's equiv and rtl checks judge it), an ATPG run, and any check
+of the chip around the block.
+
+Known limits
+------------
+
+The README lists the known limits of this release. New in 1.2: the cut net
+is_config_status now drives a 290 um branch from a nor3_1, which costs the
+shift mode's worst setup path 0.835 ns (+18.445 ns left), and the ECO's LEF
+lists the supply pins first.
+
 Release 1.1
 ===========
 

@@ -159,7 +159,7 @@ eco-masks: metal-eco
 ECO_PATH_PIN := u_apb_registers.prdata[2]$$_DFFE_PP0P_/D
 eco_path = env GRADE=$(1) PATH_LEFS="$(ECO_LEFS)" PATH_DEF=$(2) PATH_LIBS="$($(4)_LIB_FILES)" PATH_SDC=$(CURDIR)/constraints/func.sdc \
     PATH_SPEF=$(3) PATH_PIN='$(ECO_PATH_PIN)' PATH_SIDE=$(5) $(OPENROAD_EXE) -no_init -exit scripts/eco_path.tcl
-.PHONY: eco-path
+.PHONY: eco-path eco-picture
 eco-path: metal-eco
 	mkdir -p $(ECO_DIR)/path
 	$(foreach grade,$(SIGNOFF_GRADES),\
@@ -175,3 +175,13 @@ eco-path: metal-eco
 
 ECO_STEPS := eco-handoff eco-signoff-run eco-path eco-handoff-faults eco-scan-shift eco-check-floorplan eco-xprop \
     eco-clock-report eco-tm2 eco-masks
+
+# what the ECO changed on the routed layers, in the window around it, for the run record
+ECO_PICTURE_WINDOW := 1180 1310 1330 1550
+eco-picture: $(ECO_DIR)/eco_window.png
+	mkdir -p runs
+	cp $< runs/$(DESIGN)_eco.png
+
+$(ECO_DIR)/eco_window.png: $(FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).gds scripts/eco_picture.py
+	$(MASK_PYTHON) scripts/eco_picture.py $(FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).gds $@ \
+	    --window $(ECO_PICTURE_WINDOW) --pixels 900

@@ -12,8 +12,9 @@ extraction at sign-off). Area is standard-cell area without fill, over the
 adjusted capacity, and DRC counts the detailed router's markers.
 runs/signoff.csv holds the figures of the last whole sign-off run, by
 configuration name (region_stabilizer at 103 MHz, region_stabilizer-120 at
-120 MHz), which the next run compares with. From grade120-before on, the runs
-are at the 120 MHz grade.
+120 MHz, and region_stabilizer-eco and region_stabilizer-eco-120 for the
+release 1.2 ECO), which the next run compares with. From grade120-before on,
+the runs are at the 120 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +320,33 @@ are at the 120 MHz grade.
      - 0
      - 612,482
      - release_1_1
+   * - eco-1.2
+     - 5a29a06, patched
+     - metal-only ECO on the 1.1 layout, 9 nets routed on Metal2 and Metal3, GDS
+     - +0.180 (flow's extraction)
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 612,482
+     - eco_1_2
+   * - record-1.2
+     - 5a29a06, patched
+     - sign-off pass of the ECO layout at 120 and 103 MHz with --record, frozen 13 of 13, every own check
+     - +0.226 (120 MHz), +1.601 (103 MHz)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 612,482
+     - eco_1_2
+   * - extra-drc-12
+     - 5a29a06, patched
+     - the kit's extra DRC rules on the ECO layout, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc

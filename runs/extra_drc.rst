@@ -4,7 +4,8 @@ Extra DRC rules
 
 Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
 cells, so they run on the final layout in a configuration of their own,
-signoff/region_stabilizer_drc.toml, which includes the specification's limits
+signoff/region_stabilizer_drc.toml (signoff/region_stabilizer_eco_drc.toml for
+the release 1.2 layout), which includes the specification's limits
 and the supply sources and turns ``extra_rules`` on. ``make
 signoff-extra-drc`` runs its drc check alone, with its own output folder, on
 4 threads. Most of the extra rules run on one core, and two of the six rule
@@ -33,6 +34,11 @@ sets took 44 and 54 minutes on their own in extra-drc-2.
      - route-120-1, the 1.1 layout (DEF sha1 c2802e58)
      - 862, main and extra
      - 4,129 s
+     - pass, 0 markers in every rule set
+   * - extra-drc-12
+     - eco-1.2, the release 1.2 layout (DEF sha1 07ace6d9)
+     - 862, main and extra
+     - 3,619 s
      - pass, 0 markers in every rule set
 
 Run ``extra-drc-2``:
