@@ -313,6 +313,6 @@ clean:
 
 # the project's own checks, and continuous integration
 include tools/checks.mk scripts/checks.mk scripts/masks.mk tools/unit.mk
+include eco/eco.mk
 include ci.mk
 include flow/handoff.mk
-include eco/eco.mk
