@@ -11,9 +11,11 @@ supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
 
 Release 1.2 is a metal-only change of the release 1.1 layout (Release 1.2
 below). Its sign-off figures, from the run ``record-1.2`` of the run records,
-equal those of 1.1 (``record-1.1``) wherever they are given here, and its
-views, in views/, differ from those of 1.1 by at most 0.5 ps. The tables
-that name the views of release 1.1 were measured on those.
+equal those of 1.1 (``record-1.1``) wherever they are given here. Its views,
+in views/, differ from those of 1.1 only on the APB inputs whose paths cross
+the ECO's nets and in a few picoseconds elsewhere (Release 1.2 below). The
+tables that name the views of release 1.1 were measured on those, and hold
+for 1.2 within 0.5 ps.
 
 
 Supply
@@ -593,3 +595,37 @@ Metal1, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged
 (``make eco-masks``, run record Metal-only ECO for STATUS_VALID). A chip
 already built with release 1.1 can take release 1.2 as new masks for those
 four layers.
+
+The ECO loads the address decode's net is_config_status and the read enable
+with about 290 um of new wire each, so the timing models' setup arcs of the
+APB inputs that reach them grew. The other figures of the views moved by at
+most 8 ps, and the clock insertion delays by at most 0.4 ps (compared pin by
+pin with the models of release 1.1).
+
+.. list-table:: Timing model figures that moved from release 1.1 (func, ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - fast
+     - cause
+   * - setup arcs of paddr[11:2] to pclk, largest increase
+     - +0.848
+     - +0.256
+     - is_config_status
+   * - setup arcs of psel and penable
+     - +0.479
+     - +0.136
+     - read enable
+   * - setup arcs of pwrite
+     - +0.415
+     - +0.095
+     - read enable
+   * - pclk's internal constraint (4.871 to 4.959 ns at slow)
+     - +0.087
+     - +0.022
+     - prdata[2]'s new path
+
+Sign-off meets the specification's 9 ns APB budget with these arcs, and the
+shift models grew by the same amounts.

@@ -78,8 +78,9 @@ Known limits
 
 The README lists the known limits of this release. New in 1.2: the cut net
 is_config_status now drives a 290 um branch from a nor3_1, which costs the
-shift mode's worst setup path 0.835 ns (+18.445 ns left), and the ECO's LEF
-lists the supply pins first.
+shift mode's worst setup path 0.835 ns (+18.445 ns left) and grows the APB
+inputs' setup arcs in the timing models by up to 0.848 ns at the slow
+corner, and the ECO's LEF lists the supply pins first.
 
 Release 1.1
 ===========

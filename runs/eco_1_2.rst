@@ -259,6 +259,12 @@ the slow corner and its delay by 0.69 ns. The slew lies within the cell's
 limit and sign-off's electrical check passed. The removal slack on the APB
 reset moved by 3 ps the other way. No other worst slack moved.
 
+The same loads show in the hand-off views. Compared pin by pin with the
+models of release 1.1, the setup arcs of paddr[11:2] grew by 0.848 ns at the
+slow corner (0.256 ns at fast), those of psel and penable by 0.479 ns and
+those of pwrite by 0.415 ns, which reach the read enable. Every other figure
+moved by at most 8 ps, and the clock insertion delays by at most 0.4 ps.
+
 Sign-off and own checks
 =======================
 

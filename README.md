@@ -145,7 +145,9 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 
 - The ECO's cut net is_config_status (_01019_) now drives a 290 um branch from its nor3_1, which raises its slew
   to 1.32 ns at the slow corner. Paths through it lost up to 0.835 ns, and the shift mode's worst setup is
-  +18.445 ns instead of +19.280 ns. No nearer spare cluster could take the branch.
+  +18.445 ns instead of +19.280 ns. The timing models' setup arcs of paddr[11:2] grew by up to 0.848 ns at the
+  slow corner, and those of psel, penable and pwrite by up to 0.479 ns through the read enable (integration notes,
+  Release 1.2). No nearer spare cluster could take the branch.
 - The release 1.2 LEF lists the VDD and VSS pins first, since the ECO's database is read from DEF. Every pin's
   shapes and figures equal those of 1.1.
 - The ECO's routed netlist is judged by sign-off's equiv and rtl checks against the patched RTL. The project's own
