@@ -29,6 +29,7 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 eco-sources: $(ECO_SRC)/sources.sha1
 
 $(ECO_SRC)/sources.sha1: $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) tb/region_stabilizer_tb.sv model/region_model.sv design.json
+	mkdir -p $(ECO_DIR)
 	cat $^ | sha1sum > $(ECO_DIR).sources.sha1
 	if ! cmp -s $(ECO_DIR).sources.sha1 $@; then \
 	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ && \
@@ -61,6 +62,7 @@ metal-eco: final
 	$(MAKE) --no-print-directory $(ECO_FINAL_DIR)/stamp
 
 $(ECO_FINAL_DIR)/stamp: $(ECO_INPUTS)
+	mkdir -p $(ECO_DIR)
 	{ cat $(ECO_INPUTS); echo $(ECO_SPARES); } | sha1sum > $(ECO_DIR).inputs.sha1
 	if cmp -s $(ECO_DIR).inputs.sha1 $(ECO_FINAL_DIR)/inputs.sha1; then \
 	    echo "metal-eco: inputs unchanged, the layout of $$(date -r $(ECO_FINAL_DIR)/inputs.sha1) stands"; \
