@@ -5,7 +5,8 @@ Release notes
 Release 1.2
 ===========
 
-Release 1.2 adds CONFIG_STATUS bit 2, STATUS_VALID, which is 0 from presetn
+Release 1.2 is commit 77cf3d0 (tag ``v1.2``). It adds CONFIG_STATUS bit 2,
+STATUS_VALID, which is 0 from presetn
 until the first status set has been loaded and 1 from then until the next
 presetn (interface, Status registers). Software can then tell a count of zero
 from a status set that has not arrived yet. Release 1.1 reads the bit as 0.
@@ -64,6 +65,13 @@ Runs behind the release
        layout passed
    * - ``extra-drc-12``
      - the kit's extra DRC rules on the ECO layout: 862 rules, 0 markers
+   * - ``release-1.2``
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
+       the release commit 77cf3d0 (tag ``v1.2``): the 1.1 layout and the ECO,
+       DEF for DEF, SIGNOFF PASS at both grades for the base (30 checks each)
+       and the ECO (32 checks each, rebuilt 16 of 16, frozen 13 of 13,
+       record 16 of 16), nothing open, and all 21 steps of make signoff passed, in 123
+       minutes
 
 The run record Metal-only ECO for STATUS_VALID (release 1.2) gives the cut,
 the routes, the mask table and the timing before and after.

@@ -350,3 +350,13 @@ the runs are at the 120 MHz grade.
      - 0
      -
      - extra_drc
+   * - release-1.2
+     - 77cf3d0, patched
+     - the 1.1 layout and the ECO from a clean checkout, sign-off pass of both at 120 and 103 MHz with --release, every own check
+     - +0.226 (120 MHz), +1.601 (103 MHz)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 612,482
+     - release_1_2

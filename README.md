@@ -10,7 +10,7 @@ reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.2** adds CONFIG_STATUS bit 2, STATUS_VALID, which tells software whether the status registers show a
+**Release 1.2** is commit 77cf3d0 (tag `v1.2`; the later commits add only documents and the release record). It adds CONFIG_STATUS bit 2, STATUS_VALID, which tells software whether the status registers show a
 status set yet (interface, Status registers). It is a metal-only ECO on the routed release 1.1 layout: three spare
 gates of the cluster over the APB registers take the new read data, nine nets are routed again on Metal2 and
 Metal3, no cell is added, moved, resized or removed, and only the Via1, Metal2, Via2 and Metal3 masks differ from
@@ -19,6 +19,10 @@ as patches in `eco/` that make applies to a copy. `make metal-eco` builds the EC
 configuration `region_stabilizer-eco` signs it off at both grades with a frozen table against the 1.1 layout. Run
 `record-1.2` gave SIGNOFF PASS at 120 and 103 MHz with 31 checks each on the layout of commit 5a29a06, frozen
 13 of 13, and every own check on the ECO layout passed (run record Metal-only ECO for STATUS_VALID (release 1.2)).
+`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of 77cf3d0 (run `release-1.2`,
+`runs/release_1_2.rst`, 123 minutes) rebuilt the 1.1 layout and the ECO, DEF for DEF those of `record-1.1` and
+`record-1.2`, and gave SIGNOFF PASS in all four configurations with nothing open (the ECO's at 32 checks each,
+with its views equal to those committed and its figures equal to those recorded), and all 21 steps of make signoff passed.
 
 Release 1.1 is commit 82b4d92 (tag `v1.1`). It added the 120 MHz grade to the 103 MHz of release 1.0, with the
 same RTL, outline, pins, power grid, port budgets and targets, one layout signed off at both grades, spare cells
@@ -99,7 +103,7 @@ The test command, which CI runs, is
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the lock, design and bench
 checks of the release 1.2 ECO configuration on the patched copy, the fusion lane's unit testbench, the four-state reset check, the flow through global and detailed placement with its constraint,
 floorplan and scan checks, the equivalence of the placed netlist with the RTL, each own check on a broken input,
-and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 12 minutes on 8 cores at 6e6e8a1.
+and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 11 minutes on 8 cores at 166a3d8.
 
 | target | result |
 |---|---|
