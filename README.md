@@ -10,7 +10,7 @@ reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.2** is commit 77cf3d0 (tag `v1.2`; the later commits add only documents and the release record). It adds CONFIG_STATUS bit 2, STATUS_VALID, which tells software whether the status registers show a
+**Release 1.2** is commit 77cf3d0 (tag `v1.2`; the later commits add documents, the release record, and the creation of the ECO's build folder that CI's first step needs in a fresh tree). It adds CONFIG_STATUS bit 2, STATUS_VALID, which tells software whether the status registers show a
 status set yet (interface, Status registers). It is a metal-only ECO on the routed release 1.1 layout: three spare
 gates of the cluster over the APB registers take the new read data, nine nets are routed again on Metal2 and
 Metal3, no cell is added, moved, resized or removed, and only the Via1, Metal2, Via2 and Metal3 masks differ from
