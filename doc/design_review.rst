@@ -170,3 +170,80 @@ it. Bench runs are named by their plusargs. No target was relaxed.
        all 16 labels at once. Only whole committed sets cross, and the core
        applies a set only at the start of an update.
      - +test=config_cdc
+
+
+Release 1.3
+===========
+
+The fetch reads, the clock gates on data registers and the power section
+added for release 1.3 were reviewed in the same way, from the requirements and
+the changed specification alone. Three cases read as serious against the
+first text, because it did not say when a fetch decides to keep a word. The
+RTL already decided in cycle 0 and kept the valid bits on the free clock, so
+the fixes are statements in the specification, and each case is covered by a
+check that would fail if the RTL did otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A readout read presented in the cycle before a fetch that keeps a
+       word, at 2 lanes or after a one-cycle gap at 4, overwrites the kept
+       capture register if the keep was decided before the beat was
+       accepted.
+     - serious
+     - The keep is decided in the beat's cycle 0 and a readout read
+       presented to the bank in that cycle clears it. No readout read is
+       presented in cycle 1.
+     - window assertion in every bench run, unit-fetch (readout reads
+       between beats)
+   * - P2
+     - A readout read during a vector stall cannot clear a bank's last
+       address if the valid bits are on the stopped gated clock.
+     - serious
+     - The valid bits stay on the free clock. Only the addresses, which
+       change with a fetch read, are gated.
+     - unit-fetch (readout reads between beats), window assertion
+   * - P3
+     - Read enables and the source point formed before a stall, or before
+       the swap that fills an empty buffer, leave with stale values when the
+       gate opens again at the accepting edge.
+     - serious
+     - The source point loads at the accepting edge, where s_mask_tready
+       opens the gate, and the read decision and the empty check are made
+       in cycles 0 and 1 from current values.
+     - unit-fetch (empty front that becomes full), +test=stalls, window
+       assertion
+   * - P4
+     - The text said that no gated register has a reset, while the status
+       counters keep theirs, and it gave no rule for the readout's start or
+       the new gates' test enable.
+     - minor
+     - Stated: counters keep their reset, the read pipeline loads only after
+       an issue, every new gate takes scan_en.
+     - +test=registers, sign-off scan and crossing checks
+   * - P5
+     - The 5.6 mW macro saving did not follow from the figures given.
+     - minor
+     - The estimate is now the range between linear and square scaling,
+       5.4 to 8.3 mW, and the measured figure is in the run records.
+     - power record
+   * - P6
+     - The 4,100-cycle goal and the half-idle workload hold at 4 lanes only.
+     - minor
+     - Stated for 4 lanes, the built configuration.
+     - sign-off goals
+   * - P7
+     - "Consecutive beats share a vector" is wrong, since each word column
+       has its own vector, and "the buffers have swapped" is wrong after an
+       aborted update.
+     - minor
+     - Reworded: equal vectors, and the front buffer may have been written
+       since the last fetch.
+     - none needed

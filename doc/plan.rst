@@ -320,11 +320,74 @@ A buffer is under readout from the swap that makes it front until its
 readout's last word has been transferred on m_map. An update that would write
 a buffer under readout waits, and WAIT_COUNT records the wait.
 
-A readout reads a bank only in a cycle in which the fetch does not use it. At 4 lanes a running update fetches from every bank in every cycle in
-which a beat is accepted, so a readout pauses while the update streams. At 2
-lanes the readout takes the alternate cycles. Reads are sent only against credits
+A readout reads a bank only in a cycle in which the fetch does not use it. The
+readout pauses in every cycle that follows an accepted beat, whether or not
+that beat's fetch reads a macro, so at 4 lanes a readout pauses while the
+update streams. At 2 lanes the readout takes the alternate cycles. Reads are sent only against credits
 for the readout's output buffer, so m_map_tready low never stalls the bank
 pairs.
+
+
+Fetch reads
+-----------
+
+A fetch reads a bank's macro only for a word that the window needs and that
+the bank's capture register does not already hold. In a beat's cycle 0 the
+warp address unit forms the four bank addresses from the source point, which
+was loaded at the edge that accepted the beat, and compares each with the
+last address that the fetch read from that bank in the running update. The
+macro is read in cycle 1 only when all of these hold:
+
+* the window row and word that the bank serves lie inside the map,
+* the address differs from the bank's last fetch address, or the bank has
+  no valid last address,
+* the front buffer is full.
+
+Otherwise the capture register keeps its word and the bank pair's A/B select
+still follows the fetch, so the window is the same as with a read. A word
+outside the map is zeroed at the shifter, and an empty front buffer is zeroed
+at the bank pair, so neither needs a read. The front buffer is checked in
+cycle 1, when the macro would be read.
+
+A bank's last address is valid from the fetch read that set it until one of
+these, each of which clears its valid bit:
+
+* an update starts, since the front buffer may have been written since the
+  last fetch (after a swap, or after an aborted update),
+* a readout read is presented to the bank, since the readout's capture
+  overwrites the register; a read presented in the beat's own cycle 0 counts,
+  because it is captured before the fetch's word would be,
+* a core reset.
+
+The valid bits stay on the free clock, so a readout read clears them while the
+update pipeline's gated clock is stopped. No readout read is presented in
+cycle 1, since the readout pauses behind an accepted beat, and one presented
+in cycle 2 or later is captured at the edge that loads the window register at
+the earliest, so it never reaches that beat's window.
+
+When two consecutive beats of a row have equal vectors, the next window starts
+one word to the right, and the banks of the shared word keep it. A fetch then
+reads two macros instead of four. Where the vector changes between two word
+columns the compare still decides, so a changed window is always read. An RTL
+assertion compares every window word inside the map with a shadow of the words
+written into the front buffer in every bench run.
+
+.. list-table:: Macro reads in the workload run at 4 lanes, five frames
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - reads
+     - fetch
+     - readout
+     - total
+   * - every bank on every beat (release 1.2)
+     - 80,000
+     - 20,000
+     - 100,000
+   * - only needed words (release 1.3)
+     - 33,176
+     - 20,000
+     - 53,176
 
 
 Update pipeline
@@ -676,6 +739,52 @@ the capture registers of each macro, the vector buffer slots, the readout
 output buffer and the configuration registers. Their test enable is scan_en,
 so every gated clock runs during shift.
 
+The update pipeline's data registers are gated as well, so that they stop
+while the readout runs and between frames. These gates also take scan_en as
+their test enable. Each stage's data is used only with its own valid bit,
+which stays on the free clock with every other control register, so a stopped
+data register holds a value that no stage uses. The status counters keep
+their asynchronous reset and hold their counts, which the status transfer
+samples, and m_map_tdata holds the last word on the port.
+
+.. list-table:: Clock gates on data registers
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - unit
+     - registers
+     - enable
+   * - mask input
+     - input register and the mask delay line
+     - s_mask_tready, or a valid beat in cycles 0 to 4
+   * - warp address
+     - source point, fetch addresses and reads, last fetch addresses,
+       controls of cycles 1 to 4
+     - as the mask input
+   * - writeback
+     - lane stage flags, write data, bank and address
+     - a valid element in the lanes or at the write
+   * - readout
+     - read pipeline and m_map_tdata
+     - a readout is active
+   * - event counters
+     - the five status counters
+     - any event in the cycle
+
+Every enable comes from flip-flops that the synchronized reset clears, so each
+gate's enable path is short and never unknown after reset. The registers that
+a gate holds are loaded only at edges that its enable opens:
+
+* a beat is accepted only while s_mask_tready is 1, and the source point and
+  the input register load at that edge from the vector and the position of
+  that cycle, so a gate that opens again after a stall passes no stale point,
+* every stage of the delay line, of the controls and of the lane flags moves
+  only with a valid element in the stage before it (cycles 0 to 9),
+* the readout's read pipeline loads in the cycles after a read is issued,
+  and a read is issued only while a readout is active, so nothing in it loads
+  at the edge where a readout starts,
+* a counter changes only in a cycle with its event.
+
 
 Timing targets
 ==============
@@ -754,6 +863,57 @@ about 0.2 ns of hold at the slow corner. Address and data sources within about
 1 mm of a macro therefore need delay cells, sized from the derated offset.
 
 
+Power
+=====
+
+Power is judged as energy per core clock cycle on the testbench's workload
+run, at the typical corner, with the workload's activity on the final netlist
+and its extracted parasitics. At 4 lanes, the built configuration, the
+workload runs five frames, each an update of about 4,020 cycles followed by
+the map's readout of about 4,010, so the update pipeline idles during half of
+the run and the readout during the other half. The limit is 270 pJ per cycle
+at both grades (27.8 mW at 103 MHz and 32.4 mW at 120 MHz), 10% below release
+1.2, with the update time held at 4,100 cycles at most. At 2 lanes an update
+takes 8,012 cycles, so these two figures apply to 4 lanes only.
+
+Release 1.2 took 31.1 mW at 103 MHz and 36.1 mW at 120 MHz, 301 pJ per cycle
+at either grade. Sign-off's groups at 103 MHz were 11.5 mW in the macros,
+5.1 mW in the clock network, 10.4 mW in the registers and 4.0 mW in the
+combinational logic. The causes and the changes that follow from them are:
+
+.. list-table:: Causes and changes
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - cause
+     - change
+     - saving estimated at 103 MHz
+   * - Every fetch read all four banks, also for an empty front buffer and
+       for words outside the map, although consecutive windows share half of
+       their words.
+     - Fetch reads as above: 53,176 macro reads in the workload instead of
+       100,000.
+     - 5.4 to 8.3 mW (see below)
+   * - About 500 registers of the mask input, warp address, writeback and
+       readout, and the 80 status counter bits, ran on the free clock
+       through the half of the run in which their unit idles.
+     - Clock gates on data registers as above.
+     - 1.5 to 2 mW in the registers and their clock branches
+   * - The clock network itself.
+     - Not changed in this release.
+     - none
+
+Sign-off computes a macro's read and write power from the probabilities of
+A_MEN, A_WEN and A_REN as if they were independent, so most of its macro
+figure falls with about the square of the read rate. Scaling the whole macro
+group by the read ratio (0.53) gives 5.4 mW, and by its square 8.3 mW, so
+the saving lies between the two. Counted as one Liberty read energy (91.8 pJ
+at the typical corner) for each read, it would be about 11 mW, because
+sign-off's macro figure is about half of that count. The run records give
+the breakdown by group and by unit before and after each change at both
+grades.
+
+
 Floorplan
 =========
 
@@ -814,6 +974,12 @@ listed below.
      - CONFIG_STATUS bit 2, STATUS_VALID, reads the status transfer's valid
        flag. Made as a metal-only ECO on spare cells of the release 1.1
        layout, with the RTL and testbench changes kept as patches.
+   * - 1.3
+     - STATUS_VALID is in the RTL. The fetch reads only the words that it
+       needs, and the update pipeline's data registers, the readout's read
+       pipeline and the status counters are on gated clocks. Outline, pins
+       and latency kept.
+     - Power, to bring the workload's energy per cycle to 270 pJ or less.
      - Software could not tell a status count of zero from a status set that
        had not arrived yet after presetn, and had to wait a fixed time.
 

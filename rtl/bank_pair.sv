@@ -8,6 +8,7 @@ module bank_pair (
   input  logic        empty_b,
 
   input  logic        fetch_enable,
+  input  logic        fetch_read,
   input  logic [9:0]  fetch_address,
   input  logic        write_enable,
   input  logic [9:0]  write_address,
@@ -33,6 +34,8 @@ module bank_pair (
   logic [63:0] read_data_b;
   logic        captured_a_q;
   logic        captured_b_q;
+  logic        source_b;
+  logic        source_b_q;
   logic        select_b_q;
   logic        capture_clk_a;
   logic        capture_clk_b;
@@ -41,8 +44,9 @@ module bank_pair (
   logic        empty_selected;
 
   // access mux: the fetch reads the front, the packer writes the back, the readout reads its own buffer
-  assign fetch_a = fetch_enable & ~front;
-  assign fetch_b = fetch_enable & front;
+  // the fetch skips a word that it holds already, a word outside the map and an empty buffer
+  assign fetch_a = fetch_enable & fetch_read & ~front & ~empty_a;
+  assign fetch_b = fetch_enable & fetch_read & front & ~empty_b;
   assign write_a = write_enable & front;
   assign write_b = write_enable & ~front;
   assign read_a = read_enable & ~read_buffer;
@@ -72,15 +76,22 @@ module bank_pair (
   );
 
   // capture beside the pins in the cycle of the read
+  // the select follows every fetch, read or not, since a skipped read leaves its word in the capture register
+  assign source_b = fetch_enable ? front : read_buffer;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_a_q <= 1'b0;
       captured_b_q <= 1'b0;
+      source_b_q <= 1'b0;
       select_b_q <= 1'b0;
     end else begin
       captured_a_q <= fetch_a | read_a;
       captured_b_q <= fetch_b | read_b;
-      select_b_q <= captured_b_q;
+      if (fetch_enable || read_enable) begin
+        source_b_q <= source_b;
+      end
+      select_b_q <= source_b_q;
     end
   end
 

@@ -1,6 +1,7 @@
 module event_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        wait_event,
   input  logic        mask_error,
@@ -16,9 +17,21 @@ module event_counters (
   logic [15:0] vector_errors_q;
   logic [15:0] frame_drops_q;
   logic [15:0] updates_q;
+  logic        count_enable;
+  logic        count_clk;
+
+  // the counters are clocked only in a cycle with an event
+  assign count_enable = wait_event | mask_error | vector_error | frame_drop | update_done;
+
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
 
   // saturating, but for the update count, which wraps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count_q <= '0;
       mask_errors_q <= '0;

@@ -63,6 +63,7 @@ module map_readout (
   logic        handed_q;
   logic        out_final_q;
   logic        handed_final_q;
+  logic        pipe_clk;
 
   // a read goes out only in a cycle in which the fetch leaves the banks free
   assign issue = active_q & ~issued_all_q & (credits_q != 4'd0) & ~fetch_next;
@@ -122,7 +123,15 @@ module map_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the read pipeline and the output data run only during a readout
+  clock_gate u_cg_pipe (
+    .clk         (clk),
+    .enable      (active_q),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     read_bank_q <= {row_q[0], word_q[0]};
     read_address_q <= 10'(row_q[6:1]) * 10'd20 + 10'(word_q[5:1]);
     read_buffer_q <= buffer_q;
@@ -201,7 +210,7 @@ module map_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (take) begin
       m_map_tdata <= entry_q[read_pointer_q][63:0];
     end

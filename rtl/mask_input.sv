@@ -3,6 +3,8 @@ module mask_input #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        pipe_enable,
 
   input  logic        s_mask_tvalid,
   output logic        s_mask_tready,
@@ -77,6 +79,7 @@ module mask_input #(
   logic [47:0] mask_cycle2_q;
   logic [47:0] mask_cycle3_q;
   logic [47:0] mask_cycle4_q;
+  logic        pipe_clk;
 
   assign handshake = s_mask_tvalid & s_mask_tready;
   assign boundary = ~running_q & ~dropping_q;
@@ -206,13 +209,21 @@ module mask_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // data registers run only around a beat
+  clock_gate u_cg_pipe (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     beat_word_q <= word_q;
     beat_data_q <= s_mask_tdata;
   end
 
   // delay line to the lanes, cycles 1 to 4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     mask_cycle1_q <= beat_data_q;
     mask_cycle2_q <= mask_cycle1_q;
     mask_cycle3_q <= mask_cycle2_q;
@@ -225,7 +236,7 @@ module mask_input #(
   if (LANES == 2) begin : gen_late
     logic [23:0] mask_cycle5_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       mask_cycle5_q <= mask_cycle4_q[47:24];
     end
 

@@ -69,8 +69,11 @@ module region_stabilizer #(
   logic [2:0]          head_frame;
   logic                vector_error;
 
+  logic                pipe_enable;
   logic                fetch_valid;
   logic [39:0]         fetch_address;
+  logic [3:0]          fetch_read;
+  logic                fetch_busy;
   logic                window_load;
   logic                shift_valid;
   logic                shift_first;
@@ -153,6 +156,8 @@ module region_stabilizer #(
   ) u_mask_input (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .pipe_enable          (pipe_enable),
     .s_mask_tvalid        (s_mask_tvalid),
     .s_mask_tready        (s_mask_tready),
     .s_mask_tdata         (s_mask_tdata),
@@ -210,17 +215,27 @@ module region_stabilizer #(
   );
 
   // fetch
+  // the pipeline's data registers run from the cycle before a beat until it reaches the lanes
+  assign pipe_enable = s_mask_tready | beat_valid | fetch_busy;
+
   warp_address u_warp_address (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .pipe_enable         (pipe_enable),
     .row                 (position_row),
     .word                (position_word),
     .vector              (vector),
     .beat_valid          (beat_valid),
     .beat_first          (beat_first),
     .beat_last           (beat_tail),
+    .start               (start),
+    .read_valid          (read_valid),
+    .read_bank           (read_bank),
     .fetch_valid_q       (fetch_valid),
     .fetch_address_q     (fetch_address),
+    .fetch_read_q        (fetch_read),
+    .busy                (fetch_busy),
     .window_load         (window_load),
     .shift_valid_q       (shift_valid),
     .shift_first_q       (shift_first),
@@ -243,6 +258,7 @@ module region_stabilizer #(
     .empty_a       (empty_a),
     .empty_b       (empty_b),
     .fetch_enable  (fetch_valid),
+    .fetch_read    (fetch_read[0]),
     .fetch_address (fetch_address[9:0]),
     .write_enable  (write_valid & (write_bank == 2'd0)),
     .write_address (write_address),
@@ -261,6 +277,7 @@ module region_stabilizer #(
     .empty_a       (empty_a),
     .empty_b       (empty_b),
     .fetch_enable  (fetch_valid),
+    .fetch_read    (fetch_read[1]),
     .fetch_address (fetch_address[19:10]),
     .write_enable  (write_valid & (write_bank == 2'd1)),
     .write_address (write_address),
@@ -279,6 +296,7 @@ module region_stabilizer #(
     .empty_a       (empty_a),
     .empty_b       (empty_b),
     .fetch_enable  (fetch_valid),
+    .fetch_read    (fetch_read[2]),
     .fetch_address (fetch_address[29:20]),
     .write_enable  (write_valid & (write_bank == 2'd2)),
     .write_address (write_address),
@@ -297,6 +315,7 @@ module region_stabilizer #(
     .empty_a       (empty_a),
     .empty_b       (empty_b),
     .fetch_enable  (fetch_valid),
+    .fetch_read    (fetch_read[3]),
     .fetch_address (fetch_address[39:30]),
     .write_enable  (write_valid & (write_bank == 2'd3)),
     .write_address (write_address),
@@ -368,6 +387,7 @@ module region_stabilizer #(
   ) u_writeback_packer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fused           (fused),
     .lane_valid      (lane_valid),
     .lane_phase      (lane_phase),
@@ -460,6 +480,7 @@ module region_stabilizer #(
   event_counters u_event_counters (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .wait_event   (wait_event),
     .mask_error   (mask_error),
     .vector_error (vector_error),
@@ -503,6 +524,49 @@ module region_stabilizer #(
            $past(core_rst_n, 9), $past(core_rst_n, 10), $past(core_rst_n, 11), $past(core_rst_n, 12)}
       |-> write_valid)
     else $error("region_stabilizer: beat taken %0d edges before was not written", LATENCY);
+
+  // Every window word inside the map must equal the front buffer's word at its address, whether the fetch read it
+  // or kept it, which a shadow of the writes tells. Empty buffers read as zero.
+  logic [63:0] written [4][2][1024];
+  logic [63:0] expected_q [3][4];
+  logic [2:0]  expected_valid_q;
+  logic [255:0] window_copy_q;
+
+  always @(posedge clk) begin
+    if (core_rst_n && reset_seen && shift_valid && expected_valid_q[2]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int row;
+        int half;
+
+        row = (bank / 2) ^ int'(shift_row_swap);
+        half = (bank % 2) ^ int'(shift_column_swap);
+        if (!shift_row_out[row] && !shift_word_out[half] && window_copy_q[64*bank +: 64] !== expected_q[2][bank])
+          $error("region_stabilizer: window word of bank %0d is %016h, the front buffer holds %016h", bank,
+                 window_copy_q[64*bank +: 64], expected_q[2][bank]);
+      end
+    end
+
+    if (!core_rst_n) begin
+      expected_valid_q <= '0;
+    end else begin
+      expected_valid_q <= {expected_valid_q[1:0], fetch_valid};
+    end
+    expected_q[2] <= expected_q[1];
+    expected_q[1] <= expected_q[0];
+    for (int bank = 0; bank < 4; bank++) begin
+      if (front ? empty_b : empty_a) begin
+        expected_q[0][bank] <= '0;
+      end else begin
+        expected_q[0][bank] <= written[bank][front][fetch_address[10*bank +: 10]];
+      end
+    end
+    if (window_load) begin
+      window_copy_q <= pair_words;
+    end
+    if (write_valid) begin
+      written[write_bank][~front][write_address] <= write_data;
+    end
+  end
 `endif
 
 endmodule

@@ -1,6 +1,8 @@
 module warp_address (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        pipe_enable,
 
   input  logic [6:0]  row,
   input  logic [5:0]  word,
@@ -8,9 +10,14 @@ module warp_address (
   input  logic        beat_valid,
   input  logic        beat_first,
   input  logic        beat_last,
+  input  logic        start,
+  input  logic        read_valid,
+  input  logic [1:0]  read_bank,
 
   output logic        fetch_valid_q,
   output logic [39:0] fetch_address_q,
+  output logic [3:0]  fetch_read_q,
+  output logic        busy,
   output logic        window_load,
   output logic        shift_valid_q,
   output logic        shift_first_q,
@@ -57,6 +64,21 @@ module warp_address (
   logic [CONTROL_BITS-1:0] control4_q;
   logic               valid2_q;
   logic               valid3_q;
+  logic               pipe_clk;
+  logic [3:0]         bank_outside;
+  logic [3:0]         readout_hit;
+  logic [3:0]         bank_kept;
+  logic [3:0]         read_needed;
+  logic [3:0]         last_valid_q;
+  logic [9:0]         last_address_q [4];
+
+  // data registers run only around a beat
+  clock_gate u_cg_pipe (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
 
   // source point of the next position, computed a cycle before its beat is taken
   assign step_x = vector[7:3];
@@ -64,7 +86,7 @@ module warp_address (
   assign point_x = $signed({1'b0, word, 2'b00}) + 9'(step_x);
   assign point_y = $signed({1'b0, row}) + 8'(step_y);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     start_word_q <= point_x[8:2];
     offset_q <= point_x[1:0];
     frac_x_q <= vector[2:0];
@@ -111,13 +133,50 @@ module warp_address (
     top_row_q[0]
   };
 
+  // reads that the window needs
+  // A bank whose capture register still holds the word at its address is not read again. A readout read of the
+  // bank overwrites that register, and the front buffer may have been written before an update starts, so both
+  // forget the word. The decision is made in the beat's cycle 0, against a readout read in that same cycle.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_read
+    logic row_outside;
+    logic word_outside;
+    logic same_address;
+
+    assign row_outside = bank / 2 == 1 ? odd_row_out : even_row_out;
+    assign word_outside = bank % 2 == 1 ? odd_word_out : even_word_out;
+    assign bank_outside[bank] = row_outside | word_outside;
+    assign readout_hit[bank] = read_valid & (read_bank == 2'(bank));
+    assign same_address = last_address_q[bank] == fetch_address[10*bank +: 10];
+    assign bank_kept[bank] = last_valid_q[bank] & ~readout_hit[bank] & same_address;
+    assign read_needed[bank] = ~bank_outside[bank] & ~bank_kept[bank];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_valid_q[bank] <= 1'b0;
+      end else if (start) begin
+        last_valid_q[bank] <= 1'b0;
+      end else if (beat_valid && read_needed[bank]) begin
+        last_valid_q[bank] <= 1'b1;
+      end else if (readout_hit[bank]) begin
+        last_valid_q[bank] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      if (beat_valid && read_needed[bank]) begin
+        last_address_q[bank] <= fetch_address[10*bank +: 10];
+      end
+    end
+  end
+
   // fetch, cycle 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     fetch_address_q <= fetch_address;
+    fetch_read_q <= read_needed;
   end
 
   // controls travel beside the data to the shifter, cycles 1 to 4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     control1_q <= control;
     control2_q <= control1_q;
     control3_q <= control2_q;
@@ -139,6 +198,7 @@ module warp_address (
   end
 
   assign window_load = valid3_q;
+  assign busy = fetch_valid_q | valid2_q | valid3_q | shift_valid_q;
 
   assign shift_row_swap_q = control4_q[0];
   assign shift_column_swap_q = control4_q[1];

@@ -3,6 +3,7 @@ module writeback_packer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [LANES*16-1:0] fused,
   input  logic                lane_valid,
@@ -33,6 +34,8 @@ module writeback_packer #(
   logic [5:0] word_q;
   logic [6:0] row;
   logic [5:0] word;
+  logic       pipe_enable;
+  logic       pipe_clk;
 
   // lane stages 1 to 4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +46,17 @@ module writeback_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // data registers run while an element is in the lanes or at the write
+  assign pipe_enable = lanes_busy | valid_q[3];
+
+  clock_gate u_cg_pipe (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     phase_q <= {phase_q[2:0], lane_phase};
     first_q <= {first_q[2:0], lane_first};
     last_q <= {last_q[2:0], lane_last};
@@ -61,14 +74,14 @@ module writeback_packer #(
   assign word_done = fused_valid & (LANES == 4 || fused_phase);
 
   if (LANES == 2) begin : gen_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (fused_valid && !fused_phase) begin
         write_data_q[31:0] <= fused;
       end
       write_data_q[63:32] <= fused;
     end
   end else begin : gen_quad
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       write_data_q <= fused;
     end
   end
@@ -97,7 +110,7 @@ module writeback_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     write_bank_q <= {row[0], word[0]};
     write_address_q <= 10'(row[6:1]) * 10'd20 + 10'(word[5:1]);
   end

@@ -31,6 +31,12 @@ latency-fault:
 	env LATENCY_SIM="$(LATENCY_SIM)" scripts/latency/run_patched.sh \
 	    tests/cases/latency_extra_stage/packer_stage.patch $(CHECKS_DIR)/latency
 
+# window assertion: one bench run on a copy of the RTL whose fetch keeps a wrong word
+.PHONY: window-fault
+window-fault:
+	env LATENCY_SIM="$(LATENCY_SIM)" CHECK_NAME=window ASSERTION='region_stabilizer: window word of bank' \
+	    scripts/latency/run_patched.sh tests/cases/window_stale_word/kept_address.patch $(CHECKS_DIR)/window
+
 # clock trees on the final layout, with the sign-off parasitics when they are
 # newer than it, else the flow's own extraction of the final layout, else estimates
 CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def

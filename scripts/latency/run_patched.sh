@@ -8,10 +8,12 @@ work=${2:-}
 rtl_list=rtl/region_stabilizer_ihp.f
 bench=(model/region_model.sv tb/region_stabilizer_tb.sv)
 run=+test=workload
-fired='region_stabilizer: (write without a beat taken|beat taken) [0-9]+ edges before'
+# the latency assertion by default, or the one that ASSERTION matches
+fired=${ASSERTION:-'region_stabilizer: (write without a beat taken|beat taken) [0-9]+ edges before'}
+check=${CHECK_NAME:-latency}
 
 cannot() {
-    echo "FAIL latency       $*"
+    echo "FAIL $check       $*"
     exit 2
 }
 
@@ -53,18 +55,18 @@ for copy in as_is patched; do
     bench_result=$(grep -m1 -E '^BENCH (PASS|FAIL)' "$work/$copy/sim.log")
     if [ $copy = as_is ]; then
         if [ $status -eq 0 ] && [ "$count" -eq 0 ] && [ "$bench_result" = "BENCH PASS" ]; then
-            echo "PASS as_is         $run passes on the RTL as it is, the latency assertion silent"
+            echo "PASS as_is         $run passes on the RTL as it is, the $check assertion silent"
         else
-            echo "FAIL as_is         $run on the RTL as it is: exit $status, $count latency errors, ${bench_result:-no bench result}"
+            echo "FAIL as_is         $run on the RTL as it is: exit $status, $count $check errors, ${bench_result:-no bench result}"
             tail -n 10 "$work/$copy/sim.log"
             exit 1
         fi
     else
         if [ $status -ne 0 ] && [ "$count" -gt 0 ]; then
-            echo "PASS patched       $(basename "$patch_file"): exit $status, $count latency errors, first: $first"
-            echo "latency: the bench itself reports ${bench_result:-no result} on the patched copy"
+            echo "PASS patched       $(basename "$patch_file"): exit $status, $count $check errors, first: $first"
+            echo "$check: the bench itself reports ${bench_result:-no result} on the patched copy"
         else
-            echo "FAIL patched       $(basename "$patch_file"): exit $status and $count latency errors, the assertion did not fire"
+            echo "FAIL patched       $(basename "$patch_file"): exit $status and $count $check errors, the assertion did not fire"
             tail -n 10 "$work/$copy/sim.log"
             exit 1
         fi
