@@ -312,7 +312,6 @@ clean:
 -include tools/sky130.mk
 
 # the project's own checks, and continuous integration
-include tools/checks.mk scripts/checks.mk scripts/masks.mk tools/unit.mk
-include eco/eco.mk
+include tools/checks.mk scripts/checks.mk tools/unit.mk tools/access.mk scripts/access.mk
 include ci.mk
 include flow/handoff.mk

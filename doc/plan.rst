@@ -385,9 +385,9 @@ written into the front buffer in every bench run.
      - 20,000
      - 100,000
    * - only needed words (release 1.3)
-     - 33,176
+     - 33,276
      - 20,000
-     - 53,176
+     - 53,276
 
 
 Update pipeline
@@ -891,7 +891,7 @@ combinational logic. The causes and the changes that follow from them are:
    * - Every fetch read all four banks, also for an empty front buffer and
        for words outside the map, although consecutive windows share half of
        their words.
-     - Fetch reads as above: 53,176 macro reads in the workload instead of
+     - Fetch reads as above: 53,276 macro reads in the workload instead of
        100,000.
      - 5.4 to 8.3 mW (see below)
    * - About 500 registers of the mask input, warp address, writeback and

@@ -64,3 +64,40 @@ reason = "the request, acknowledge and need flags of the four-phase handshakes, 
 scheme = "qualified"
 from = ["u_config_transfer.transfer_q", "u_status_transfer.snapshot_q"]
 reason = "the configuration and status sets, which the handshake holds still while the other side loads them on its synchronized request"
+
+# committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/region_stabilizer.lef"
+built = "build/region_stabilizer/handoff/region_stabilizer.lef"
+
+[[rebuilt]]
+committed = "views/region_stabilizer_*.lib"
+built = "build/region_stabilizer/handoff/region_stabilizer_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/region_stabilizer/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/region_stabilizer_scan_chains.txt"
+built = "build/region_stabilizer/handoff/region_stabilizer_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/clock_insertion.rst"
+built = "build/region_stabilizer/handoff/clock_insertion.rst"
+
+[[rebuilt]]
+committed = "views/region_stabilizer_spares.csv"
+built = "build/region_stabilizer/handoff/region_stabilizer_spares.csv"
+
+# energy per core clock cycle on the workload, 10% below release 1.2's 301 pJ
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 270
+
+# the workload's update cycles stay near release 1.2's 4,021, so that power is
+# not saved by spreading the work over more cycles
+[[goal]]
+figure = "bench_update_cycles"
+max = 4100

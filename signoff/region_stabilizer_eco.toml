@@ -1,120 +1,0 @@
-include = ["signoff/region_stabilizer.limits.toml", "signoff/region_stabilizer.sources.toml"]
-name = "region_stabilizer-eco$grade_tag"
-design = "build/region_stabilizer/metal_eco/src/design.json"
-patience = 3
-
-[files]
-synth = "build/region_stabilizer/metal_eco/synth/synth.v"
-def = "build/region_stabilizer/metal_eco/final/region_stabilizer.def"
-gds = "build/region_stabilizer/metal_eco/final/region_stabilizer.gds"
-
-[vars]
-grade = "103"
-grade_tag = ""
-period = "9.708"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { GRADE = "$grade" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-[power]
-mode = "func"
-workload = "test=workload +period_ns=$period"
-
-[decks]
-extra_rules = false
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset is released through a two-stage synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "APB addresses are word aligned, so paddr[1:0] is ignored, and no register is wider than 16 bits, so pwdata[31:16] is never stored"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_transfer.request_q", "u_config_transfer.acknowledge_q", "u_config_transfer.need_q", "u_status_transfer.request_q", "u_status_transfer.acknowledge_q"]
-reason = "the request, acknowledge and need flags of the four-phase handshakes, each through a two-stage sync_cell"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_transfer.transfer_q", "u_status_transfer.snapshot_q"]
-reason = "the configuration and status sets, which the handshake holds still while the other side loads them on its synchronized request"
-
-# release 1.2 is a metal-only change of the routed release 1.1 layout
-[frozen]
-start = "build/region_stabilizer/final/region_stabilizer.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1"]
-reason = "the ECO uses only spare cells placed in release 1.1 and new wires on Metal1 to Metal3"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# three new nets, the four cut nets that gain or lose a pin, and the two tie
-# nets that release the spares' inputs
-[[goal]]
-figure = "nets_rerouted"
-max = 9
-
-# committed hand-off views of release 1.2 against the ones just built
-[[rebuilt]]
-committed = "views/region_stabilizer.lef"
-built = "build/region_stabilizer/metal_eco/handoff/region_stabilizer.lef"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_*.lib"
-built = "build/region_stabilizer/metal_eco/handoff/region_stabilizer_*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/region_stabilizer/metal_eco/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_scan_chains.txt"
-built = "build/region_stabilizer/metal_eco/handoff/region_stabilizer_scan_chains.txt"
-
-[[rebuilt]]
-committed = "views/clock_insertion.rst"
-built = "build/region_stabilizer/metal_eco/handoff/clock_insertion.rst"
-
-[[rebuilt]]
-committed = "views/region_stabilizer_spares.csv"
-built = "build/region_stabilizer/metal_eco/handoff/region_stabilizer_spares.csv"

@@ -23,6 +23,8 @@ configuration `region_stabilizer-eco` signs it off at both grades with a frozen 
 `runs/release_1_2.rst`, 123 minutes) rebuilt the 1.1 layout and the ECO, DEF for DEF those of `record-1.1` and
 `record-1.2`, and gave SIGNOFF PASS in all four configurations with nothing open (the ECO's at 32 checks each,
 with its views equal to those committed and its figures equal to those recorded), and all 21 steps of make signoff passed.
+Release 1.2 is built from tag `v1.2` (commit 77cf3d0) with its own `make signoff`, since the main line no longer holds
+the metal-only ECO.
 
 Release 1.1 is commit 82b4d92 (tag `v1.1`). It added the 120 MHz grade to the 103 MHz of release 1.0, with the
 same RTL, outline, pins, power grid, port budgets and targets, one layout signed off at both grades, spare cells
@@ -100,8 +102,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and mutants), the lock, design and bench
-checks of the release 1.2 ECO configuration on the patched copy, the fusion lane's unit testbench, the four-state reset check, the flow through global and detailed placement with its constraint,
+It runs sign-off's function checks (lock, design, bench, coverage and mutants), the fusion lane's unit testbench,
+the four-state reset check, the flow through global and detailed placement with its constraint,
 floorplan and scan checks, the equivalence of the placed netlist with the RTL, each own check on a broken input,
 and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 11 minutes on 8 cores at 166a3d8.
 
@@ -109,18 +111,13 @@ and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 11 m
 |---|---|
 | `make synth` | synthesized netlist at the layout's grade, `build/region_stabilizer/synth/` |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow by stage; each stage's database is kept |
-| `make signoff` | every level from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades and the own checks, then the same for the release 1.2 metal-only ECO |
+| `make signoff` | every level from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades and the own checks |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same with sign-off's release bars, compared with `runs/signoff.csv` |
 | `make signoff-grade SIGNOFF_GRADE=103\|120` | sign-off of the final layout at one grade, into `build/region_stabilizer/signoff` or `signoff-120` |
 | `make handoff` | the hand-off views and their checks, `build/region_stabilizer/handoff/` |
 | `make views` | the checked views of `make handoff` copied into `views/`, to be committed with the change that renewed them |
 | `make spare-list` | the spare cell list with places, which fails on a spare that drives anything |
 | `make signoff-extra-drc` | the kit's extra DRC rules on the final layout |
-| `make eco-sources`, `make eco-synth` | the patched copy of the RTL and testbench, and its synthesis |
-| `make metal-eco` | the release 1.2 metal-only ECO on the routed 1.1 layout, `build/region_stabilizer/metal_eco/final/` |
-| `make eco-signoff-run`, `make eco-grade SIGNOFF_GRADE=103\|120` | sign-off of the ECO layout at both grades or one |
-| `make eco-handoff`, `make eco-views` | the ECO layout's hand-off views and their checks, and their copy into `views/` |
-| `make eco-masks`, `make eco-path`, `make eco-picture`, `make eco-extra-drc` | the mask comparison with 1.1 and its cases, the changed path before and after, the picture of what changed, the extra DRC rules on the ECO layout |
 | `make sky130-synth`, `make sky130-bench` | the sky130 reference and its testbench run on the netlist |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
@@ -134,11 +131,10 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 | `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers |
 | `model/` | untimed reference model |
 | `tb/` | self-checking top-level testbench (twelve runs) |
-| `eco/` | the release 1.2 ECO: RTL and testbench patches, and its make include |
 | `tests/` | unit testbench, mutant proofs, and the broken inputs that each own check must fail on |
 | `constraints/` | speed grades, SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
 | `flow/` | flow settings and hooks: outline, macros, pins, power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing, mask comparison, setup by path class |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing, setup by path class |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources, and the configuration with the kit's extra DRC rules |
 | `views/` | committed hand-off views of release 1.2: LEF, timing models, standalone constraints, scan chain order, clock insertion table, spare cell list |
 | `doc/` | specification, interface, design review, integration notes, port note, release notes |
