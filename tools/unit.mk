@@ -1,2 +1,5 @@
 # unit testbench of the fusion lane, in the four-state simulator
 UNIT_SIM := poppy sim --top fusion_lane_tb --seed 1
+
+# unit testbench of the fetch reads, with the kit's SRAM and cell models
+FETCH_SIM := poppy sim --top fetch_reads_tb --seed 1 -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2
