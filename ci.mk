@@ -13,6 +13,7 @@ ci-function:
 
 unit:
 	$(UNIT_SIM) rtl/fusion_lane.sv tests/unit/fusion_lane_tb.sv
+	$(MAKE) --no-print-directory unit-fetch unit-fetch-fault
 
 # the workload's SRAM accesses, and the counter's failing cases
 access:

@@ -1,0 +1,46 @@
+# fetch reads: the warp address unit and four bank pairs with the kit's SRAM and cell models
+FETCH_WORK := $(CURDIR)/build/checks/unit_fetch
+FETCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FETCH_MODELS := $(FETCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(FETCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(FETCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(FETCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+FETCH_RTL := ihp/clock_gate.sv ihp/map_sram.sv warp_address.sv bank_pair.sv
+FETCH_BENCH := $(CURDIR)/tests/unit/fetch_reads_tb.sv
+FETCH_SEEDS ?= 1 2 3
+
+# $(call fetch_run,RTL_DIR,WORK_DIR,SEED): one bench run, its messages in WORK_DIR/seedSEED.log
+fetch_run = (cd $(2) && timeout 900 $(FETCH_SIM) $(addprefix -v ,$(FETCH_MODELS)) $(addprefix $(1)/,$(FETCH_RTL)) \
+    $(FETCH_BENCH) +seed=$(3)) > $(2)/seed$(3).log 2>&1
+
+.PHONY: unit-fetch unit-fetch-fault
+unit-fetch:
+	rm -rf $(FETCH_WORK)/as_is
+	mkdir -p $(FETCH_WORK)/as_is
+	for file in $(FETCH_MODELS) $(addprefix rtl/,$(FETCH_RTL)) $(FETCH_BENCH); do \
+	    [ -r $$file ] || { echo "FAIL unit_fetch        $$file can't be read"; exit 1; }; done
+	for seed in $(FETCH_SEEDS); do \
+	    $(call fetch_run,$(CURDIR)/rtl,$(FETCH_WORK)/as_is,$$seed); status=$$?; \
+	    log=$(FETCH_WORK)/as_is/seed$$seed.log; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'UNIT PASS' $$log; then \
+	        tail -n 25 $$log; echo "FAIL unit_fetch        seed $$seed: exit $$status, no UNIT PASS"; exit 1; fi; \
+	    grep -E '^fetch_reads: (words checked|outside)' $$log | sed "s/^fetch_reads:/seed $$seed:/"; \
+	done
+	echo "PASS unit_fetch        every window and macro access agrees with the model, seeds $(FETCH_SEEDS)"
+
+# the readout no longer makes a bank forget its word: the bench must report a stale window word
+FETCH_FAULT := $(FETCH_WORK)/kept_stale
+FETCH_FAULT_SEED := $(firstword $(FETCH_SEEDS))
+FETCH_FAULT_LOG := $(FETCH_FAULT)/seed$(FETCH_FAULT_SEED).log
+unit-fetch-fault:
+	rm -rf $(FETCH_FAULT)
+	mkdir -p $(FETCH_FAULT)
+	cp -r rtl $(FETCH_FAULT)/
+	patch -s -d $(FETCH_FAULT) -p1 < tests/cases/fetch_kept_stale/readout_forget.patch
+	if $(call fetch_run,$(FETCH_FAULT)/rtl,$(FETCH_FAULT),$(FETCH_FAULT_SEED)); then \
+	    tail -n 10 $(FETCH_FAULT_LOG); echo "FAIL unit_fetch_fault  the patched RTL passed"; exit 1; fi
+	grep -m 1 -E 'fetch_reads: window at cycle [0-9]+, .* readout-forgotten: word' $(FETCH_FAULT_LOG) \
+	    | sed 's/.*fetch_reads: /fetch_reads: /' | grep . \
+	    || { tail -n 20 $(FETCH_FAULT_LOG); echo "FAIL unit_fetch_fault  no stale word after a readout read"; exit 1; }
+	grep -m 1 -E 'fetch_reads: [0-9]+ checks failed' $(FETCH_FAULT_LOG) | sed 's/.*fetch_reads: /fetch_reads: /'
+	echo "PASS unit_fetch_fault  a word kept past a readout read is found stale"
