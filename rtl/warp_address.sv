@@ -210,4 +210,21 @@ module warp_address (
   assign shift_first_q = control4_q[14];
   assign shift_last_q = control4_q[15];
 
+`ifndef SYNTHESIS
+  // a fetch never reads a word outside the map, whose read would cost power for a word that the shifter zeroes
+  always @(posedge clk) begin
+    if (rst_n && beat_valid) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int row;
+        int column;
+
+        row = int'(top_row_q) + ((int'(top_row_q) & 1) == bank / 2 ? 0 : 1);
+        column = int'(start_word_q) + ((int'(start_word_q) & 1) == bank % 2 ? 0 : 1);
+        if (read_needed[bank] && (row < 0 || row > 99 || column < 0 || column > 39))
+          $error("warp_address: bank %0d reads row %0d word %0d, outside the map", bank, row, column);
+      end
+    end
+  end
+`endif
+
 endmodule

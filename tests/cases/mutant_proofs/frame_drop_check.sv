@@ -1,6 +1,8 @@
 module frame_drop_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
+  input logic        pipe_enable,
   input logic        s_mask_tvalid,
   input logic [47:0] s_mask_tdata,
   input logic [3:0]  s_mask_tuser,
@@ -22,6 +24,8 @@ module frame_drop_check (
   frame_drop_miter u_miter (
     .in_clk                  (clk),
     .in_rst_n                (rst_n),
+    .in_scan_en              (scan_en),
+    .in_pipe_enable          (pipe_enable),
     .in_s_mask_tvalid        (s_mask_tvalid),
     .in_s_mask_tdata         (s_mask_tdata),
     .in_s_mask_tuser         (s_mask_tuser),

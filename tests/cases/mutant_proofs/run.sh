@@ -31,7 +31,7 @@ for name in "${cases[@]}"; do
         continue
     fi
     mv "$dir/src/mutant.sv" "$dir/src/${module}_mutant.sv"
-    cp "$here/$name.sby" "$here/${name}_check.sv" "$dir/src/"
+    cp "$here/$name.sby" "$here/${name}"_*.sv "$dir/src/"
 
     # the proof, then the same proof without the input rule, which must fail
     for variant in proof free; do
