@@ -312,6 +312,6 @@ clean:
 -include tools/sky130.mk
 
 # the project's own checks, and continuous integration
-include tools/checks.mk scripts/checks.mk tools/unit.mk scripts/unit.mk tools/access.mk scripts/access.mk
+include tools/checks.mk scripts/checks.mk tools/unit.mk scripts/unit.mk tools/access.mk scripts/access.mk scripts/power.mk
 include ci.mk
 include flow/handoff.mk

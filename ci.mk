@@ -27,14 +27,14 @@ ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-scan-faults
-	$(MAKE) --no-print-directory tm2-cases xprop-fault latency-fault window-fault equiv-fault
+	$(MAKE) --no-print-directory tm2-cases xprop-fault latency-fault window-fault pins-check-fault equiv-fault
 
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
 
 # The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
 # Every step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
+SIGNOFF_STEPS := handoff pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
 .PHONY: signoff
 signoff: final
 	failed=""; \

@@ -84,7 +84,7 @@ HOOKED_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(HOOKED_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl \
     $(FLOW_DIR)/scan_swap.tcl
 $(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl
-$(HOOKED_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(HOOKED_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_frozen.tcl
 $(HOOKED_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture.tcl \
     $(FLOW_DIR)/spares.tcl
 $(HOOKED_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/channels.tcl

@@ -59,3 +59,7 @@ set clock "bottom:[expr {$corner_x - $clearance}]-[expr {$corner_x + $clearance}
 set_io_pin_constraint -region $clock -pin_names [port_names {clk}]
 set test "bottom:[expr {$corner_x + 2 * $clearance}]-[expr {$pair_box(3,xMin) - $clearance}]"
 set_io_pin_constraint -region $test -pin_names [port_names {rst_n scan_* test_mode}]
+
+# Every signal pin stands where release 1.2 drew it, so the chip's wiring to the block stays as it is. The
+# regions above still hold a pin that the table does not name.
+source [file join [file dirname [info script]] pins_frozen.tcl]

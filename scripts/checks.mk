@@ -37,6 +37,33 @@ window-fault:
 	env LATENCY_SIM="$(LATENCY_SIM)" CHECK_NAME=window ASSERTION='region_stabilizer: window word of bank' \
 	    scripts/latency/run_patched.sh tests/cases/window_stale_word/kept_address.patch $(CHECKS_DIR)/window
 
+# signal pins of an abstract against the pins of release 1.2 that the flow places
+PINS_LEF ?= $(BUILD_DIR)/handoff/$(DESIGN).lef
+PINS_WORK := $(CHECKS_DIR)/pins
+pins_compare = python3 scripts/pin_table.py $(1) $(PINS_WORK)/$(2).tcl --source $(1) > /dev/null \
+    && diff <(tail -n +2 flow/pins_frozen.tcl) <(tail -n +2 $(PINS_WORK)/$(2).tcl) > $(PINS_WORK)/$(2).diff
+
+.PHONY: pins-check pins-check-fault
+pins-check: SHELL := /bin/bash
+pins-check:
+	mkdir -p $(PINS_WORK)
+	$(call pins_compare,$(PINS_LEF),built) \
+	    || { head -n 6 $(PINS_WORK)/built.diff; echo "FAIL pins         $(PINS_LEF) differs from flow/pins_frozen.tcl"; exit 1; }
+	echo "PASS pins         the $$(grep -c place_pin flow/pins_frozen.tcl) signal pins of $(PINS_LEF) equal those of release 1.2"
+
+# the committed abstract passes, and a copy with one pin moved by one track fails
+pins-check-fault: SHELL := /bin/bash
+pins-check-fault:
+	mkdir -p $(PINS_WORK)
+	$(call pins_compare,views/$(DESIGN).lef,committed) \
+	    || { head -n 6 $(PINS_WORK)/committed.diff; echo "FAIL pins_fault   the committed abstract differs"; exit 1; }
+	sed -e '/^  PIN m_map_tdata\[0\]$$/,/^  END m_map_tdata\[0\]$$/s/RECT  1170.62 0 1170.82 0.72/RECT  1171.10 0 1171.30 0.72/' \
+	    views/$(DESIGN).lef > $(PINS_WORK)/moved.lef
+	if $(call pins_compare,$(PINS_WORK)/moved.lef,moved); then \
+	    echo "FAIL pins_fault   the moved pin passed"; exit 1; fi
+	grep -q 'm_map_tdata\[0\]' $(PINS_WORK)/moved.diff || { echo "FAIL pins_fault   no difference at m_map_tdata[0]"; exit 1; }
+	echo "PASS pins_fault   the committed abstract passes, m_map_tdata[0] moved by 0.48 um fails"
+
 # clock trees on the final layout, with the sign-off parasitics when they are
 # newer than it, else the flow's own extraction of the final layout, else estimates
 CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
