@@ -9,7 +9,10 @@ POWER_THREADS ?= 2
 # each instance's power matches its instances.tsv.
 POWER_EXE ?= openroad
 
-POWER_BREAKDOWN = $(POWER_PYTHON) scripts/power_breakdown.py --work $(POWER_OUT)
+# a run of the power check alone gives no period: POWER_PERIOD_NS names it
+POWER_PERIOD_NS ?=
+POWER_BREAKDOWN = $(POWER_PYTHON) scripts/power_breakdown.py --work $(POWER_OUT) \
+    $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS))
 
 .PHONY: power-breakdown power-breakdown-fault
 power-breakdown: $(POWER_OUT)/cells.tsv

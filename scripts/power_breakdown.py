@@ -34,7 +34,7 @@ UNIT_NAMES = [
 ]
 
 REPORT_FIGURES = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-                  "macro_power_mw", "period_clk_ns"]
+                  "macro_power_mw"]
 TOLERANCE = 0.001
 
 
@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--rst", required=True, type=Path)
     parser.add_argument("--csv", required=True, type=Path)
+    parser.add_argument("--period-ns", type=float, help="the core clock's period, for a run that gives none")
     options = parser.parse_args()
 
     # inputs
@@ -122,7 +123,12 @@ def main():
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{report_path} lacks the figure {error} among {', '.join(REPORT_FIGURES)}")
     reported_mw = reported["power_mw"]
-    period_ns = reported["period_clk_ns"]
+    if options.period_ns:
+        period_ns = options.period_ns
+    elif "period_clk_ns" in figures:
+        period_ns = float(figures["period_clk_ns"])
+    else:
+        fail(f"{report_path} gives no period_clk_ns, and no --period-ns was given")
 
     missing = sorted(set(cells) - set(instances))
     if missing:
