@@ -26,7 +26,9 @@ set_propagated_clock [all_clocks]
 load_corner_parasitics $work/before
 
 # what misses or lies inside the flow's margins
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold keeps 10 ps more than the flow's margin here, because this extraction
+# read hold 2.4 ps above sign-off's on the paths between two gated branches.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.01}]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 proc inside_margins {stage} {
     global hold_margin setup_margin
