@@ -9,13 +9,13 @@ whose northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver
 and holds no shape of the block. Signals route on Metal1 to Metal5, the
 supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
 
-Release 1.2 is a metal-only change of the release 1.1 layout (Release 1.2
-below). Its sign-off figures, from the run ``record-1.2`` of the run records,
-equal those of 1.1 (``record-1.1``) wherever they are given here. Its views,
-in views/, differ from those of 1.1 only on the APB inputs whose paths cross
-the ECO's nets and in a few picoseconds elsewhere (Release 1.2 below). The
-tables that name the views of release 1.1 were measured on those, and hold
-for 1.2 within 0.5 ps.
+Release 1.3 is a new layout of the block, placed and routed afresh from RTL
+that draws less power (Release 1.3 below). The outline, the 249 signal pins,
+the ports, the power grid and the port budgets are those of release 1.2. The
+figures in these notes are those of release 1.3. Sign-off figures come from
+its runs ``record-1.3`` at each grade, and the others from its views in
+views/ or from the checks of ``make handoff`` on them, as each table or
+sentence names.
 
 
 Supply
@@ -26,7 +26,7 @@ corner). Its supply pins are its TopMetal1 straps, which run north to south
 over the whole core. They are joined to the Metal1 rails of the rows and, over
 the macros, to Metal5 straps that meet the SRAMs' Metal4 supply pins.
 
-.. list-table:: TopMetal1 straps
+.. list-table:: TopMetal1 straps (region_stabilizer.lef)
    :header-rows: 1
    :widths: 40 60
 
@@ -50,11 +50,11 @@ is analysed with the chip's rails running east to west, one rail of each net
 every 150 um (VDD at y = 75 + 150 k um and VSS at y = 150 + 150 k um), and a
 source at every crossing of a rail with a strap of its own net. That gives
 426 VDD and 432 VSS sources. With these sources the drop must stay within the
-specification's 3% on each rail. It is 0.65 mV (0.054%) at the workload's
-36.1 mW at the 120 MHz grade, and 0.56 mV (0.047%) at 31.1 mW at the 103 MHz
-grade (run ``record-1.1``). The 3% is the block's share only, and the drop in
-the chip's grid adds to it. A coarser rail pitch than 150 um must be analysed
-again.
+specification's 3% on each rail. The worst drop is 0.66 mV (0.055%) at the
+workload's 25.7 mW at the 120 MHz grade, and 0.57 mV (0.047%) at 22.1 mW at
+the 103 MHz grade, both on VDD (run ``record-1.3``). The 3% is the block's
+share only, and the drop in the chip's grid adds to it. A coarser rail pitch
+than 150 um must be analysed again.
 
 TopMetal2 rails over the block are free of any shape of the block. Rails
 wider than 5 um that run side by side for over 50 um must keep 5 um apart
@@ -76,18 +76,18 @@ Clocks and resets
      - south edge, x = 2,168 um
      - 120 MHz or 103 MHz, by speed grade
      - registers, and a branch of its own to the eight SRAMs, which are clocked
-       about 0.5 ns ahead of the registers' mean
+       ahead of the registers' mean
    * - pclk
      - north edge, x = 1,353 um
      - 50 MHz
      - APB registers and the pclk side of the crossings
 
 clk and pclk are asynchronous. In scan shift both run at 25 MHz. The mean
-clock arrival at the registers, at the slow corner, is 2.06 ns on clk and
-1.04 ns on pclk (0.89 ns and 0.45 ns at the fast corner). The port budgets
-below count from that mean, so the chip must balance its own registers at a
-port to the block's registers, not to the clock pin. The insertion delays
-are given under Clock insertion delay.
+clock arrival at the registers, at the slow corner, is 2.11 ns on clk and
+1.03 ns on pclk (0.90 ns and 0.45 ns at the fast corner, clock_insertion.rst).
+The port budgets below count from that mean, so the chip must balance its own
+registers at a port to the block's registers, not to the clock pin. The
+insertion delays are given under Clock insertion delay.
 
 rst_n resets the clk domain and presetn the pclk domain. Each is asserted
 asynchronously and released through a two-stage synchronizer on its own
@@ -149,38 +149,37 @@ Each is bounded by one period of its clock to every pin that it reaches, and
 its release is timed by its synchronizer. In scan shift every budget is 40% of
 the 40 ns period.
 
-.. list-table:: Pin placement
+.. list-table:: Pin placement (region_stabilizer.lef)
    :header-rows: 1
    :widths: 30 25 45
 
    * - ports
      - edge and layer
-     - span
+     - span of the pin centres
    * - mask and vector streams
      - west, Metal3
-     - y = 817 to 883 um, between pairs 2 and 0
+     - y = 818 to 1,009 um, between pairs 2 and 0
    * - APB3 and pclk
      - north, Metal4
      - x = 825 to 1,363 um, between pairs 0 and 1
    * - readout
      - south, Metal4
-     - x = 1,122 to 1,351 um
+     - x = 1,038 to 1,236 um
    * - clk
      - south, Metal4
      - below the inside corner, x = 2,168 um
    * - rst_n, scan and test ports
      - south, Metal4
-     - x = 2,227 to 2,821 um, between the corner and pair 3
+     - x = 2,228 to 2,821 um, between the corner and pair 3
 
 
 Hand-off views
 ==============
 
-``make eco-handoff`` writes the views of the release 1.2 layout to
-build/region_stabilizer/metal_eco/handoff and checks each of them, as ``make
-handoff`` does for the 1.1 layout in build/region_stabilizer/handoff. ``make
-eco-handoff-faults`` and ``make handoff-faults`` run the same checks on broken
-copies of the views, each of which must fail.
+``make handoff`` writes the views of the final layout to
+build/region_stabilizer/handoff and checks each of them. ``make
+handoff-faults`` runs the same checks on broken copies of the views, each of
+which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +226,13 @@ copies of the views, each of which must fail.
        fast one
    * - netlist, SPEF and SDC
      - the routed netlist reads with each standalone SDC and the SPEF of its
-       corner, every net is annotated, no constraint names a missing object,
-       no SDC sources another file or a helper or keeps a grade variable, and
-       the only outputs that drive nothing are those of the unused spare
-       cells (309 in release 1.2)
+       corner, every net that drives a load is annotated, no constraint names
+       a missing object, and no SDC sources another file or a helper or keeps
+       a grade variable
+
+The netlist check lists the outputs that drive nothing. On release 1.3 it
+lists 313 of them: the 312 outputs of the unused spare cells and the output
+of rebuffer10626, an inverter of the timing repair that has no load.
 
 The abstract draws its obstructions on every layer up to TopMetal1 over the L
 alone, as two rectangles, and leaves the notch and TopMetal2 free. OVERLAP
@@ -244,10 +246,10 @@ Committed views
 ---------------
 
 The small views are committed in the folder views/, so that the integrator
-receives them as files. ``make eco-views`` runs ``make eco-handoff`` and, once
-its checks have passed, copies these files there. The views of release 1.1
-are those of the tag ``v1.1``. The GDS, the routed netlist and
-the SPEFs stay in the build, since they are too large to commit.
+receives them as files. ``make views`` runs ``make handoff`` and, once its
+checks have passed, copies these files there. The views of releases 1.1 and
+1.2 are those of the tags ``v1.1`` and ``v1.2``. The GDS, the routed netlist
+and the SPEFs stay in the build, since they are too large to commit.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +275,8 @@ order, whose format has no comment. Sign-off compares every committed file
 with the one just built. The LEF, the constraints, the chain order, the
 insertion table and the spare list must be equal, and the figures of a timing
 model must agree within 1%. A change to the layout or to a generator
-therefore fails sign-off until the views are renewed with ``make eco-views``
-and committed with that change.
+therefore fails sign-off until the views are renewed with ``make views`` and
+committed with that change.
 
 
 Timing the block at the chip
@@ -296,8 +298,8 @@ from the mean clock arrival at the block's registers, which is written into
 each file as a number for its corner (``clk_arrival``, ``pclk_arrival``). The
 block's own sign-off times each input from the late arrival of one reference
 register for setup and from its early arrival for hold, so on input paths it
-is about 0.1 ns more pessimistic than these files, and outputs agreed within
-4 ps on the release 1.0 layout.
+is more pessimistic than these files by the spread between that register and
+the mean.
 
 The func files are written at the 120 MHz grade. They give clk 8.333 ns in
 two places, the clock's period and ``clk_period``, which the scan port, reset
@@ -305,10 +307,10 @@ and crossing bounds use. A chip that runs the block at 103 MHz sets both to
 9.708 ns, and nothing else in the files depends on the grade. The shift files
 run both clocks at 40 ns at either grade. The check of ``make handoff`` times
 the routed netlist with each func file and the SPEF of its corner, and gives
-the slacks below. Sign-off on its own extraction gives +0.226 ns of setup at
-the slow corner (run ``record-1.1``).
+the slacks below. Sign-off on its own extraction gives +0.123 ns of setup
+at the slow corner at 120 MHz (run ``record-1.3``).
 
-.. list-table:: Routed netlist with the standalone func constraints at 8.333 ns and the SPEF (ns)
+.. list-table:: Routed netlist with the standalone func constraints at 8.333 ns and the SPEF, release 1.3 (ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -316,21 +318,21 @@ the slow corner (run ``record-1.1``).
      - setup slack
      - hold slack
    * - slow_1p08V_125C
-     - +0.181
-     - +0.256
+     - +0.119
+     - +0.286
    * - typ_1p20V_25C
-     - +1.773
-     - +0.164
+     - +1.866
+     - +0.177
    * - fast_1p32V_m40C
-     - +2.459
-     - +0.101
+     - +2.520
+     - +0.110
 
 The typical figures are on a typical SPEF that the check extracts for itself
 and that the hand-off leaves out.
 
 The timing models hold no period of the constraints, so one set serves both
-grades. Each model agrees with the block's own timing
-on the routed netlist within 0.002 ns on every port.
+grades. The check of ``make handoff`` found each model within 0.002 ns of the
+block's own timing on the routed netlist on every port.
 
 The timing models carry the block's 5% derates in their arcs, so the chip
 must not derate the block's cells again. Their hold arcs include the block's
@@ -344,14 +346,13 @@ carry no derates, while the insertion delays below do.
 The check of each model also times it in a wrapper, with an ideal clock at
 the block's clk and pclk pins and the port budgets counted from that edge. It
 prints the slack and does not judge it. At the slow corner in the func mode
-the slack is -0.049 ns, on s_mask_tready, whose clock to output of 3.682 ns
-exceeds the 8.333 - 0.3 - 4.4 = 3.633 ns that the budget leaves. The release
-1.0 views printed +1.499 ns there at 9.708 ns. The budgets count from the mean
-clock arrival at the block's registers (2.062 ns), where sign-off meets them.
-At the chip, the register that captures s_mask_tready must therefore be
-clocked at least 0.049 ns after the block's clk pin at the slow corner, which
-a chip that balances its port registers to the block's mean arrival does
-with about 2 ns to spare.
+the slack is -0.131 ns, on s_mask_tready, whose clock to output of 3.764 ns
+exceeds the 8.333 - 0.3 - 4.4 = 3.633 ns that the budget leaves. The budgets
+count from the mean clock arrival at the block's registers (2.110 ns), where
+sign-off meets them. At the chip, the register that captures s_mask_tready
+must therefore be clocked at least 0.131 ns after the block's clk pin at the
+slow corner, which a chip that balances its port registers to the block's
+mean arrival does with about 2 ns to spare.
 
 
 Clock insertion delay
@@ -365,7 +366,7 @@ of its corner as the clock pins' attributes clock_insertion_delay_min and
 clock_insertion_delay_max, and ``make handoff`` writes them to
 clock_insertion.rst. Both modes give the same figures.
 
-.. list-table:: Clock insertion delay and mean arrival at the registers (ns), views of release 1.1
+.. list-table:: Clock insertion delay and mean arrival at the registers, release 1.3 (clock_insertion.rst, ns)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -377,39 +378,39 @@ clock_insertion.rst. Both modes give the same figures.
      - port budgets count from
    * - slow_1p08V_125C
      - clk
-     - 1.386
-     - 2.268
-     - 2.062
+     - 1.4136
+     - 2.3571
+     - 2.110
      - mean arrival
    * - slow_1p08V_125C
      - pclk
-     - 0.911
-     - 1.054
-     - 1.040
+     - 0.8865
+     - 1.0480
+     - 1.028
      - mean arrival
    * - typ_1p20V_25C
      - clk
-     - 0.860
-     - 1.442
-     - 1.317
+     - 0.8761
+     - 1.5005
+     - 1.336
      - mean arrival
    * - typ_1p20V_25C
      - pclk
-     - 0.580
-     - 0.676
-     - 0.663
+     - 0.5707
+     - 0.6703
+     - 0.658
      - mean arrival
    * - fast_1p32V_m40C
      - clk
-     - 0.572
-     - 0.961
-     - 0.887
+     - 0.5812
+     - 1.0186
+     - 0.899
      - mean arrival
    * - fast_1p32V_m40C
      - pclk
-     - 0.398
-     - 0.462
-     - 0.449
+     - 0.3977
+     - 0.4604
+     - 0.447
      - mean arrival
 
 The chip balances its registers at the block's ports to the mean arrival,
@@ -421,28 +422,28 @@ Clock to output
 
 The timing models give each output's clock to output from the clock port,
 the insertion delay included. At the slow corner in the func mode they range
-from 1.402 to 4.634 ns, at the typical corner from 0.884 to 2.845 ns and at
-the fast corner from 0.599 to 1.830 ns.
+from 1.417 to 4.035 ns, at the typical corner from 0.894 to 2.503 ns and at
+the fast corner from 0.606 to 1.643 ns (checks of ``make handoff``).
 
-.. list-table:: Clock to output at slow_1p08V_125C, func mode, views of release 1.1
+.. list-table:: Clock to output at slow_1p08V_125C, func mode, release 1.3 (region_stabilizer_func_slow_1p08V_125C.lib)
    :header-rows: 1
    :widths: 50 25 25
 
    * - output
      - clock
      - clock to output (ns)
-   * - scan_out[6], the largest
+   * - scan_out[5], the largest
      - clk
-     - 4.634
+     - 4.035
    * - s_mask_tready
      - clk
-     - 3.682
+     - 3.764
    * - s_vec_tready
      - clk
-     - 3.211
+     - 3.293
    * - m_map_tdata
      - clk
-     - 3.115
+     - 3.200
    * - prdata
      - pclk
      - 2.213
@@ -457,18 +458,20 @@ and the SRAM's LEF. Outputs carry ANTENNADIFFAREA, the diffusion area of their
 driver, and the inputs that end on an antenna diode carry its diffusion area
 too. The diode cell sg13g2_antennanp counts as diffusion only.
 
-.. list-table:: Antenna figures of the abstract, views of release 1.1
+.. list-table:: Antenna figures of the abstract, release 1.3 (region_stabilizer.lef)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
-   * - largest gate area on an input (scan_en)
-     - 1.9344 um2
+   * - largest gate area on an input (pclk)
+     - 1.4508 um2
    * - gate area over all inputs
-     - 27.33 um2
+     - 26.98 um2
    * - diffusion area of each output
      - 0.7086 um2
+   * - inputs that end on an antenna diode
+     - 35, with 2.0154 um2 each
    * - inputs that reach no gate (paddr[1:0], pwdata[31:16])
      - ANTENNAGATEAREA 0
 
@@ -486,7 +489,7 @@ the rising edge of its clock with scan_en at 1 and test_mode at 1.
 region_stabilizer_scan_chains.txt lists each chain's flip-flops in shift
 order, from scan_in to scan_out.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, release 1.3 (region_stabilizer_scan_chains.txt)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -494,22 +497,22 @@ order, from scan_in to scan_out.
      - clock
      - flip-flops
      - ports
-   * - 0 to 5
+   * - 0 and 1
      - clk
-     - 681 each
-     - scan_in[0:5], scan_out[0:5]
-   * - 6
+     - 689 each
+     - scan_in[0:1], scan_out[0:1]
+   * - 2 to 6
      - clk
-     - 680
-     - scan_in[6], scan_out[6]
+     - 688 each
+     - scan_in[2:6], scan_out[2:6]
    * - 7
      - pclk
      - 895
      - scan_in[7], scan_out[7]
 
-Shift runs at 25 MHz on both clocks, with the port budgets of 40% of the
-40 ns period given under Port timing. No chain ends on a synchronizer's first
-stage.
+That is 5,713 flip-flops in all. Shift runs at 25 MHz on both clocks, with
+the port budgets of 40% of the 40 ns period given under Port timing. No chain
+ends on a synchronizer's first stage.
 
 
 Spare cells
@@ -523,7 +526,7 @@ APB registers, 2 each over the warp address and the vector buffer, and one
 each over the mask input, the configuration transfer and the writeback
 packer.
 
-.. list-table:: Spare cells
+.. list-table:: Spare cells (region_stabilizer_spares.csv)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -546,21 +549,20 @@ packer.
      - 1
      - 26
 
-That is 286 gates and 26 flops (312 spares, 1.0% of the 32,107 placed cells)
-and 130 tie cells. They take 5,000 um2, of which the gates take 2,406 um2,
-the flops 1,651 um2 and the tie cells 943 um2. Every input of a spare is
-tied, through tie-low cells of at most eight loads each and a tie-high cell
-on the flop's reset, on the nets spare_NN_lowK and spare_NN_highK of cluster
-NN. Every output is open. The flop's clock pin is on clk's tree, so a spare
-flop is clocked like any other.
+That is 286 gates and 26 flops (312 spares, 1.0% of the 32,102 placed cells
+of run ``record-1.3``) and 130 tie cells. They take 5,000 um2, of which the
+gates take 2,406 um2, the flops 1,651 um2 and the tie cells 943 um2. Every
+input of a spare is tied, through tie-low cells of at most eight loads each
+and a tie-high cell on the flop's reset, on the nets spare_NN_lowK and
+spare_NN_highK of cluster NN. Every output is open. The flop's clock pin is
+on clk's tree, so a spare flop is clocked like any other.
 
 views/region_stabilizer_spares.csv lists every spare and tie cell with its
 role (gate, flop or tie), cell, place (lower left, um), orientation and
 state. ``make spare-list`` writes it from the final layout and fails on a
 spare that drives anything that SPARE_USED does not name, on a named spare
-that drives nothing, or on a cluster that lost a cell. Release 1.2 uses three
-spares of cluster 18: spare_18_nand2_1_0, spare_18_inv_1_0 and
-spare_18_o21ai_1_0. The other 309 stay unused.
+that drives nothing, or on a cluster that lost a cell. Release 1.3 uses no
+spare, and all 312 are listed as unused.
 
 A metal-only fix may use the spare gates and flops of the list. It frees the
 inputs that it needs from their tie net and joins them and the output to the
@@ -575,57 +577,124 @@ floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
 
 
+Release 1.3
+===========
+
+Software sees release 1.3 as it sees release 1.2. STATUS_VALID, bit 2 of
+CONFIG_STATUS (interface, Status registers), is now part of the RTL and reads
+as in 1.2. No other register or port changed, the port budgets are those of
+1.2, and the workload's update still takes 4,021 cycles (run
+``record-1.3``). A driver written for 1.2 runs unchanged.
+
+The power falls because the fetch reads a bank's macro only for a word that
+the window needs and that the bank's capture register does not already hold
+(specification, Fetch reads), and because the update pipeline's data
+registers, the readout's read pipeline and the status counters run on gated
+clocks (specification, Scan and clock gating). Sign-off's power check takes
+the workload's activity on the final netlist with its parasitics at the
+typical corner. The energy per core clock cycle is that power times the
+period, against the specification's limit of 270 pJ at both grades.
+
+.. list-table:: Power and energy per core clock cycle on the workload (runs record-1.2 and record-1.3)
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - grade
+     - period
+     - power, 1.2
+     - energy, 1.2
+     - power, 1.3
+     - energy, 1.3
+   * - 103 MHz
+     - 9.708 ns
+     - 31.1 mW
+     - 301 pJ
+     - 22.1 mW
+     - 214.5 pJ
+   * - 120 MHz
+     - 8.333 ns
+     - 36.1 mW
+     - 301 pJ
+     - 25.7 mW
+     - 214.1 pJ
+
+Every view is renewed. The pin shapes of the LEF equal those of release 1.2,
+pin by pin, but its antenna figures on the pins are new (Antenna figures).
+The figures of the timing models are new as well. The table gives the arcs of
+the func model at the slow corner that moved most. Both releases' models were
+timed with OpenSTA in the wrapper of the timing model check, with the block's
+abstract func constraints, and each figure is the worse of rise and fall.
+
+.. list-table:: Timing model arcs that moved most from release 1.2 (region_stabilizer_func_slow_1p08V_125C.lib, ns)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - arc
+     - 1.2
+     - 1.3
+     - change
+   * - clock to output, scan_out[4]
+     - 4.454
+     - 3.658
+     - -0.796
+   * - clock to output, pready
+     - 1.642
+     - 2.124
+     - +0.482
+   * - clock to output, m_map_tdata[0]
+     - 2.794
+     - 3.200
+     - +0.406
+   * - setup, scan_in[6] to clk
+     - 0.270
+     - -0.483
+     - -0.753
+   * - hold, scan_in[6] to clk
+     - 0.362
+     - 0.988
+     - +0.626
+   * - setup, pwdata[12] to pclk
+     - 0.183
+     - 0.667
+     - +0.484
+   * - hold, s_vec_tdata[12] to clk
+     - 1.231
+     - 1.562
+     - +0.331
+   * - setup, paddr[5] to pclk
+     - 3.740
+     - 3.411
+     - -0.329
+   * - clk insertion delay, latest sink
+     - 2.2681
+     - 2.3571
+     - +0.0890
+
+The largest clock to output fell from 4.634 ns (scan_out[6]) to 4.035 ns
+(scan_out[5]), and the largest APB setup arc from 3.925 ns (paddr[6]) to
+3.685 ns (paddr[4]). A chip that timed release 1.2 through its models must
+time release 1.3 again with the new ones.
+
+Release 1.3 is a new mask set on every layer, since the cells are placed and
+routed afresh. Its outline, pins and supply straps are those of release 1.2,
+so the chip's wiring to the block stays as it is.
+
+
 Release 1.2
 ===========
 
-Release 1.2 adds CONFIG_STATUS bit 2, STATUS_VALID (interface, Status
-registers). Software that reads the status registers after presetn reads
-CONFIG_STATUS first and takes the counts once STATUS_VALID is 1. Every other
-register, every port and the block's timing, power and views are as in
-release 1.1. A driver written for 1.1 runs unchanged on 1.2, and one written
-for 1.2 reads STATUS_VALID as 0 on 1.1, where it must fall back to waiting a
-fixed time after presetn.
+Release 1.2 (tag ``v1.2``) is a metal-only change of the release 1.1 layout
+that adds STATUS_VALID, bit 2 of CONFIG_STATUS (interface, Status registers).
+Software that reads the status registers after presetn reads CONFIG_STATUS
+first and takes the counts once STATUS_VALID is 1. A driver written for 1.1
+runs unchanged on 1.2, and one written for 1.2 reads STATUS_VALID as 0 on
+1.1, where it must fall back to waiting a fixed time after presetn.
 
-The layout is that of release 1.1 with three spare gates joined to the logic
-by new wires on Metal2 and Metal3. No cell was added, moved, resized or
-removed, and the outline, pins, power grid and clock tree are unchanged. The
-masks that differ from release 1.1 are Via1, Metal2, Via2 and Metal3, all
-within x 1,199 to 1,312 um and y 1,324 to 1,539 um. Every front-end layer and
-Metal1, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged
-(``make eco-masks``, run record Metal-only ECO for STATUS_VALID). A chip
-already built with release 1.1 can take release 1.2 as new masks for those
-four layers.
-
-The ECO loads the address decode's net is_config_status and the read enable
-with about 290 um of new wire each, so the timing models' setup arcs of the
-APB inputs that reach them grew. The other figures of the views moved by at
-most 8 ps, and the clock insertion delays by at most 0.4 ps (compared pin by
-pin with the models of release 1.1).
-
-.. list-table:: Timing model figures that moved from release 1.1 (func, ns)
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - figure
-     - slow
-     - fast
-     - cause
-   * - setup arcs of paddr[11:2] to pclk, largest increase
-     - +0.848
-     - +0.256
-     - is_config_status
-   * - setup arcs of psel and penable
-     - +0.479
-     - +0.136
-     - read enable
-   * - setup arcs of pwrite
-     - +0.415
-     - +0.095
-     - read enable
-   * - pclk's internal constraint (4.871 to 4.959 ns at slow)
-     - +0.087
-     - +0.022
-     - prdata[2]'s new path
-
-Sign-off meets the specification's 9 ns APB budget with these arcs, and the
-shift models grew by the same amounts.
+Three spare gates of cluster 18 were joined to the logic by new wires on
+Metal2 and Metal3. The masks that differ from release 1.1 are Via1, Metal2,
+Via2 and Metal3, all within x 1,199 to 1,312 um and y 1,324 to 1,539 um (run
+record Metal-only ECO for STATUS_VALID), so a chip built with release 1.1 can
+take release 1.2 as new masks for those four layers. The new wires lengthened
+the setup arcs of the APB inputs in the timing models by up to 0.848 ns at
+the slow corner (paddr[11:2]), and sign-off met the specification's 9 ns APB
+budget with them.

@@ -909,9 +909,13 @@ figure falls with about the square of the read rate. Scaling the whole macro
 group by the read ratio (0.53) gives 5.4 mW, and by its square 8.3 mW, so
 the saving lies between the two. Counted as one Liberty read energy (91.8 pJ
 at the typical corner) for each read, it would be about 11 mW, because
-sign-off's macro figure is about half of that count. The run records give
-the breakdown by group and by unit before and after each change at both
-grades.
+sign-off's macro figure is about half of that count.
+
+Measured on the layouts (run record Power recovery (release 1.3)), the fetch
+reads saved 6.9 mW at 103 MHz and 8.1 mW at 120 MHz, nearly all in the
+macros, and the clock gates 2.0 and 2.4 mW, nearly all in the clock network
+of the gated units. Release 1.3 takes 22.1 mW at 103 MHz and 25.7 mW at
+120 MHz, 214.5 and 214.1 pJ per cycle (run record-1.3).
 
 
 Floorplan
@@ -974,14 +978,14 @@ listed below.
      - CONFIG_STATUS bit 2, STATUS_VALID, reads the status transfer's valid
        flag. Made as a metal-only ECO on spare cells of the release 1.1
        layout, with the RTL and testbench changes kept as patches.
+     - Software could not tell a status count of zero from a status set that
+       had not arrived yet after presetn, and had to wait a fixed time.
    * - 1.3
      - STATUS_VALID is in the RTL. The fetch reads only the words that it
        needs, and the update pipeline's data registers, the readout's read
        pipeline and the status counters are on gated clocks. Outline, pins
        and latency kept.
      - Power, to bring the workload's energy per cycle to 270 pJ or less.
-     - Software could not tell a status count of zero from a status set that
-       had not arrived yet after presetn, and had to wait a fixed time.
 
 .. list-table:: Frozen outline
    :header-rows: 1

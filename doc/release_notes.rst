@@ -2,6 +2,91 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of ``region_stabilizer`` for power, at both speed
+grades, in the same outline, with the same 249 signal pins at the places of
+release 1.2, the same ports, power grid, port budgets and limits. On the
+testbench's workload it takes 22.1 mW at 103 MHz and 25.7 mW at 120 MHz,
+214.5 and 214.1 pJ per core clock cycle, against 301 pJ for release 1.2
+(31.1 and 36.1 mW). The update time (4,021 cycles) and the latency
+(11 cycles) are unchanged. The release is tagged ``v1.3``, and the run
+record Release 1.3 names its commit.
+
+Changes since release 1.2
+-------------------------
+
+* STATUS_VALID (CONFIG_STATUS bit 2) is in the RTL, and the testbench is
+  the one that release 1.2 patched. Software sees the registers as in 1.2.
+* The fetch reads a bank's macro only for a word that the window needs and
+  that the bank's capture register does not already hold, never for a word
+  outside the map or from an empty front buffer (specification, Fetch
+  reads). The workload's macro reads fell from 100,000 to 53,276.
+* The update pipeline's data registers, the readout's read pipeline and the
+  status counters run on five new clock gates, whose test enable is scan_en
+  like every other gate (specification, Scan and clock gating).
+* An RTL assertion compares every window word inside the map with a shadow
+  of the front buffer's writes, and another fails a fetch read of a word
+  outside the map. A unit testbench of the warp address unit and the bank
+  pairs (``make unit-fetch``) checks every window word and macro access,
+  and ``make access-counts`` counts the workload's macro accesses against
+  the fewest that the algorithm needs. Each has a failing case in CI.
+* ``make power-breakdown`` splits sign-off's power check by group and by
+  unit, with each clock gate's enable duty.
+* The flow places every signal pin from ``flow/pins_frozen.tcl``, the pins
+  of the 1.2 abstract, and ``make pins-check`` compares the built abstract
+  with it. The ECO stage keeps 10 ps more hold than the flow's margin.
+* The metal-only ECO of release 1.2 and its configuration are retired from
+  the main line. The configuration has goals of at most 270 pJ per cycle
+  and at most 4,100 update cycles, and its [[rebuilt]] entries again compare
+  views/ with the views just built.
+
+Runs behind the release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it ran and gave
+   * - ``power-fetch``
+     - the fetch reads alone (commit 615b443 without its clock gates), to
+       GDS and sign-off's power check: 24.1 and 28.0 mW
+   * - ``power-1``
+     - commit 615b443 to GDS and a whole sign-off at 120 MHz: every check
+       passed but the record, 22.1 and 25.6 mW; its pins had moved
+   * - ``mutants-3``
+     - sign-off's mutants check on commit 7e36555: 90% and 75%
+   * - ``record-1.3``
+     - the layout with the held pins and the ECO's hold margin, sign-off at
+       both grades with --record: SIGNOFF PASS with 30 checks at each, setup
+       +0.123 and +1.498 ns, hold +0.109 ns, 25.7 and 22.1 mW
+   * - ``extra-drc-13``
+     - the kit's extra DRC rules on the same layout (run record Extra DRC
+       rules)
+   * - ``release-1.3``
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
+       the release commit (run record Release 1.3)
+
+The run record Power recovery (release 1.3) gives the breakdown by group and
+by unit before and after each change, the macro accesses, the clock gating
+and the worst paths.
+
+Not run for the release: gate-level simulation with back-annotated delays, a
+layout of the sky130 reference, an ATPG run, any check of the chip around the
+block, a clock tree built for power, and power recovery by sizing.
+
+Known limits
+------------
+
+The README lists the known limits of this release. New in 1.3: sign-off's
+macro power treats A_MEN, A_WEN and A_REN as independent, so it reads the
+macros at about half of one Liberty energy per access, and a mutant that
+reads words outside the map survives sign-off's count, because only the RTL
+assertion and the unit testbench catch it.
+
 Release 1.2
 ===========
 

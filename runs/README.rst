@@ -11,9 +11,10 @@ extraction at sign-off). Area is standard-cell area without fill, over the
 2,111,569 um2 of the eight macros. Overflow counts tracks over the router's
 adjusted capacity, and DRC counts the detailed router's markers.
 runs/signoff.csv holds the figures of the last whole sign-off run, by
-configuration name (region_stabilizer at 103 MHz, region_stabilizer-120 at
-120 MHz, and region_stabilizer-eco and region_stabilizer-eco-120 for the
-release 1.2 ECO), which the next run compares with. From grade120-before on,
+configuration name (region_stabilizer at 103 MHz and region_stabilizer-120 at
+120 MHz), which the next run compares with. The rows of region_stabilizer-eco
+and region_stabilizer-eco-120 are those of the release 1.2 ECO, whose
+configuration is in the tag v1.2. From grade120-before on,
 the runs are at the 120 MHz grade.
 
 .. list-table::
@@ -360,3 +361,53 @@ the runs are at the 120 MHz grade.
      - 0
      - 612,482
      - release_1_2
+   * - power-fetch
+     - 615b443 without its clock gates
+     - GDS, ECO, sign-off's power check at both grades: 24.1 and 28.0 mW
+     - +0.111 (flow's extraction)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     -
+     - power_1_3
+   * - power-1
+     - 615b443
+     - GDS, ECO, whole sign-off at 120 MHz, every check but the record: 22.1 and 25.6 mW, 214 pJ; pins placed afresh
+     - +0.198
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 614,960
+     - power_1_3
+   * - mutants-3
+     - 7e36555
+     - sign-off's mutants check: 90% and 75%, eight survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - record-1.3
+     - ec2303e
+     - pins held at 1.2's places, ECO hold margin; sign-off pass at 120 and 103 MHz with --record, 214.1 and 214.5 pJ, every own check
+     - +0.123 (120 MHz), +1.498 (103 MHz)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 614,258
+     - power_1_3
+   * - extra-drc-13
+     - ec2303e
+     - the kit's extra DRC rules on the record-1.3 layout
+     -
+     -
+     -
+     -
+     - see record
+     -
+     - extra_drc

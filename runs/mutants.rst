@@ -190,3 +190,85 @@ weaknesses of the testbench, and mutant 90 is proved only within 10 clk
 cycles of a start from zeros. Only the default seed was run, so the draw of
 other seeds is unknown. The saturation of WAIT_COUNT, MASK_ERRORS and
 FRAME_DROPS is still untested, because none of those mutants was drawn.
+
+
+Release 1.3
+===========
+
+Run ``mutants-3`` is sign-off's mutants check (default seed) on the RTL of
+commit 7e36555, which adds the fetch reads, the clock gates on data registers
+and the assertion that a fetch never reads a word outside the map. It caught
+27 of 30 mutants over all modules (90%, bar 85%) and 15 of 20 in control logic
+(75%, bar 70%). The draw changed with the new code, and eight mutants
+survived. Sign-off inserts its mutants into the RTL as Yosys reads it,
+without assertions, and a release runs only the locked testbench, so a
+survivor that only an RTL assertion or a unit testbench kills still counts.
+
+.. code-block:: text
+
+   survivor 8 (all): rtl/bank_pair.sv:82: u_pair0.captured_a_q is never reset
+   survivor 12 (all): rtl/ihp/clock_gate.sv:8: ... inverted at pin CLK of u_vector_buffer.gen_slot[1].u_cg_slot.u_icg
+   survivor 13 (all): rtl/ihp/sync_cell.sv:12: u_config_transfer.u_sync_config_request.stage1_q is never reset
+   survivor 90 (control): rtl/map_readout.sv:114: u_map_readout.select_valid_q is never reset
+   survivor 102 (control): rtl/buffer_control.sv:39: u_buffer_control.front_q stuck at 1 as the condition of 'empty_a_q <= 1'b0;'
+   survivor 104 (control): rtl/vector_buffer.sv:115: 'free_now_word == word_q' stuck at 1, in the logic of u_vector_buffer.free_here
+   survivor 105 (control): rtl/warp_address.sv:104: u_warp_address.even_word_out stuck at 0
+   survivor 108 (control): rtl/mask_input.sv:171: 'handshake & boundary' stuck at 1, in the logic of u_mask_input.frame_drop_q
+
+Survivors 12, 13, 90, 102, 104 and 108 are the mutants 11, 13, 90, 99, 101
+and 104 of release 1.0 at their new lines, and their settlement above stands.
+The two proofs run again on the 1.3 modules (``make mutant-proofs``): the
+select_valid patch was rewritten for the readout's new clock gate, and the
+frame_drop proof takes the mask input's new clock gate as the free clock,
+which both copies share and which the mutated register never passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 5 25 14 36
+
+   * - mutant
+     - module
+     - line
+     - change
+     - settled
+     - how
+   * - 105
+     - warp_address
+     - 104
+     - the even-word border flag stuck at 0, so a fetch reads a clamped
+       word of an even column outside the map
+     - killed by the project's own checks, a survivor for sign-off
+     - The shifter still zeroes the word, so no port differs and the
+       locked testbench passes. The RTL assertion that a fetch never reads a
+       word outside the map fires on it in the workload run (24 errors) and
+       in the borders run (2,392), and the fetch unit testbench fails on it
+       with 2,207 failed checks (seed 1). Sign-off's mutants check runs
+       neither.
+   * - 8
+     - bank_pair
+     - 82
+     - captured_a_q never reset
+     - open, weakness
+     - Reasoning only, as for 90. The flag misses only the asynchronous
+       clear. Its sources, the fetch and readout valid bits, are cleared by
+       the same reset, so the first clk edge inside the reset loads 0. In
+       between, the capture register may load once, and a core reset empties
+       both buffers, so the fetch zeroes every word until a swap, after
+       which the register has been loaded again by a read. No check written
+       from the specification can see it. Not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - run
+     - all
+     - control
+     - survivors
+   * - ``mutants-3``
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 8, 12, 13, 90, 102, 104, 105, 108
+
+Mutants 8, 12, 13, 102 and 104 rest on reasoning, 90 is proved within 10 clk
+cycles, 108 is proved, and 105 is killed only outside sign-off.

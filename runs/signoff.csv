@@ -1,32 +1,34 @@
 name,figure,value
 region_stabilizer,bench_update_cycles,4021
-region_stabilizer,cell_area_um2,612482
+region_stabilizer,cell_area_um2,614258
 region_stabilizer,core_area_um2,6.42048e+06
 region_stabilizer,die_area_um2,6.64761e+06
-region_stabilizer,excepted_endpoints,3046
+region_stabilizer,energy_per_cycle_pj,214.549
+region_stabilizer,excepted_endpoints,3062
 region_stabilizer,exceptions,12
-region_stabilizer,hold_slack_ns,0.099822
+region_stabilizer,hold_slack_ns,0.109247
 region_stabilizer,max_delays_ns,69.708
 region_stabilizer,period_ns,9.708
-region_stabilizer,power_mw,31.0549
-region_stabilizer,setup_slack_ns,1.60118
-region_stabilizer,synth_cells,24146
-region_stabilizer,timed_endpoints,25887
-region_stabilizer,wire_length_um,2.49108e+06
+region_stabilizer,power_mw,22.1002
+region_stabilizer,setup_slack_ns,1.4978
+region_stabilizer,synth_cells,24229
+region_stabilizer,timed_endpoints,26121
+region_stabilizer,wire_length_um,2.51748e+06
 region_stabilizer-120,bench_update_cycles,4021
-region_stabilizer-120,cell_area_um2,612482
+region_stabilizer-120,cell_area_um2,614258
 region_stabilizer-120,core_area_um2,6.42048e+06
 region_stabilizer-120,die_area_um2,6.64761e+06
-region_stabilizer-120,excepted_endpoints,3046
+region_stabilizer-120,energy_per_cycle_pj,214.092
+region_stabilizer-120,excepted_endpoints,3062
 region_stabilizer-120,exceptions,12
-region_stabilizer-120,hold_slack_ns,0.099822
+region_stabilizer-120,hold_slack_ns,0.109247
 region_stabilizer-120,max_delays_ns,68.333
 region_stabilizer-120,period_ns,8.333
-region_stabilizer-120,power_mw,36.1164
-region_stabilizer-120,setup_slack_ns,0.22618
-region_stabilizer-120,synth_cells,24146
-region_stabilizer-120,timed_endpoints,25887
-region_stabilizer-120,wire_length_um,2.49108e+06
+region_stabilizer-120,power_mw,25.692
+region_stabilizer-120,setup_slack_ns,0.122796
+region_stabilizer-120,synth_cells,24229
+region_stabilizer-120,timed_endpoints,26121
+region_stabilizer-120,wire_length_um,2.51748e+06
 region_stabilizer-eco,bench_update_cycles,4021
 region_stabilizer-eco,cell_area_um2,612482
 region_stabilizer-eco,core_area_um2,6.42048e+06
