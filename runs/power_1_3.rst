@@ -49,6 +49,17 @@ Runs
        --record
      - setup +0.123 ns at 120 MHz and +1.498 ns at 103 MHz, hold +0.109 ns
 
+At detailed placement, before routing, the final RTL had 120 MHz setup at
++0.047 ns with the flow's placement estimates (``make timing``), where the
+release 1.2 netlist had -0.282 ns at the same stage before the flow's later
+repairs, so the change went on to routing.
+
+The full tables of each breakdown, with every clock gate, are in runs/power/,
+written by ``make power-breakdown``: release_1_2_103.rst and
+release_1_2_120.rst from the sign-off runs of ``release-1.2``,
+fetch_only_103.rst and fetch_only_120.rst from ``power-fetch``, and
+release_1_3_103.rst and release_1_3_120.rst from ``record-1.3``.
+
 By group
 ========
 
