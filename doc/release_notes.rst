@@ -11,8 +11,7 @@ release 1.2, the same ports, power grid, port budgets and limits. On the
 testbench's workload it takes 22.1 mW at 103 MHz and 25.7 mW at 120 MHz,
 214.5 and 214.1 pJ per core clock cycle, against 301 pJ for release 1.2
 (31.1 and 36.1 mW). The update time (4,021 cycles) and the latency
-(11 cycles) are unchanged. The release is tagged ``v1.3``, and the run
-record Release 1.3 names its commit.
+(11 cycles) are unchanged. The release commit is f6fa89d (tag ``v1.3``).
 
 Changes since release 1.2
 -------------------------
@@ -68,7 +67,10 @@ Runs behind the release
        rules)
    * - ``release-1.3``
      - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
-       the release commit (run record Release 1.3)
+       the release commit f6fa89d: the layout of ``record-1.3``, DEF for
+       DEF, SIGNOFF PASS at both grades with 31 checks each and nothing
+       open, rebuilt 16 of 16, goals 5 of 5, record 17 of 17, and all 12
+       steps of make signoff passed, in 55 minutes (run record Release 1.3)
 
 The run record Power recovery (release 1.3) gives the breakdown by group and
 by unit before and after each change, the macro accesses, the clock gating

@@ -411,3 +411,13 @@ the runs are at the 120 MHz grade.
      - see record
      -
      - extra_drc
+   * - release-1.3
+     - f6fa89d
+     - GDS, ECO, hand-off views, pins, sign-off pass at 120 and 103 MHz with --release, every own check, clean checkout, 55 minutes
+     - +0.123 (120 MHz), +1.498 (103 MHz)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 614,258
+     - release_1_3

@@ -10,16 +10,18 @@ reference at 80 MHz.
 
 ![Routed layout](runs/region_stabilizer.png)
 
-**Release 1.3** (tag `v1.3`) is a power-recovery spin of the block at both grades, on a new layout in the
-same outline, with the same 249 signal pins at the places of release 1.2, the same ports, power grid, port budgets
-and limits. The RTL holds STATUS_VALID (CONFIG_STATUS bit 2), which release 1.2 added as a metal-only ECO, and two
+**Release 1.3** is commit f6fa89d (tag `v1.3`; the later commits add the release record and documents). It is a
+power-recovery spin of the block at both grades, on a new layout in the same outline, with the same 249 signal pins
+at the places of release 1.2, the same ports, power grid, port budgets and limits. The RTL holds STATUS_VALID (CONFIG_STATUS bit 2), which release 1.2 added as a metal-only ECO, and two
 power changes: the fetch reads a bank's macro only for a word that the window needs and that its capture register
 does not already hold, and the update pipeline's data registers, the readout's read pipeline and the status
 counters run on gated clocks (specification, Fetch reads, Scan and clock gating, Power). On the testbench's workload
 the block takes 214.5 pJ per core clock cycle at 103 MHz and 214.1 pJ at 120 MHz, against 301 pJ for release 1.2,
 with the update time unchanged at 4,021 cycles (run record Power recovery (release 1.3)).
 `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of the release commit (run `release-1.3`,
-`runs/release_1_3.rst`) is recorded in that file.
+`runs/release_1_3.rst`, 55 minutes) rebuilt the layout of `record-1.3` DEF for DEF and gave SIGNOFF PASS at both
+grades with 31 checks each and nothing open (views equal to those committed, figures equal to those recorded, goals
+met), and all 12 steps of make signoff passed.
 
 Release 1.2 is commit 77cf3d0 (tag `v1.2`), the metal-only ECO on the 1.1 layout that added STATUS_VALID. It is
 built from that tag with its own `make signoff`, since the main line no longer holds the ECO (run `release-1.2`,
