@@ -106,3 +106,10 @@ built, byte for byte, and the abstract's pins equal the table of release 1.2.
 
 The kit's extra DRC rules were not run in release-1.3; they ran on the same
 layout in ``extra-drc-13`` (run record Extra DRC rules).
+
+CI on the release commit would stop at the access counter's wrong-buffer
+case, whose patch had been written against the fetch enables of release 1.2
+and no longer applied. Commit b290cfe rewrote the patch for the new enables,
+and the case fails as before. ``make signoff`` does not run that case, so the
+release run is not affected. CI (``.ci/run`` in a clean clone with an empty
+HOME) then passed at b290cfe in 594 s.

@@ -104,8 +104,8 @@ The test command, which CI runs, is
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the fusion lane's and the fetch's
 unit testbenches, the SRAM access counts of the workload, the four-state reset check, the flow through global and
 detailed placement with its constraint, floorplan and scan checks, the equivalence of the placed netlist with the
-RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade. Its time on 8
-cores is given in the run record Release 1.3.
+RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade. It took 10
+minutes on 8 cores at b290cfe.
 
 | target | result |
 |---|---|
