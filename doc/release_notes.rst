@@ -63,8 +63,8 @@ Runs behind the release
        both grades with --record: SIGNOFF PASS with 30 checks at each, setup
        +0.123 and +1.498 ns, hold +0.109 ns, 25.7 and 22.1 mW
    * - ``extra-drc-13``
-     - the kit's extra DRC rules on the same layout (run record Extra DRC
-       rules)
+     - the kit's extra DRC rules on the same layout: 862 rules, 0 markers
+       (run record Extra DRC rules)
    * - ``release-1.3``
      - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
        the release commit f6fa89d: the layout of ``record-1.3``, DEF for

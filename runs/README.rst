@@ -403,12 +403,12 @@ the runs are at the 120 MHz grade.
      - power_1_3
    * - extra-drc-13
      - ec2303e
-     - the kit's extra DRC rules on the record-1.3 layout
+     - the kit's extra DRC rules on the record-1.3 layout, 862 rules
      -
      -
      -
      -
-     - see record
+     - 0
      -
      - extra_drc
    * - release-1.3

@@ -40,6 +40,11 @@ sets took 44 and 54 minutes on their own in extra-drc-2.
      - 862, main and extra
      - 3,619 s
      - pass, 0 markers in every rule set
+   * - extra-drc-13
+     - record-1.3, the release 1.3 layout (DEF sha1 8ca0ee90)
+     - 862, main and extra
+     - 7,967 s
+     - pass, 0 markers in every rule set
 
 Run ``extra-drc-2``:
 
@@ -60,5 +65,15 @@ the content of commit fb7633a, while other runs shared the machine:
 ::
 
    PASS  drc          3 of 3 items passed, 4129 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run ``extra-drc-13``, on the release 1.3 layout at the content of commit
+ec2303e, which ``release-1.3`` rebuilt DEF for DEF, while the record, release
+and CI runs shared the machine, which explains its time:
+
+::
+
+   PASS  drc          3 of 3 items passed, 7967 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
            note: density was not checked

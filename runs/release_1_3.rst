@@ -105,7 +105,8 @@ rules ran beside it on one core. The 16 committed views equal those that the run
 built, byte for byte, and the abstract's pins equal the table of release 1.2.
 
 The kit's extra DRC rules were not run in release-1.3; they ran on the same
-layout in ``extra-drc-13`` (run record Extra DRC rules).
+layout in ``extra-drc-13`` (run record Extra DRC rules): 862 rules, 0
+markers.
 
 CI on the release commit would stop at the access counter's wrong-buffer
 case, whose patch had been written against the fetch enables of release 1.2

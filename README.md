@@ -62,7 +62,7 @@ parasitics. Rows that depend on the grade are given for each grade. The figures 
 | static IR drop, 120 MHz grade | within 3% per rail | 0.055% (0.66 mV), sources every 150 um | record-1.3 | ec2303e |
 | static IR drop, 103 MHz grade | within 3% per rail | 0.047% (0.57 mV), sources every 150 um | record-1.3 | ec2303e |
 | clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns slew at the SRAM clock pins, 0.065 ns at the register clock pins (typical) | record-1.3, clock-report | ec2303e |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; the extra rules in run extra-drc-13 (runs/extra_drc.rst) | record-1.3 | ec2303e |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean, and 0 markers with the extra rules (extra-drc-13, 862 rules) | record-1.3 | ec2303e |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | record-1.3 | ec2303e |
 | mutants | 85% overall, 70% in control | 90% and 75% | record-1.3 | ec2303e |
 | sky130 reference | passes the testbench with the same cycles | 12 of 12 runs in both simulators, 4,019 cycles at 12.5 ns as the RTL (the 1.3 RTL and testbench) | record-1.3 | ec2303e |
