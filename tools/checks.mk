@@ -6,8 +6,8 @@ LATENCY_SIM := poppy sim --top region_stabilizer_tb --seed 1 -nospecify
 EQUIV_RUN := tools/equiv/run.sh
 EQUIV_BUDGET_S ?= 600
 EQUIV_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
-EQUIV_FINAL_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
-EQUIV_WORK := $(CURDIR)/build/checks/equiv
+EQUIV_FINAL_NETLIST ?= $(BUILD_DIR)/final/$(LAYOUT).v
+EQUIV_WORK := $(CURDIR)/build/checks$(LAYOUT_SUFFIX)/equiv
 
 .PHONY: equiv equiv-final equiv-fault
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
