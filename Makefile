@@ -1,5 +1,17 @@
 DESIGN := region_stabilizer
 comma := ,
+
+# Layouts of the one RTL: the release outline, and the compact derivative with
+# its own settings in flow/compact/. Synthesis is shared; every layout result
+# goes to build/LAYOUT.
+LAYOUTS := $(DESIGN) $(DESIGN)_compact
+LAYOUT ?= $(DESIGN)
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT must be one of $(LAYOUTS))
+endif
+LAYOUT_SUFFIX := $(patsubst $(DESIGN)%,%,$(LAYOUT))
+FLOW_CONFIG := flow/$(if $(LAYOUT_SUFFIX),$(patsubst _%,%,$(LAYOUT_SUFFIX))/)config.mk
+FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 LANES ?= 4
 RTL_LIST ?= rtl/region_stabilizer_ihp.f
 FLOW_HOME ?= /opt/orfs/flow
@@ -7,16 +19,16 @@ export FLOW_HOME
 
 # Speed grades: the core clock in MHz (constraints/grade.tcl). Synthesis and
 # the layout close at the fastest grade, and sign-off runs the same layout at
-# every grade, each but 103 as the configuration's variant $(DESIGN)-GRADE.
+# every grade, each but 103 as the configuration's variant LAYOUT-GRADE.
 LAYOUT_GRADE := 120
 SIGNOFF_GRADES := 120 103
 export GRADE := $(LAYOUT_GRADE)
-BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+BUILD_DIR := $(CURDIR)/build/$(LAYOUT)
 grade_period = $(shell echo 'set ::GRADE $(1); source constraints/grade.tcl; puts $$clk_grade_period' | tclsh)
 signoff_vars = $(if $(filter-out 103,$(1)),-D grade=$(1) -D grade_tag=-$(1) -D period=$(call grade_period,$(1)))
 signoff_out = $(BUILD_DIR)/signoff$(if $(filter-out 103,$(1)),-$(1))
 VARIANT := $(if $(filter-out 4,$(LANES)),_lanes$(LANES))
-SYNTH_DIR := $(BUILD_DIR)/synth$(VARIANT)
+SYNTH_DIR := $(CURDIR)/build/$(DESIGN)/synth$(VARIANT)
 FLOW_WORK := $(BUILD_DIR)/flow$(VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
@@ -27,7 +39,7 @@ include tools/tools.mk
 # the flow's settings, also for the checks below
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 WORK_HOME := $(FLOW_WORK)
-include flow/config.mk
+include $(FLOW_CONFIG)
 
 .PHONY: all synth floorplan place cts grt route final signoff-run signoff-grade signoff-only signoff-extra-drc spare-list timing picture picture-final power-sources def ci-flow ci-checks ci-faults clean FORCE
 all: place
@@ -51,14 +63,15 @@ $(SYNTH_DIR)/synth.v: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tool
 # written here and passed to make with -o, so a later call never redoes them,
 # and any new netlist or constraint restarts the flow from its first stage.
 FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Only a change in content restarts the flow: a netlist synthesized again
 # from unchanged RTL keeps every stage.
-FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc flow/config.mk
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc $(FLOW_SETTINGS)
 $(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
+	mkdir -p $(BUILD_DIR)
 	cat $(FLOW_INPUTS) | sha1sum > $(BUILD_DIR)/flow_inputs.sha1
 	if ! cmp -s $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; then \
 	    rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS) && \
@@ -92,9 +105,9 @@ final: $(FLOW_RESULTS)/inputs.stamp
 	$(FLOW) finish
 	$(MAKE) --no-print-directory eco
 	mkdir -p $(FINAL_DIR)
-	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
-	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(LAYOUT).def
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(LAYOUT).gds
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(LAYOUT).v
 
 # ECO on the routed layout: repair on parasitics extracted at each corner,
 # then the flow's report and GDS steps in a variant of their own, and the
@@ -105,7 +118,7 @@ ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
 ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
 ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc \
-    constraints/func.sdc constraints/shift.sdc flow/config.mk flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
+    constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
     flow/pre_grt.tcl flow/channels.tcl
 ECO_MODES := func shift
 eco_report = env ECO_MODE=$(1) ECO_REPORT_DB=$(2) ECO_REPORT_SDC=$(CURDIR)/constraints/$(1).sdc \
@@ -140,7 +153,7 @@ $(ECO_RESULTS)/eco.stamp: $(ECO_INPUTS)
 
 # spare cells of the final layout, with the check that only those that a fix
 # names are used
-SPARE_LIST := $(BUILD_DIR)/handoff/$(DESIGN)_spares.csv
+SPARE_LIST := $(BUILD_DIR)/handoff/$(LAYOUT)_spares.csv
 .PHONY: spare-list
 spare-list: $(SPARE_LIST)
 
@@ -156,13 +169,13 @@ $(SPARE_LIST): $(FINAL_RESULTS)/6_final.odb flow/spare_list.tcl
 # one of each net every SOURCE_PITCH um, cross the block's TopMetal1 straps.
 SOURCE_PITCH := 150
 power-sources: $(FINAL_RESULTS)/6_final.odb flow/power_sources.tcl
-	env SOURCES_DB=$< SOURCES_FILE=signoff/$(DESIGN).sources.toml SOURCE_PITCH=$(SOURCE_PITCH) \
+	env SOURCES_DB=$< SOURCES_FILE=signoff/$(LAYOUT).sources.toml SOURCE_PITCH=$(SOURCE_PITCH) \
 	    $(OPENROAD_EXE) -no_init -exit flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/power_sources.log; exit 1; }
 	grep FLW-0997 $(FLOW_LOGS)/power_sources.log
 
 # sign-off: each run empties its folder, so a partial run gets its own
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LAYOUT).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= slack,electrical
 # A release run compares its figures with runs/signoff.csv instead of
@@ -187,7 +200,7 @@ signoff-only: final
 # the kit's extra DRC rules on the final layout, outside make signoff for
 # their time
 signoff-extra-drc:
-	signoff run signoff/$(DESIGN)_drc.toml -j $(SIGNOFF_CORES) --only drc --out $(BUILD_DIR)/signoff-extra-drc
+	signoff run signoff/$(LAYOUT)_drc.toml -j $(SIGNOFF_CORES) --only drc --out $(BUILD_DIR)/signoff-extra-drc
 
 # timing at the slow corner in the functional mode, after global and detailed placement
 timing: place
@@ -202,9 +215,9 @@ timing: place
 # placed design as DEF, for signoff run --early and for the picture; CI takes
 # DEF_STAGE=3_3_place_gp, the last stage that it runs
 DEF_STAGE ?= 3_place
-def: $(BUILD_DIR)/$(DESIGN).$(DEF_STAGE).def
+def: $(BUILD_DIR)/$(LAYOUT).$(DEF_STAGE).def
 
-$(BUILD_DIR)/$(DESIGN).%.def: $(FLOW_RESULTS)/%.odb
+$(BUILD_DIR)/$(LAYOUT).%.def: $(FLOW_RESULTS)/%.odb
 	env DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/write_def.log; exit 1; }
 
@@ -228,9 +241,9 @@ scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift/run.py --netlist $(SCAN_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
 	    --work $(SCAN_WORK)
 
-PLACED_DEF := $(BUILD_DIR)/$(DESIGN).3_place.def
+PLACED_DEF := $(BUILD_DIR)/$(LAYOUT).3_place.def
 check-floorplan: $(PLACED_DEF)
-	scripts/check_floorplan.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt
+	scripts/check_floorplan.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt $(FLOW_CONFIG)
 
 check-scan-faults: $(PLACED_DEF) $(FLOW_RESULTS)/3_place.v
 	tests/cases/expect_failures.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt \
@@ -238,22 +251,22 @@ check-scan-faults: $(PLACED_DEF) $(FLOW_RESULTS)/3_place.v
 
 # layout picture
 PICTURE_EXE ?= openroad
-picture: $(BUILD_DIR)/$(DESIGN).png
+picture: $(BUILD_DIR)/$(LAYOUT).png
 	mkdir -p runs
-	cp $< runs/$(DESIGN).placed.png
+	cp $< runs/$(LAYOUT).placed.png
 
-picture-final: $(BUILD_DIR)/$(DESIGN).final.png
+picture-final: $(BUILD_DIR)/$(LAYOUT).final.png
 	mkdir -p runs
-	cp $< runs/$(DESIGN).png
+	cp $< runs/$(LAYOUT).png
 
-$(BUILD_DIR)/$(DESIGN).final.png: $(FINAL_DIR)/$(DESIGN).def scripts/picture.tcl
+$(BUILD_DIR)/$(LAYOUT).final.png: $(FINAL_DIR)/$(LAYOUT).def scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=4.0 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/picture_final.log; exit 1; }
 	test -s $@
 
-$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/$(DESIGN).3_place.def scripts/picture.tcl
+$(BUILD_DIR)/$(LAYOUT).png: $(BUILD_DIR)/$(LAYOUT).3_place.def scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    $(PICTURE_EXE) -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \

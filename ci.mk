@@ -1,10 +1,9 @@
 # continuous integration: function, the flow through placement, and the checks on its result
-SIGNOFF_CONFIG := signoff/region_stabilizer.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(CURDIR)/build/signoff
 
 .PHONY: ci ci-function ci-layout ci-early unit access
-CI_STAGES := ci-function unit access xprop ci-layout ci-early
+CI_STAGES := ci-function unit access xprop ci-layout ci-early ci-compact
 ci: $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
@@ -32,14 +31,33 @@ ci-layout:
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early
 
-# The whole level from a clean checkout: the layout to GDS, the sign-off run, and the own checks on its result.
-# Every step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 mutant-proofs sky130-bench
+# the compact derivative through placement, with its constraint, layout and
+# floorplan checks and sign-off's early run on its placed layout
+COMPACT := $(DESIGN)_compact
+ci-compact: ci-layout
+	$(MAKE) --no-print-directory LAYOUT=$(COMPACT) ci-flow
+	$(MAKE) --no-print-directory LAYOUT=$(COMPACT) place
+	$(MAKE) --no-print-directory LAYOUT=$(COMPACT) check-floorplan
+	$(MAKE) --no-print-directory LAYOUT=$(COMPACT) ci-compact-early
+
+ci-compact-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early$(LAYOUT_SUFFIX)
+
+# Both layouts from a clean checkout: each to GDS, its sign-off runs, and the
+# own checks on its result. The steps that read only the RTL or the shared
+# netlist run once, with the release layout. Every step runs even when one
+# before it fails, and the target fails if any did.
+SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 unloaded-check-fault mutant-proofs sky130-bench
+SHARED_STEPS := xprop-netlist unloaded-check-fault mutant-proofs sky130-bench
+layout_steps = $(if $(filter $(DESIGN),$(1)),$(SIGNOFF_STEPS),$(filter-out $(SHARED_STEPS),$(SIGNOFF_STEPS)))
 .PHONY: signoff
-signoff: final
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+signoff:
+	failed=""; count=0; \
+	$(foreach layout,$(LAYOUTS),if $(MAKE) --no-print-directory LAYOUT=$(layout) final; then \
+	    for step in $(call layout_steps,$(layout)); do \
+	        count=$$((count + 1)); \
+	        $(MAKE) --no-print-directory LAYOUT=$(layout) $$step || failed="$$failed $(layout):$$step"; \
+	    done; \
+	else failed="$$failed $(layout):final"; fi;) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
+	echo "signoff: $$count passed, 0 failed"

@@ -85,6 +85,14 @@ foreach line $lines {
         dict set annotated $pin 1
     }
 }
+# A model with no same_signal pin has no define line to follow, so the
+# insertion delay's defines go after the comment.
+if {![dict exists $annotated define] && [dict exists $annotated comment]} {
+    set at [lsearch -regexp $written {^\s*comment : ".*";$}]
+    set written [linsert $written [expr {$at + 1}] \
+        "  define (clock_insertion_delay_min, pin, float);" "  define (clock_insertion_delay_max, pin, float);"]
+    dict set annotated define 1
+}
 if {[dict size $annotated] != 4} {
     utl::error FLW 993 "The model has no place for [dict size $annotated] of the 4 annotations: [dict keys $annotated]."
 }

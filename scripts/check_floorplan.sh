@@ -23,7 +23,7 @@ done
 # settings as the flow sees them, platform defaults included
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-names="PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BLOCKAGE_HALO"
+names="PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BLOCKAGE_HALO FLOORPLAN_UTILIZATION FLOORPLAN_PAIR_EDGES FLOORPLAN_PAIR_CHANNELS FLOORPLAN_EDGE_TOLERANCE"
 if ! make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$(realpath "$settings")" \
         WORK_HOME="$scratch" $(printf 'print-%s ' $names) > "$scratch/settings.txt" 2>&1; then
     echo "FAIL inputs             the flow's settings can't be read from $settings"
@@ -40,6 +40,10 @@ export CHECK_LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LE
 export CHECK_MAX_ROUTING_LAYER=$(setting MAX_ROUTING_LAYER)
 export CHECK_MACRO_PLACE_HALO=$(setting MACRO_PLACE_HALO)
 export CHECK_MACRO_BLOCKAGE_HALO=$(setting MACRO_BLOCKAGE_HALO)
+export CHECK_UTILIZATION=$(setting FLOORPLAN_UTILIZATION)
+export CHECK_PAIR_EDGES=$(setting FLOORPLAN_PAIR_EDGES)
+export CHECK_PAIR_CHANNELS=$(setting FLOORPLAN_PAIR_CHANNELS)
+export CHECK_EDGE_TOLERANCE=$(setting FLOORPLAN_EDGE_TOLERANCE)
 
 openroad -no_init -no_splash -exit -threads 4 "$root/scripts/check_floorplan.tcl" > "$scratch/check.log" 2>&1
 status=$?

@@ -211,10 +211,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
+# the release outline holds 50 to 56%, a derivative the band of its settings
+set band {50 56}
+if { [info exists ::env(CHECK_UTILIZATION)] && [string trim $::env(CHECK_UTILIZATION)] != "" } {
+  set band $::env(CHECK_UTILIZATION)
+}
+lassign $band band_low band_high
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-report [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2), 50 to 56%% allowed" $utilization \
-     [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $core_area / $dbu / $dbu }]]
+report [expr { $utilization >= $band_low && $utilization <= $band_high }] utilization \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2), %s to %s%% allowed" $utilization \
+     [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $core_area / $dbu / $dbu }] \
+     $band_low $band_high]
 
 # notch: no cell, row, pin or wire
 set intruders {}
@@ -316,14 +323,30 @@ foreach bterm [$block getBTerms] {
 report [expr { $setting_level <= $max_level && [llength $high_layers] == 0 && [llength $pin_layers] == 0 }] routing_layers \
   "MAX_ROUTING_LAYER $::env(CHECK_MAX_ROUTING_LAYER), $segments signal wire segments, [llength $high_layers] above Metal5, [llength $pin_layers] pins above Metal5"
 
-# macros: pair k is A below in FS and B above in N across a 100 um channel
-set channel [expr { 100 * $dbu }]
-set core_edges [dict create \
-  0 [list west [lindex $core 0] north [lindex $core 3]] \
-  1 [list north [lindex $core 3] notch_west $core_corner_x] \
-  2 [list west [lindex $core 0] south [lindex $core 1]] \
-  3 [list east [lindex $core 2] south [lindex $core 1]]]
+# macros: pair k is A below in FS and B above in N across its channel, 100 um
+# unless the settings give another
+set channels {100 100 100 100}
+if { [info exists ::env(CHECK_PAIR_CHANNELS)] && [string trim $::env(CHECK_PAIR_CHANNELS)] != "" } {
+  set channels $::env(CHECK_PAIR_CHANNELS)
+}
+set edge_lines [dict create west [lindex $core 0] south [lindex $core 1] east [lindex $core 2] north [lindex $core 3] \
+  notch_west $core_corner_x]
+set pair_edges {0 west north 1 north notch_west 2 west south 3 east south}
+if { [info exists ::env(CHECK_PAIR_EDGES)] && [string trim $::env(CHECK_PAIR_EDGES)] != "" } {
+  set pair_edges $::env(CHECK_PAIR_EDGES)
+}
+set core_edges [dict create]
+foreach { pair first second } $pair_edges {
+  if { ![dict exists $edge_lines $first] || ![dict exists $edge_lines $second] } {
+    report 0 inputs "pair $pair stands against an unknown core edge ($first, $second)"
+    exit 2
+  }
+  dict set core_edges $pair [list $first [dict get $edge_lines $first] $second [dict get $edge_lines $second]]
+}
 set tolerance [expr { 20 * $dbu }]
+if { [info exists ::env(CHECK_EDGE_TOLERANCE)] && [string trim $::env(CHECK_EDGE_TOLERANCE)] != "" } {
+  set tolerance [expr { round($::env(CHECK_EDGE_TOLERANCE) * $dbu) }]
+}
 foreach pair {0 1 2 3} {
   if { ![dict exists $macros $pair a] || ![dict exists $macros $pair b] } {
     report 0 macro_pair$pair "u_pair$pair has no macro for buffer A or B"
@@ -331,6 +354,7 @@ foreach pair {0 1 2 3} {
   }
   set bank_a [dict get $macros $pair a]
   set bank_b [dict get $macros $pair b]
+  set channel [expr { round([lindex $channels $pair] * $dbu) }]
   set orient_a [$bank_a getOrient]
   set orient_b [$bank_b getOrient]
   set placed [expr { [$bank_a isPlaced] && [$bank_b isPlaced] }]

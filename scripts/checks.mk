@@ -1,4 +1,4 @@
-CHECKS_DIR := $(CURDIR)/build/checks
+CHECKS_DIR := $(CURDIR)/build/checks$(LAYOUT_SUFFIX)
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # four-state simulation: control outputs known after both resets
@@ -37,19 +37,31 @@ window-fault:
 	env LATENCY_SIM="$(LATENCY_SIM)" CHECK_NAME=window ASSERTION='region_stabilizer: window word of bank' \
 	    scripts/latency/run_patched.sh tests/cases/window_stale_word/kept_address.patch $(CHECKS_DIR)/window
 
-# signal pins of an abstract against the pins of release 1.2 that the flow places
-PINS_LEF ?= $(BUILD_DIR)/handoff/$(DESIGN).lef
+# signal pins of an abstract against the layout's pin table: release 1.2's
+# places for the release outline, and the derivative's own table
+PINS_TABLE := $(dir $(FLOW_CONFIG))pins_frozen.tcl
+PINS_LEF ?= $(BUILD_DIR)/handoff/$(LAYOUT).lef
 PINS_WORK := $(CHECKS_DIR)/pins
 pins_compare = python3 scripts/pin_table.py $(1) $(PINS_WORK)/$(2).tcl --source $(1) > /dev/null \
-    && diff <(tail -n +2 flow/pins_frozen.tcl) <(tail -n +2 $(PINS_WORK)/$(2).tcl) > $(PINS_WORK)/$(2).diff
+    && diff <(tail -n +2 $(PINS_TABLE) | sort) <(tail -n +2 $(PINS_WORK)/$(2).tcl | sort) > $(PINS_WORK)/$(2).diff
 
-.PHONY: pins-check pins-check-fault
+.PHONY: pins-check pins-check-fault pins-table-compact
 pins-check: SHELL := /bin/bash
 pins-check:
 	mkdir -p $(PINS_WORK)
 	$(call pins_compare,$(PINS_LEF),built) \
-	    || { head -n 6 $(PINS_WORK)/built.diff; echo "FAIL pins         $(PINS_LEF) differs from flow/pins_frozen.tcl"; exit 1; }
-	echo "PASS pins         the $$(grep -c place_pin flow/pins_frozen.tcl) signal pins of $(PINS_LEF) equal those of release 1.2"
+	    || { head -n 6 $(PINS_WORK)/built.diff; echo "FAIL pins         $(PINS_LEF) differs from $(PINS_TABLE)"; exit 1; }
+	echo "PASS pins         the $$(grep -c place_pin $(PINS_TABLE)) signal pins of $(PINS_LEF) equal those of $(PINS_TABLE)"
+
+# The derivative's table: release 1.2's pins, each edge in its order, moved
+# onto the compact outline. West pins move down with the joint of pairs 2 and
+# 0, APB pins close up into the narrower gap between pairs 0 and 1, readout
+# pins stay where they are beside pair 2, clk moves with the inside corner,
+# and the reset and test ports close up between it and pair 3.
+COMPACT_PIN_RULES := --die 3192.80 1596.26 --rule 'west:*:shift:-117.6:' --rule 'north:*:fit:824.64:1052.16' \
+    --rule 'south:m_map_*:shift:0:' --rule 'south:clk:shift:-272.16:' --rule 'south:*:fit:1955.52:2367.84'
+pins-table-compact:
+	python3 scripts/pin_map.py flow/pins_frozen.tcl flow/compact/pins_frozen.tcl $(COMPACT_PIN_RULES)
 
 # the committed abstract passes, and a copy with one pin moved by one track fails
 pins-check-fault: SHELL := /bin/bash
@@ -66,7 +78,7 @@ pins-check-fault:
 
 # clock trees on the final layout, with the sign-off parasitics when they are
 # newer than it, else the flow's own extraction of the final layout, else estimates
-CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_FINAL_DEF := $(BUILD_DIR)/final/$(LAYOUT).def
 CLOCK_REPORT_DB ?= $(CLOCK_FINAL_DEF)
 CLOCK_PARASITICS ?= $(call signoff_out,$(LAYOUT_GRADE))/parasitics
 CLOCK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -105,7 +117,7 @@ clock-report-fault:
 	echo "PASS clock_fault  a low slew limit and a late macro clock are both found"
 
 # TopMetal2 spacing (TM2.bR) on the final GDS
-TM2_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
+TM2_GDS ?= $(BUILD_DIR)/final/$(LAYOUT).gds
 .PHONY: tm2 tm2-cases
 tm2:
 	$(CHECKS_PYTHON) scripts/check_tm2.py $(TM2_GDS)
@@ -127,3 +139,22 @@ tm2-cases:
 mutant-proofs:
 	rm -rf $(CHECKS_DIR)/mutant_proofs
 	tests/cases/mutant_proofs/run.sh $(CHECKS_DIR)/mutant_proofs
+
+# Outputs that drive nothing in the routed netlist, from the hand-off netlist
+# checks: only spare cells may, and on the release layout also the inverter
+# that its timing repair left (the README's known limits).
+UNLOADED_KNOWN := $(if $(LAYOUT_SUFFIX),,rebuffer10626)
+UNLOADED_LOGS = $(wildcard $(HANDOFF_LOGS)/check_netlist_*.log)
+.PHONY: unloaded-check unloaded-check-fault
+unloaded-check:
+	test -n "$(UNLOADED_LOGS)" || { echo "FAIL unloaded      no netlist check log in $(HANDOFF_LOGS): run make handoff"; exit 1; }
+	python3 scripts/unloaded_outputs.py $(UNLOADED_LOGS) --known "$(UNLOADED_KNOWN)"
+
+# with nothing listed, the release layout's inverter must fail the check
+unloaded-check-fault:
+	mkdir -p $(CHECKS_DIR)
+	if python3 scripts/unloaded_outputs.py $(wildcard $(CURDIR)/build/$(DESIGN)/handoff_logs/check_netlist_*.log) \
+	    > $(CHECKS_DIR)/unloaded_fault.log 2>&1; then cat $(CHECKS_DIR)/unloaded_fault.log; \
+	    echo "FAIL unloaded_fault  the release layout passed with nothing listed"; exit 1; fi
+	grep -q 'rebuffer10626/Y' $(CHECKS_DIR)/unloaded_fault.log || { cat $(CHECKS_DIR)/unloaded_fault.log; exit 1; }
+	echo "PASS unloaded_fault  the release layout's unloaded inverter fails the check when it is not listed"
