@@ -1,7 +1,7 @@
 # power by group and by unit, from a sign-off run's own outputs
 POWER_RUN ?= $(call signoff_out,$(LAYOUT_GRADE))
-POWER_OUT ?= $(CURDIR)/build/power/$(notdir $(patsubst %/,%,$(POWER_RUN)))
-POWER_TITLE ?= Power of $(DESIGN), sign-off run $(notdir $(patsubst %/,%,$(POWER_RUN)))
+POWER_OUT ?= $(CURDIR)/build/power$(LAYOUT_SUFFIX)/$(notdir $(patsubst %/,%,$(POWER_RUN)))
+POWER_TITLE ?= Power of $(LAYOUT), sign-off run $(notdir $(patsubst %/,%,$(POWER_RUN)))
 POWER_PYTHON ?= python3
 POWER_THREADS ?= 2
 
@@ -44,3 +44,37 @@ power-breakdown-fault: $(POWER_OUT)/cells.tsv
 	grep -qE 'report.json gives power_mw .* more than 0.1% apart' $(POWER_FAULT)/high.log \
 	    || { echo "FAIL power_fault    the high total was not found"; exit 1; }
 	echo "PASS power_fault    a missing instance and a total 0.2% off both stop the breakdown"
+
+# power with every macro access at the Liberty energy of its kind, from the
+# access counts in ACCESS_OUT and this run's breakdown
+ACCESS_POWER_TITLE ?= Power of $(LAYOUT) with every macro access counted, sign-off run $(notdir $(patsubst %/,%,$(POWER_RUN)))
+ACCESS_POWER_MAKE = make power-per-access POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) ACCESS_OUT=$(ACCESS_OUT)$(if $(POWER_PERIOD_NS), POWER_PERIOD_NS=$(POWER_PERIOD_NS))
+ACCESS_POWER = $(POWER_PYTHON) scripts/access_power.py $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) \
+    --command "$(ACCESS_POWER_MAKE)"
+
+.PHONY: power-per-access power-per-access-fault
+power-per-access: power-breakdown
+	$(ACCESS_POWER) --run $(POWER_RUN) --breakdown $(POWER_OUT)/breakdown.csv --counts $(ACCESS_OUT) \
+	    --title "$(ACCESS_POWER_TITLE)" --rst $(POWER_OUT)/access_power.rst --csv $(POWER_OUT)/access_power.csv
+
+# copies with a count, a group or the read energy taken out must each stop it
+ACCESS_POWER_FAULT ?= $(POWER_OUT)/access_fault
+ACCESS_POWER_CASE := tests/cases/access_power
+power-per-access-fault: power-breakdown
+	rm -rf $(ACCESS_POWER_FAULT)
+	$(POWER_PYTHON) $(ACCESS_POWER_CASE)/make_case.py --run $(POWER_RUN) --counts $(ACCESS_OUT) \
+	    --breakdown $(POWER_OUT)/breakdown.csv --out $(ACCESS_POWER_FAULT)
+	for case in count group energy; do \
+	    if $(ACCESS_POWER) --run $(ACCESS_POWER_FAULT)/$$case/run --breakdown $(ACCESS_POWER_FAULT)/$$case/breakdown.csv \
+	        --counts $(ACCESS_POWER_FAULT)/$$case/counts --title $$case --rst $(ACCESS_POWER_FAULT)/$$case.rst \
+	        --csv $(ACCESS_POWER_FAULT)/$$case.csv > $(ACCESS_POWER_FAULT)/$$case.log 2>&1; then \
+	        cat $(ACCESS_POWER_FAULT)/$$case.log; echo "FAIL access_power_fault    the $$case case passed"; exit 1; fi; \
+	    cat $(ACCESS_POWER_FAULT)/$$case.log; \
+	done
+	grep -qF "access_counts.csv has no row for $$(cat $(ACCESS_POWER_FAULT)/count/removed)" $(ACCESS_POWER_FAULT)/count.log \
+	    || { echo "FAIL access_power_fault    the count case did not name the missing row"; exit 1; }
+	grep -qF "breakdown.csv has no row of the group registers" $(ACCESS_POWER_FAULT)/group.log \
+	    || { echo "FAIL access_power_fault    the group case did not name the missing group"; exit 1; }
+	grep -qE "pin A_CLK of .* has 0 internal_power entries for a read .* read energy is missing" $(ACCESS_POWER_FAULT)/energy.log \
+	    || { echo "FAIL access_power_fault    the energy case did not name the missing read energy"; exit 1; }
+	echo "PASS access_power_fault    a missing count, group and read energy each stop the per-access power"
