@@ -44,6 +44,22 @@ proc inside_margins {stage} {
         [expr {min([dict get $setup fast], [dict get $setup slow]) < $setup_margin}] [expr {$misses > 0}]]
 }
 
+# Buffers and inverters that drive nothing, spares aside, and their input nets.
+# A layout whose settings set ECO_REMOVE_UNLOADED has them removed in a round.
+proc unloaded_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_} $master]} continue
+        set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+set remove_unloaded [expr {[info exists ::env(ECO_REMOVE_UNLOADED)] && $::env(ECO_REMOVE_UNLOADED)}]
+
 proc cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -58,7 +74,7 @@ proc cell_state {inst} {
 # are legalized around the unchanged ones, which are locked meanwhile, and
 # only the nets whose pins changed or moved are routed again.
 proc repair_round {round hold setup limits} {
-    global block flow_dir hold_margin setup_margin results work
+    global block flow_dir hold_margin setup_margin results work remove_unloaded
     remove_fillers
     set cells_before [dict create]
     foreach inst [$block getInsts] {
@@ -81,6 +97,31 @@ proc repair_round {round hold setup limits} {
         set_dont_touch $read_data
         repair_design
         unset_dont_touch $read_data
+    }
+
+    # unloaded buffers and inverters, until none is left; their input nets are
+    # routed again
+    set freed {}
+    while {$remove_unloaded && [llength [set unloaded [unloaded_cells]]]} {
+        foreach inst $unloaded {
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[$iterm isOutputSignal]} {
+                    lappend outputs $net
+                } else {
+                    lappend freed [$net getName]
+                }
+            }
+            utl::info FLW 1015 "Round $round removes [$inst getName], which drives nothing."
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
     }
 
     # legalization around the locked cells
@@ -133,6 +174,9 @@ proc repair_round {round hold setup limits} {
             }
         }
     }
+    foreach name $freed {
+        dict set touched $name 1
+    }
     set rerouted 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
@@ -169,13 +213,21 @@ proc repair_round {round hold setup limits} {
 # a placed estimate can miss what the routed wire then shows.
 set rounds 3
 set needs [inside_margins "Routed layout"]
-if {!("1" in $needs)} {
+if {$remove_unloaded && [llength [unloaded_cells]] && !("1" in $needs)} {
+    set needs {0 0 0}
+    repair_round 1 {*}$needs
+    set needs [inside_margins "Round 1 routed"]
+    set first 2
+} else {
+    set first 1
+}
+if {$first == 1 && !("1" in $needs)} {
     utl::info FLW 1011 "Nothing lies inside the margins (hold $hold_margin ns, setup $setup_margin ns): the layout is left unchanged."
     file copy -force $base/6_final.odb $results/6_1_fill.odb
     file copy -force $base/6_final.sdc $results/6_1_fill.sdc
     exit
 }
-for {set round 1} {$round <= $rounds && "1" in $needs} {incr round} {
+for {set round $first} {$round <= $rounds && "1" in $needs} {incr round} {
     repair_round $round {*}$needs
     set needs [inside_margins "Round $round routed"]
 }
