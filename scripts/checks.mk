@@ -58,8 +58,8 @@ pins-check:
 # 0, APB pins close up into the narrower gap between pairs 0 and 1, readout
 # pins stay where they are beside pair 2, clk moves with the inside corner,
 # and the reset and test ports close up between it and pair 3.
-COMPACT_PIN_RULES := --die 3192.80 1596.26 --rule 'west:*:shift:-117.6:' --rule 'north:*:fit:824.64:1052.16' \
-    --rule 'south:m_map_*:shift:0:' --rule 'south:clk:shift:-272.16:' --rule 'south:*:fit:1955.52:2367.84'
+COMPACT_PIN_RULES := --die 3200.00 1600.04 --rule 'west:*:shift:-111.72:' --rule 'north:*:fit:824.64:1056.48' \
+    --rule 'south:m_map_*:shift:0:' --rule 'south:clk:shift:-267.84:' --rule 'south:*:fit:1959.84:2375.04'
 pins-table-compact:
 	python3 scripts/pin_map.py flow/pins_frozen.tcl flow/compact/pins_frozen.tcl $(COMPACT_PIN_RULES)
 

@@ -103,8 +103,8 @@ figure = "bench_update_cycles"
 max = 4100
 
 # outline frozen with the derivative's floorplan: the L at 70% utilization,
-# whose bounding box is 3,192.80 x 1,596.26 um
+# whose bounding box is 3,200.00 x 1,600.04 um
 [[goal]]
 figure = "die_area_um2"
-min = 5096000
-max = 5097200
+min = 5119500
+max = 5120700

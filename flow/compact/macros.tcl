@@ -38,11 +38,12 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 
 # A pair is two macros across a channel: A below in FS with its pins up, B
 # above in N with its pins down. Each pair sits against the core edges of its
-# corner. The south arm is too low for a 100 um channel, so pair 3's is 80 um.
+# corner. The south arm is too low for a 100 um channel, so pair 3's is
+# 80.48 um, 16 rows between its halos.
 set master [[dict get $banks 0 a] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
-set channels [dict create 0 [to_dbu 100] 1 [to_dbu 100] 2 [to_dbu 100] 3 [to_dbu 80]]
+set channels [dict create 0 [to_dbu 100] 1 [to_dbu 100] 2 [to_dbu 100] 3 [to_dbu 80.48]]
 set pair_height [expr {2 * $macro_height + [dict get $channels 0]}]
 set site_width [to_dbu 0.48]
 set row_height [to_dbu 3.78]
