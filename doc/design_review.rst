@@ -247,3 +247,111 @@ check that would fail if the RTL did otherwise.
      - Reworded: equal vectors, and the front buffer may have been written
        since the last fetch.
      - none needed
+
+
+Release 1.4
+===========
+
+The compact derivative's section of the specification was reviewed by a
+reviewer who had no part in it, with the requirements and the changed
+specification alone, and who recomputed its figures by hand. One serious
+case (D2) changed the outline, and the others changed the text, the
+configuration or the checks that the derivative runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The derivative's 70%, its outline frozen at placement and its die
+       area bound seemed to depart from the 52% and the outline frozen at
+       RTL freeze.
+     - serious
+     - None needed: the specification's limits for the derivative are
+       those of the release layout without the outline, and the derivative
+       states its own outline as a goal. The section now says so.
+     - sign-off lock and goals of the derivative's configuration
+   * - D2
+     - The inside corner was rounded up to the next row, so the notch was
+       0.55 um shorter than 0.5H and the block reached into the sensor
+       receiver's corner. Release 1.3 has the same 0.55 um.
+     - serious
+     - The corner is rounded down and to the west, and H is one row step
+       higher so that pair 3 keeps 16 rows: 3,200.00 x 1,600.04 um, notch
+       1,280.16 x 801.36 um, 69.2%. Release 1.3's outline stays, and the
+       README lists the 0.55 um.
+     - floorplan check (notch_size, utilization, core_margin)
+   * - D3
+     - The claim that every core edge lies on the row or site grid did not
+       follow from the numbers given.
+     - minor
+     - The grids start at the die's origin; the section states it, and the
+       rows start 0.16 and 2.68 um inside the west and south core edges.
+     - floorplan check (core_margin)
+   * - D4
+     - Pair 3's 60 um between halos holds 15 rows, not 16.
+     - minor
+     - Pair 3's channel is 80.48 um, 16 rows between its halos.
+     - floorplan check (macro_place3, macro_halo3)
+   * - D5
+     - The mouth's capacity was counted in raw tracks and the gap's in
+       adjusted tracks, and the 80 um bound did not follow.
+     - serious
+     - Both now in the global router's adjusted tracks (259 at pair 3's
+       mouth for about 170 nets), with the 15-row channel that overflowed
+       one gcell edge as the measured bound.
+     - global route of every floorplan (run record Compact derivative)
+   * - D6
+     - The stream pins face macros, so each stream wire, tready included,
+       runs about 785 um on Metal5 before its first cell, and the port
+       budget was not worked for it.
+     - serious
+     - Stated, with the Metal5 tracks left in the pin band; sign-off's port
+       check judges the budgets on the extracted layout at both grades.
+     - sign-off timing of both compact levels
+   * - D7
+     - Pair 0's words, not pair 3's, travel farthest (about 2.3 mm), and the
+       APB bus now crosses the gap; the blockage type was not given.
+     - minor
+     - Stated: the distances, the cycle they fall in, the APB path, and
+       soft blockages that admit repair and clock buffers.
+     - sign-off timing of both compact levels
+   * - D8
+     - "The same netlist" is false after placement, and the derivative's
+       views, sign-off, checks and CI were not defined.
+     - serious
+     - The section now says what is shared (RTL, synthesized netlist,
+       constraints) and what is the derivative's own, including its views,
+       configuration, checks and CI stage.
+     - make signoff's steps on the derivative, CI's ci-compact
+   * - D9
+     - The source pitch for the drop analysis, the last strap's distance to
+       the east edge and the strap at the notch were wrong or missing.
+     - minor
+     - The same 150 um rails; the straps keep their offsets from the core's
+       origin and the analysis takes them as drawn.
+     - sign-off's IR drop check of both compact levels
+   * - D10
+     - The die area bound did not say which area it holds.
+     - minor
+     - Stated: the bounding box, within 600 um2.
+     - die area goal
+   * - D11
+     - The nearest step to 70% was misnamed, and no utilization after
+       routing was given.
+     - minor
+     - The candidate table gives every step with its utilization, and the
+       run record the final one.
+     - run record Compact derivative
+   * - D12
+     - The list of floorplans tried belongs to the run records.
+     - minor
+     - Moved to the run record Compact derivative (release 1.4); the
+       section keeps the reasons. The project's term for the post-route
+       repair stage stays the ECO stage, as in the flow.
+     - none needed

@@ -1089,3 +1089,261 @@ Routing
 
 Signals route on Metal1 to Metal5. TopMetal1 carries power only, and TopMetal2
 belongs to the chip.
+
+Compact derivative
+==================
+
+The compact derivative is a second layout of the block in a smaller L, for a
+chip that cannot give the block release 1.3's outline. It shares the RTL, the
+synthesized netlist and the constraints with the release layout, and so its
+function, latency, registers and port budgets. Everything from the floorplan
+on is its own: outline, macro and pin places, scan chains stitched by
+location, clock tree, timing repair, spare-cell places, hand-off views
+(region_stabilizer_compact_*) and sign-off configuration. That configuration
+takes the specification's limits for the derivative, which are those of the
+release layout without its outline, and holds the derivative's own outline
+as a goal. The equivalence, scan shift, four-state, floorplan, clock tree,
+TopMetal2 and hand-off checks run on its layout as on the release layout,
+and CI runs its flow through placement with its early checks.
+
+Outline
+-------
+
+The derivative keeps the L's shape and its 20 um core margin, and is sized
+so that the placed cells (spare and tie cells included, fill excluded) and the
+eight macros fill 70% of the L core, as the floorplan check measures it on
+the placed layout before timing repair. Release 1.3's placed layout holds
+588,374 um2 of cells, so with 2,111,569 um2 of macros 70% needs a core of
+3,857,061 um2. The core area formula above gives, inverted::
+
+   H = (120 + sqrt(14400 + 6.4 (A_core - 1600))) / 3.2 = 1,590.3 um
+
+Rows and sites lie on grids that start at the die's origin (3.78 um and
+0.48 um), so H is 20 um plus whole rows, W is 20 um plus whole sites and
+nearest to 2H, and the inside corner lies 20 um plus whole rows and sites
+from the origin. The north, east and notch edges of the core then lie on the
+grids, and the rows start 0.16 um and 2.68 um inside the west and south core
+edges, as in release 1.3. The inside corner is rounded down and to the west,
+so the notch is never smaller than 0.4W x 0.5H. Release 1.3 rounded its
+corner to the nearest row, and its notch is 910.98 um tall against 0.5H =
+911.53 um, 0.55 um short.
+
+The south arm bounds H from below. Its core reaches from y = 20 um to 20 um
+below the inside corner, and a pair with a 100 um channel (772.92 um) would
+need H of at least 1,635 um, a core of 4.08 mm2 and 66% utilization. Pair 3
+therefore has a narrower channel with 16 rows between its halos (80.48 um,
+see Channels). A's halo edge lies on a row boundary, so the pair spans y =
+23.98 to 777.38 um, and the south arm's core must reach 777.38 um.
+
+.. list-table:: Outlines on the grids near 70% (utilization with release 1.3's cells)
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - H (um)
+     - W (um)
+     - south arm core top (um)
+     - utilization
+     - pair 3's channel
+   * - 1,588.70
+     - 3,177.44
+     - 771.12
+     - 70.2%
+     - 14 rows at most
+   * - 1,592.48
+     - 3,185.12
+     - 774.90
+     - 69.9%
+     - 15 rows, one gcell edge over at its mouth
+   * - 1,596.26
+     - 3,192.32
+     - 774.90
+     - 69.6%
+     - 15 rows
+   * - 1,600.04
+     - 3,200.00
+     - 778.68
+     - 69.2%
+     - 16 rows (frozen)
+
+.. list-table:: Compact outline, frozen at its first placement that met timing
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - compact
+     - release 1.3
+   * - die bounding box, W x H
+     - 3,200.00 x 1,600.04 um
+     - 3,646.40 x 1,823.06 um
+   * - notch, at least 0.4W x 0.5H
+     - 1,280.16 x 801.36 um
+     - 1,458.72 x 910.98 um
+   * - inside corner of the die
+     - (1,919.84, 798.68) um
+     - (2,187.68, 912.08) um
+   * - bounding box area
+     - 5,120,128 um2
+     - 6,647,606 um2
+   * - L-shaped die area
+     - 4,094,259 um2
+     - 5,318,741 um2
+   * - L-shaped core area
+     - 3,903,857 um2
+     - 5,101,563 um2
+   * - utilization at placement
+     - 69.2%
+     - 52.9%
+
+The floorplan check holds the derivative to 69 to 71%. Sign-off's die area
+is the bounding box's, and the derivative's configuration holds it to
+5,120,128 um2 within 600 um2, less than one column of sites, so only this
+outline passes.
+
+Macro arrangement
+-----------------
+
+A fetch reads a word from every bank pair, so the window crosses all four
+pairs into the shifter. The lanes fuse it with the mask, the packer writes
+the result into the back buffer, again through all four pairs, and the
+readout reads every pair and leaves on the south edge. The lanes also read
+the configuration set, a mux of 16 gains and 16 thresholds by label, in
+every cycle. Every pair's channel should therefore open toward one region
+that holds the shifter, the lanes, the packer, the readout and the
+configuration registers.
+
+The pairs stand at release 1.3's corners: pairs 0 and 2 at the west arm's
+northwest and southwest corners, pair 1 north of the inside corner, and pair
+3 at the south arm's east end. The floorplans tried on the way are in the run
+record Compact derivative (release 1.4). They gave the rest of the
+arrangement:
+
+* Two columns of two pairs in the west arm split the free area into a gap
+  between the columns and the south arm, joined only through pair 3's
+  channel, and put the configuration registers 1,000 um from the lanes
+  (-1.7 ns placed).
+* Pair 1's channel also leaves east, and with pair 1 against the notch its
+  nets overfilled the 20 um core margin beside it. Pair 1 stands 38.4 um
+  (80 sites) west of the notch's core edge, which gives that exit a
+  corridor of 58 um to the inside corner.
+* The gap between pairs 0 and 1 is 272 um wide. With cells in it, it had to
+  carry the configuration set (512 bits of gains and thresholds from the APB
+  side to the lanes), the words of pairs 0 and 1 and the APB bus, over 800
+  vertical nets where Metal2 and Metal4 give about 680 tracks after the
+  router's adjustments. The gap and the corridor beside pair 1 are soft
+  placement blockages, so no cell but a repair or clock buffer stands in
+  them. The APB and configuration registers then stand with the lanes, and
+  the gap carries wires only, among them the APB bus (83 nets) in place of
+  the configuration set.
+
+.. list-table:: Pair placement of the compact derivative (die coordinates)
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - pair
+     - place
+     - extent (um)
+     - channel opens toward
+   * - 0
+     - west arm, northwest corner
+     - x 20 to 805, y 806 to 1,579
+     - east, into the gap
+   * - 1
+     - west arm, north of the inside corner, 38.4 um off the notch
+     - x 1,077 to 1,861, y 806 to 1,579
+     - west into the gap, east into the corridor
+   * - 2
+     - west arm, southwest corner
+     - x 20 to 805, y 24 to 797
+     - east, into the logic
+   * - 3
+     - south arm, east end, channel of 80.48 um
+     - x 2,395 to 3,180, y 24 to 777
+     - west, into the logic
+
+The logic lies in one region of x 805 to 2,395 and y 20 to 797, under pair 1
+and between pairs 2 and 3, about 1.24 mm2. Pairs 2 and 3 open into it from
+the west and the east, about 800 um from its middle. Pairs 0 and 1 open into
+the gap and the corridor, and their words travel farthest: from the far end
+of pair 0's channel (x = 20 um) along the channel, down the gap and into the
+logic, about 2.3 mm. The read data is captured beside the pins, so this
+distance lies in the cycle after the read (the A/B select to the window
+register, cycle 3 of the update pipeline), as for pair 3 in release 1.3.
+The APB bus runs about 800 um from the north pins down the gap to its
+registers, within its 9 ns budget on a 20 ns clock.
+
+Channels
+--------
+
+A channel holds the pair's capture registers (128 flip-flops), the A/B
+select, the access mux, the tie cells of 416 tied macro pins and the hold
+buffers, 678 cells before repair. The halo on the pin edges stays 10 um, so a
+100 um channel keeps 80 um of rows (21 rows) and pair 3's 16 rows (60.48 um,
+about 47,400 um2, under 40% used).
+
+The nets that leave a channel through its mouth are the selected read word
+(64), the write data (64), the fetch, write and readout addresses into the
+access mux (30), and the enables, clock gates and scan, about 170 in all.
+They leave on the horizontal layers Metal3 and Metal5, of which the global
+router keeps 50% and 85% of the tracks for routing. An 80.48 um mouth has
+191 tracks on each, so 96 + 163 = 259 tracks after the adjustments against
+the 170 nets and the channel's own horizontal wiring. With 15 rows (76.70 um,
+247 tracks) the global route left one gcell edge one track over in pair 3's
+channel, and with 16 rows none. Signals cannot cross a macro from north to
+south, so each channel is entered from its ends.
+
+Power grid and clock
+--------------------
+
+The grid is that of release 1.3: Metal1 rails, TopMetal1 straps north to
+south over the whole core at a pitch of 80.64 um for each net, and Metal5
+straps east to west over every macro, 2 um wide for each net every 30 um,
+joined to the macros' Metal4 supply pins and to the TopMetal1 straps. The
+channels, the gap and the corridor carry no Metal5 straps. The TopMetal1
+straps keep their offsets from the core's origin, so where the last strap
+stands against the east and notch edges differs from release 1.3, and the
+drop analysis takes the straps as drawn. Static IR drop is analysed as for
+the release layout, with one TopMetal2 rail of each net every 150 um, and
+must stay within 3% on each rail (integration notes).
+
+The macros' clock branch runs as in release 1.3, from clk at the inside
+corner north to the southern channels' height, east to pair 3 and west to
+pair 2, and up the gap to pairs 0 and 1, and the macros arrive about 0.5 ns
+before the registers' mean.
+
+Pins
+----
+
+Every pin keeps its edge and its order along the edge from release 1.3. The
+places are the derivative's own table (flow/compact/pins_frozen.tcl), written
+by scripts/pin_map.py from the release table, which moves each edge's groups
+and never puts two pins closer than two tracks.
+
+.. list-table:: Pins of the compact derivative
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - edge
+     - pins
+     - places
+   * - west
+     - 78
+     - The mask and vector pins keep their spacing, moved down by 111.72 um
+       to y 706 to 898, at the joint of pairs 2 and 0.
+   * - north
+     - 83
+     - The APB pins close up into the gap between pairs 0 and 1, x 825 to
+       1,056, with their gaps scaled down to 0.96 um at least.
+   * - south
+     - 88
+     - The 68 readout pins stay at x 1,038 to 1,236 beside pair 2, clk
+       moves with the inside corner to x 1,900, and the 19 reset and test
+       pins close up between it and pair 3, x 1,960 to 2,375.
+
+The west edge has no gap between macros, so the stream pins face pair 2's B
+macro and pair 0's A macro, and each stream wire runs about 785 um on Metal5
+over a macro before its first cell, and s_mask_tready and s_vec_tready leave
+their flip-flops the same way. No cell can stand on that stretch. The Metal5
+straps over the macros take 4 um of every 30 um, which leaves about 400 of
+the 457 tracks in the 192 um pin band to the 78 nets. The port budgets are
+the release layout's (4.4 ns on the streams), and sign-off's port check
+judges them on the extracted layout at both grades.
