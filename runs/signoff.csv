@@ -57,3 +57,33 @@ region_stabilizer-eco-120,setup_slack_ns,0.22618
 region_stabilizer-eco-120,synth_cells,24063
 region_stabilizer-eco-120,timed_endpoints,25887
 region_stabilizer-eco-120,wire_length_um,2.49219e+06
+region_stabilizer_compact,bench_update_cycles,4021
+region_stabilizer_compact,cell_area_um2,615080
+region_stabilizer_compact,core_area_um2,4.92101e+06
+region_stabilizer_compact,die_area_um2,5.12013e+06
+region_stabilizer_compact,energy_per_cycle_pj,210.049
+region_stabilizer_compact,excepted_endpoints,3062
+region_stabilizer_compact,exceptions,12
+region_stabilizer_compact,hold_slack_ns,0.108395
+region_stabilizer_compact,max_delays_ns,69.708
+region_stabilizer_compact,period_ns,9.708
+region_stabilizer_compact,power_mw,21.6367
+region_stabilizer_compact,setup_slack_ns,1.69736
+region_stabilizer_compact,synth_cells,24229
+region_stabilizer_compact,timed_endpoints,26121
+region_stabilizer_compact,wire_length_um,2.54587e+06
+region_stabilizer_compact-120,bench_update_cycles,4021
+region_stabilizer_compact-120,cell_area_um2,615080
+region_stabilizer_compact-120,core_area_um2,4.92101e+06
+region_stabilizer_compact-120,die_area_um2,5.12013e+06
+region_stabilizer_compact-120,energy_per_cycle_pj,209.603
+region_stabilizer_compact-120,excepted_endpoints,3062
+region_stabilizer_compact-120,exceptions,12
+region_stabilizer_compact-120,hold_slack_ns,0.108395
+region_stabilizer_compact-120,max_delays_ns,68.333
+region_stabilizer_compact-120,period_ns,8.333
+region_stabilizer_compact-120,power_mw,25.1533
+region_stabilizer_compact-120,setup_slack_ns,0.322356
+region_stabilizer_compact-120,synth_cells,24229
+region_stabilizer_compact-120,timed_endpoints,26121
+region_stabilizer_compact-120,wire_length_um,2.54587e+06
