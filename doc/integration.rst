@@ -9,14 +9,19 @@ whose northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver
 and holds no shape of the block. Signals route on Metal1 to Metal5, the
 supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
 
-Release 1.3 is a new layout of the block, placed and routed afresh from RTL
-that draws less power (Release 1.3 below). The outline, the 249 signal pins,
-the ports, the power grid and the port budgets are those of release 1.2. The
-figures in these notes are those of release 1.3. Sign-off figures come from
-its runs ``record-1.3`` at each grade, and the others from its views in
-views/ or from the checks of ``make handoff`` on them, as each table or
-sentence names.
+Release 1.4 adds a second layout of the same netlist, the compact derivative,
+in an L of 3,200.00 x 1,600.04 um for a chip that cannot give the block the
+release outline (Release 1.4 below). A chip takes one of the two layouts with
+its own set of views. Everything else in these notes holds for both, and the
+figures in them are those of the release layout unless the section for 1.4
+gives the derivative's.
 
+The release layout of 1.4 is the layout of release 1.3, rebuilt DEF for DEF,
+with the same views (Release 1.3 below). Its outline, the 249 signal pins,
+the ports, the power grid and the port budgets are those of release 1.2.
+Sign-off figures come from its runs ``record-1.3`` at each grade, and the
+others from its views in views/ or from the checks of ``make handoff`` on
+them, as each table or sentence names.
 
 Supply
 ======
@@ -576,6 +581,160 @@ scan can't reach, unless the fix also stitches it into a chain. The
 floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
 
+
+Release 1.4
+===========
+
+Software sees both layouts of release 1.4 as it sees release 1.3: the RTL,
+the registers, the ports, the latency and the port budgets are unchanged, and
+the workload's update takes 4,021 cycles in both. The release layout is
+release 1.3's, rebuilt DEF for DEF, with the same views in views/. A chip that
+uses it changes nothing.
+
+The compact derivative
+----------------------
+
+The derivative places the same synthesized netlist in a smaller L. It is a
+new layout from the floorplan on, with its own scan chain order, clock tree,
+timing repair and spare-cell places, and a view set of its own in
+views/region_stabilizer_compact/. Every file there starts with
+region_stabilizer_compact, the standalone SDCs and the insertion table too,
+so that none can be taken for the release layout's. The cell that the
+views describe is region_stabilizer in both sets, since it is one netlist,
+so a chip loads one set only.
+
+.. list-table:: Outline of the compact derivative (views/region_stabilizer_compact/region_stabilizer_compact.lef)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - compact
+     - release layout
+   * - bounding box, W x H
+     - 3,200.00 x 1,600.04 um
+     - 3,646.40 x 1,823.06 um
+   * - sensor receiver's notch at the northeast
+     - 1,280.16 x 801.36 um
+     - 1,458.72 x 910.98 um
+   * - inside corner of the die
+     - (1,919.84, 798.68) um
+     - (2,187.68, 912.08) um
+   * - L-shaped area
+     - 4,094,259 um2
+     - 5,318,741 um2
+
+The notch is at least 0.4W x 0.5H in the derivative. In the release layout it
+is 0.55 um shorter than 0.5H (911.53 um), since its inside corner was rounded
+to the nearest row when the outline was frozen, so the receiver's corner must
+allow for the block's edge 0.55 um into it.
+
+The pins keep their edges and their order along each edge. Their places are
+new, fitted to the smaller outline (flow/compact/pins_frozen.tcl, and the
+derivative's LEF):
+
+.. list-table:: Pins of the compact derivative
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - edge
+     - pins
+     - places, die coordinates
+   * - west
+     - 78
+     - s_mask_* and s_vec_* at y = 706.02 to 897.54 um, the release spacing
+       moved down by 111.72 um
+   * - north
+     - 83
+     - APB and pclk, presetn at x = 824.64 to 1,056.48 um, at least 0.96 um
+       apart
+   * - south
+     - 88
+     - m_map_* at x = 1,038.24 to 1,236.00 um as in the release layout, clk
+       at 1,900.32 um, rst_n, test_mode, scan_en and the scan ports at
+       1,959.84 to 2,375.04 um
+
+Each stream pin on the west edge faces a macro, so its wire runs about
+785 um on Metal5 over the macro before the block's first cell, within the
+stream budgets of 4.4 ns, which sign-off judged at both grades from the
+registers' mean clock arrival. The timing model check, with an ideal clock at
+the block's clk pin, prints -0.391 ns on s_vec_tready at 8.333 ns and the
+slow corner, where the release layout prints -0.131 ns on s_mask_tready, so
+a chip's register at s_vec_tready must be clocked at least 0.391 ns after the
+block's clk pin (Timing the block at the chip).
+
+The supply pins are TopMetal1 straps as in the release layout, 2.8 um wide,
+VSS at x = 40.32 + 80.64 k um and VDD at x = 80.64 + 80.64 k um, running from
+y = 22.46 um to 1,580.26 um in the west arm and to 797.04 um below the notch,
+and one more VDD strap at x = 1,886.70 um beside the notch in two pieces. The
+static IR drop was analysed with the chip's TopMetal2 rails every 150 um as
+for the release layout (339 VDD and 315 VSS sources,
+signoff/region_stabilizer_compact.sources.toml): 0.084% at 120 MHz and
+0.072% at 103 MHz, against the specification's 3%.
+
+.. list-table:: Timing of the compact derivative (runs record-compact-1.4)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 120 MHz
+     - 103 MHz
+   * - setup WNS, slow corner
+     - +0.322 ns
+     - +1.697 ns
+   * - hold WNS, fast corner, both modes
+     - +0.108 ns
+     - +0.108 ns
+   * - clk mean insertion at the registers, slow
+     - 1.971 ns
+     - 1.971 ns
+
+Its timing models and standalone SDCs are new, and a chip that timed the
+release layout must time the derivative with its own views. The clock
+insertion delays are in
+views/region_stabilizer_compact/region_stabilizer_compact_clock_insertion.rst.
+
+Power of both layouts
+---------------------
+
+Sign-off's power check, which judges the specification's energy limit of
+270 pJ per cycle, gives the macros their power from the probabilities of
+A_MEN, A_WEN and A_REN as if they were independent, and so gives them 5.1 mW
+at 103 MHz where one Liberty energy for each access of the workload gives
+18.1 mW. A chip must budget its supply with the second figure: every macro
+access of the workload at the Liberty's typical energy for its kind, the
+macros' leakage, and sign-off's other groups (``make power-per-access``,
+runs/power/access_*). The macros' other pins, whose power sign-off also
+counts, add about 1 mW more.
+
+.. list-table:: Power on the workload at the typical corner (mW, and pJ per core clock cycle)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - count
+     - release, 103 MHz
+     - release, 120 MHz
+     - compact, 103 MHz
+     - compact, 120 MHz
+   * - sign-off (judges the limit)
+     - 22.10 (214.5)
+     - 25.69 (214.1)
+     - 21.64 (210.0)
+     - 25.15 (209.6)
+   * - every access at its Liberty energy
+     - 35.14 (341.1)
+     - 40.89 (340.7)
+     - 34.68 (336.6)
+     - 40.35 (336.2)
+   * - the same with the macros' other pins
+     - 36.17 (351.1)
+     - 42.08 (350.7)
+     - 35.70 (346.6)
+     - 41.54 (346.2)
+
+Per access, a read takes 91.8 pJ and a write 110.9 pJ at the typical corner.
+The workload's five frames make 33,276 fetch reads, 20,000 writes and 20,000
+readout reads in 40,386 cycles. A chip's own frame rate scales the macro
+part with its accesses per second.
 
 Release 1.3
 ===========

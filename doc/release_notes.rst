@@ -2,6 +2,102 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 hands off two layouts of the same RTL and netlist, each signed
+off at 120 MHz and 103 MHz: the release layout of 1.3, rebuilt DEF for DEF
+with its views unchanged, and the compact derivative, an L of 3,200.00 x
+1,600.04 um (5.12 mm2 bounding box, 4.09 mm2 L) against 3,646.40 x
+1,823.06 um, for a chip that cannot give the block the release outline. Its
+placed cells and macros fill 69.2% of its L core, against 52.9%. Function,
+registers, ports, pin order, latency (11 cycles) and update time (4,021
+cycles) are those of 1.3. The hand-off power is now also given with every
+macro access counted at the Liberty's energy.
+
+Changes since release 1.3
+-------------------------
+
+* ``LAYOUT=region_stabilizer_compact`` builds the derivative from
+  flow/compact/: its outline, the macros at release 1.3's corners with an
+  80.48 um channel for pair 3 and pair 1 38.4 um off the notch, soft
+  placement blockages over the gap between pairs 0 and 1 and the corridor
+  east of pair 1, and its own pin table that keeps each edge's order
+  (specification, Compact derivative). ``make signoff`` builds and signs off
+  both layouts at both grades with every own check on each.
+* The derivative's views are in views/region_stabilizer_compact/, every file
+  named region_stabilizer_compact_*, with their [[rebuilt]] entries in
+  signoff/region_stabilizer_compact.toml. That configuration takes the
+  specification's limits for the derivative and holds its die area as a
+  goal, beside the goals on energy per cycle and update cycles.
+* The floorplan check takes its utilization band, each pair's core edges and
+  channel from the layout's settings. ``make pins-check`` compares each
+  layout's abstract with its own pin table. ``make unloaded-check`` fails on
+  an output that drives nothing other than a spare's (the release layout
+  lists its one inverter, rebuffer10626), and the derivative's ECO stage
+  removes such buffers, so it has none.
+* ``make power-per-access`` gives the block's power with every macro access
+  of the workload at the Liberty's typical energy for its kind, the macros'
+  leakage and sign-off's other groups, and fails on a missing count, group
+  or Liberty entry. The integration notes give it beside sign-off's figure.
+* CI runs the derivative's flow through placement with its constraint,
+  layout and floorplan checks and sign-off's early run.
+
+.. list-table:: Both layouts at both grades (sign-off; per access in brackets)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - release, 103 MHz
+     - release, 120 MHz
+     - compact, 103 MHz
+     - compact, 120 MHz
+   * - setup WNS
+     - +1.498 ns
+     - +0.123 ns
+     - +1.697 ns
+     - +0.322 ns
+   * - hold WNS, fast
+     - +0.109 ns
+     - +0.109 ns
+     - +0.108 ns
+     - +0.108 ns
+   * - power, mW
+     - 22.10 (35.14)
+     - 25.69 (40.89)
+     - 21.64 (34.68)
+     - 25.15 (40.35)
+   * - energy per cycle, pJ
+     - 214.5 (341.1)
+     - 214.1 (340.7)
+     - 210.0 (336.6)
+     - 209.6 (336.2)
+   * - static IR drop
+     - 0.047%
+     - 0.055%
+     - 0.072%
+     - 0.084%
+
+Runs behind the release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it ran and gave
+   * - ``compact-A`` to ``compact-I``
+     - nine floorplans of the derivative to placement and global route,
+       most to the routed layout (run record Compact derivative
+       (release 1.4))
+   * - ``record-compact-1.4``
+     - the frozen derivative (DEF 90298142), sign-off at both grades with
+       --record: SIGNOFF PASS with 30 checks at each, and every own check
+   * - ``extra-drc-compact-14``
+     - the kit's extra DRC rules on the derivative (run record Extra DRC
+       rules)
+
 Release 1.3
 ===========
 

@@ -12,7 +12,8 @@ extraction at sign-off). Area is standard-cell area without fill, over the
 adjusted capacity, and DRC counts the detailed router's markers.
 runs/signoff.csv holds the figures of the last whole sign-off run, by
 configuration name (region_stabilizer at 103 MHz and region_stabilizer-120 at
-120 MHz), which the next run compares with. The rows of region_stabilizer-eco
+120 MHz, and region_stabilizer_compact and region_stabilizer_compact-120 for
+the compact derivative), which the next run compares with. The rows of region_stabilizer-eco
 and region_stabilizer-eco-120 are those of the release 1.2 ECO, whose
 configuration is in the tag v1.2. From grade120-before on,
 the runs are at the 120 MHz grade.
@@ -421,3 +422,73 @@ the runs are at the 120 MHz grade.
      - 0
      - 614,258
      - release_1_3
+   * - compact-A
+     - ec2303e
+     - derivative, two columns of pairs in the west arm, 70.1%, placement
+     - -1.735
+     -
+     -
+     -
+     -
+     -
+     - compact_1_4
+   * - compact-B
+     - ec2303e
+     - derivative, release 1.3's corners, pair 3 with an 80 um channel, 69.5%, routed with the ECO stage
+     - +0.119 (120 MHz, ECO stage)
+     -
+     - +0.110
+     - 100
+     - 0
+     -
+     - compact_1_4
+   * - compact-C
+     - ec2303e
+     - B with pair 1 19.2 um off the notch, routed with the ECO stage
+     - +0.236 (ECO stage)
+     -
+     - +0.110
+     - 21
+     - 0
+     -
+     - compact_1_4
+   * - compact-D to -G
+     - ec2303e
+     - soft blockages over the gap and the corridor beside pair 1, pair 1 38.4 um off the notch; G routed with the ECO stage
+     - +0.228 (G, ECO stage)
+     -
+     - +0.110
+     - 12, 37, 55, 0
+     - 0
+     -
+     - compact_1_4
+   * - compact-H
+     - ec2303e
+     - notch rounded outward, 3,185.12 x 1,592.48 um, pair 3 with 15 rows, 70.0%, routed with the ECO stage
+     - +0.140 (ECO stage)
+     -
+     - +0.110
+     - 1
+     - 0
+     -
+     - compact_1_4
+   * - compact-I
+     - ec2303e
+     - 3,200.00 x 1,600.04 um, pair 3 with 16 rows, 69.2%, frozen; unloaded buffers removed by the ECO stage
+     - +0.217 (ECO stage)
+     -
+     - +0.110
+     - 0
+     - 0
+     -
+     - compact_1_4
+   * - record-compact-1.4
+     - ec2303e
+     - the derivative (DEF 90298142): sign-off pass at 120 and 103 MHz with --record, 209.6 and 210.0 pJ, every own check
+     - +0.322 (120 MHz), +1.697 (103 MHz)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 615,080
+     - compact_1_4
