@@ -44,11 +44,11 @@ ci-compact-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early$(LAYOUT_SUFFIX)
 
 # Both layouts from a clean checkout: each to GDS, its sign-off runs, and the
-# own checks on its result. The steps that read only the RTL or the shared
-# netlist run once, with the release layout. Every step runs even when one
+# own checks on its result. The steps that read only the RTL run once, with
+# the release layout. Every step runs even when one
 # before it fails, and the target fails if any did.
 SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 unloaded-check-fault mutant-proofs sky130-bench
-SHARED_STEPS := xprop-netlist unloaded-check-fault mutant-proofs sky130-bench
+SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench
 layout_steps = $(if $(filter $(DESIGN),$(1)),$(SIGNOFF_STEPS),$(filter-out $(SHARED_STEPS),$(SIGNOFF_STEPS)))
 .PHONY: signoff
 signoff:

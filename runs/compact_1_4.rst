@@ -8,8 +8,8 @@ timing repair and 69.8% after routing, against 52.9% and 53.4% for the
 release outline. It passed sign-off at 120 MHz and 103 MHz with --record
 (run ``record-compact-1.4``, DEF sha1 90298142) and every own check: hand-off
 views and their broken copies, the outputs that drive nothing, pins, scan
-shift through every chain, the floorplan and scan check, equivalence of the
-routed netlist, clock trees and TopMetal2. The specification's Compact
+shift through every chain, the floorplan and scan check, the four-state
+reset check and equivalence on the routed netlist, clock trees and TopMetal2. The specification's Compact
 derivative section derives the outline and gives the reasons for the
 arrangement. This record keeps the floorplans tried and the comparison with
 the release layout.

@@ -6,7 +6,8 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 xprop:
 	python3 scripts/xprop/run.py --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl
 
-XPROP_NETLIST ?= $(SYNTH_DIR)/synth.v
+# the release layout's synthesized netlist, and the derivative's routed one
+XPROP_NETLIST ?= $(if $(LAYOUT_SUFFIX),$(BUILD_DIR)/final/$(LAYOUT).v,$(SYNTH_DIR)/synth.v)
 xprop-netlist: $(XPROP_NETLIST)
 	python3 scripts/xprop/run.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop/netlist
 
