@@ -24,7 +24,8 @@ Each floorplan ran ``make LAYOUT=region_stabilizer_compact final`` from the
 same netlist at 120 MHz. Placed timing is ``make timing`` after detailed
 placement with the flow's estimates, before the clock tree's repairs.
 Global route counts the gcell edges over the router's adjusted capacity in
-the first pass and after the repairs that follow it. Routed setup and hold
+the first pass and after the repairs that follow it, and gives the first
+pass's wire length (3,145,125 um for the release layout). Routed setup and hold
 are the ECO stage's own extraction after its last round.
 
 .. list-table::
@@ -34,7 +35,7 @@ are the ECO stage's own extraction after its last round.
    * - name
      - floorplan
      - placed setup (ns)
-     - global route, edges over
+     - global route, edges over; wire length
      - what it showed
    * - A
      - two columns of two pairs in the west arm, south arm free; 3,185.12 x
@@ -49,7 +50,7 @@ are the ECO stage's own extraction after its last round.
      - release 1.3's corners, pair 3 with an 80 um channel; 3,192.80 x
        1,596.26 um, 69.5%
      - +0.045
-     - 100 (93 in the margin east of pair 1)
+     - 100 (93 in the margin east of pair 1); 3,075,795 um
      - Pair 1's channel also leaves east, down the 20 um margin by the
        notch. A Metal2 region adjustment over the margin made it 154, since
        the adjustment only takes capacity away. Routed setup +0.119 ns,
@@ -57,44 +58,44 @@ are the ECO stage's own extraction after its last round.
    * - C
      - B with pair 1 19.2 um off the notch
      - not read
-     - 21
+     - 21; 3,025,381 um
      - All in the gap between pairs 0 and 1, on the configuration
        registers' nets. Routed setup +0.236 ns, hold +0.110 ns.
    * - D
      - C with a soft blockage over the gap
      - +0.045
-     - 3, then 12
+     - 3, then 12; 3,181,790 um
      - The APB registers moved into the 19.2 um corridor east of pair 1,
        and its south end overfilled.
    * - E
      - D with the corridor blocked too
      - not read
-     - 83, then 37
+     - 83, then 37; 3,170,295 um
      - All of pair 1's east exit then ran down the corridor's 39 um.
    * - F
      - D with pair 1 38.4 um off the notch
      - +0.045
-     - 69, then 55
+     - 69, then 55; 3,191,744 um
      - The APB and configuration registers filled the wider corridor's
        rows.
    * - G
      - F with the corridor blocked too
      - -0.233
-     - 0, then 0
+     - 0, then 0; 3,146,567 um
      - Routed clean, setup +0.228 ns, hold +0.110 ns. The review then
        found the notch 0.55 um short of 0.5H.
    * - H
      - G on an outline rounded outward: 3,185.12 x 1,592.48 um, notch
        1,274.40 x 797.58 um, pair 3 with 15 rows (76.70 um), 70.0%
      - -1.223, 64 failing
-     - 2, then 1
+     - 2, then 1; 3,194,535 um
      - One edge over in pair 3's channel near its mouth. Routed setup
        +0.140 ns, hold +0.110 ns.
    * - I
      - G on 3,200.00 x 1,600.04 um, notch 1,280.16 x 801.36 um, pair 3 with
        16 rows (80.48 um), 69.2% (frozen)
      - -0.113, 6 failing
-     - 0, then 0
+     - 0, then 0; 3,168,229 um
      - Routed with no violation, setup +0.217 ns, hold +0.110 ns. Two
        buffers of the placement repair drove nothing (rebuffer7202 and
        rebuffer11024).

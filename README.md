@@ -103,7 +103,7 @@ unit testbenches, the SRAM access counts of the workload, the four-state reset c
 detailed placement with its constraint, floorplan and scan checks, the equivalence of the placed netlist with the
 RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade, then the
 compact derivative's flow through placement with its constraint, layout and floorplan checks and sign-off's early
-checks.
+checks. It took 12 minutes on 8 cores at 0f01115.
 
 | target | result |
 |---|---|
