@@ -95,8 +95,8 @@ Runs behind the release
      - the frozen derivative (DEF 90298142), sign-off at both grades with
        --record: SIGNOFF PASS with 30 checks at each, and every own check
    * - ``extra-drc-compact-14``
-     - the kit's extra DRC rules on the derivative (run record Extra DRC
-       rules)
+     - the kit's extra DRC rules on the derivative: 862 rules, 0 markers
+       (run record Extra DRC rules)
 
 Release 1.3
 ===========

@@ -492,3 +492,13 @@ the runs are at the 120 MHz grade.
      - 0
      - 615,080
      - compact_1_4
+   * - extra-drc-compact-14
+     - ec2303e
+     - the kit's extra DRC rules on the record-compact-1.4 layout, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc

@@ -297,7 +297,8 @@ half. The limit is 3%.
 Not checked here
 ================
 
-The kit's extra DRC rules ran once on the compact layout as run
-``extra-drc-compact-14``, recorded in the extra DRC record. The per-access
+The kit's extra DRC rules ran once on the compact layout (run
+``extra-drc-compact-14``, 862 rules, 0 markers, run record Extra DRC rules).
+The per-access
 figures count the RTL's accesses in the simulator, while sign-off's groups
 come from its own gate-level run, which is 3.5 clock edges shorter.

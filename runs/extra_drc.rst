@@ -4,8 +4,9 @@ Extra DRC rules
 
 Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
 cells, so they run on the final layout in a configuration of their own,
-signoff/region_stabilizer_drc.toml (signoff/region_stabilizer_eco_drc.toml for
-the release 1.2 layout), which includes the specification's limits
+signoff/region_stabilizer_drc.toml (signoff/region_stabilizer_compact_drc.toml
+for the compact derivative, signoff/region_stabilizer_eco_drc.toml for the
+release 1.2 layout), which includes the specification's limits
 and the supply sources and turns ``extra_rules`` on. ``make
 signoff-extra-drc`` runs its drc check alone, with its own output folder, on
 4 threads. Most of the extra rules run on one core, and two of the six rule
@@ -45,6 +46,12 @@ sets took 44 and 54 minutes on their own in extra-drc-2.
      - 862, main and extra
      - 7,967 s
      - pass, 0 markers in every rule set
+   * - extra-drc-compact-14
+     - record-compact-1.4, the compact derivative of release 1.4 (DEF sha1
+       90298142)
+     - 862, main and extra
+     - 6,210 s
+     - pass, 0 markers in every rule set
 
 Run ``extra-drc-2``:
 
@@ -77,3 +84,17 @@ and CI runs shared the machine, which explains its time:
    PASS  drc          3 of 3 items passed, 7967 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
            note: density was not checked
+
+Run ``extra-drc-compact-14``, on the compact derivative at the content of
+commit 0f01115, which ``release-1.4`` rebuilt DEF for DEF, with one core
+while the derivative's sign-off and the release run shared the machine
+(``make LAYOUT=region_stabilizer_compact signoff-extra-drc SIGNOFF_CORES=1``):
+
+::
+
+   PASS  drc          3 of 3 items passed, 6210 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   items: gds/wires 0 shapes of the database are missing from the GDS;
+          gds/cells 0 cells differ between the GDS and the database;
+          deck ran 862 KLayout rules

@@ -61,7 +61,7 @@ ec2303e, the same layout as 1.4's release layout), and the derivative's those of
 | power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, no TopMetal2 | the same |
 | static IR drop | within 3% per rail | 0.055% at 120 MHz, 0.047% at 103 MHz | 0.084% and 0.072% |
 | clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns at the SRAM clock pins | 0.52 to 0.60 ns early, 0.049 to 0.051 ns |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules run once (extra-drc-compact-14, run record Extra DRC rules) |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules 0 markers (extra-drc-compact-14, 862 rules) |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench |
 | mutants | 85% overall, 70% in control | 90% and 75% | the same RTL and bench |
 | sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent |
