@@ -13,7 +13,8 @@ with its views unchanged, and the compact derivative, an L of 3,200.00 x
 placed cells and macros fill 69.2% of its L core, against 52.9%. Function,
 registers, ports, pin order, latency (11 cycles) and update time (4,021
 cycles) are those of 1.3. The hand-off power is now also given with every
-macro access counted at the Liberty's energy.
+macro access counted at the Liberty's energy. The release commit is 82138cf
+(tag ``v1.4``).
 
 Changes since release 1.3
 -------------------------
@@ -97,6 +98,12 @@ Runs behind the release
    * - ``extra-drc-compact-14``
      - the kit's extra DRC rules on the derivative: 862 rules, 0 markers
        (run record Extra DRC rules)
+   * - ``release-1.4``
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of
+       the release commit 82138cf (tag ``v1.4``): both layouts DEF for DEF
+       (8ca0ee90 and 90298142), SIGNOFF PASS for the four levels with 31
+       checks each and nothing open, all 25 steps passed, 117 minutes
+       (runs/release_1_4.rst)
 
 Release 1.3
 ===========

@@ -502,3 +502,13 @@ the runs are at the 120 MHz grade.
      - 0
      -
      - extra_drc
+   * - release-1.4
+     - 82138cf
+     - both layouts to GDS with the ECO stage, hand-off views, pins, sign-off pass for the four levels with --release, every own check, clean checkout, 117 minutes
+     - +0.123 and +0.322 (120 MHz), +1.498 and +1.697 (103 MHz)
+     - 0
+     - +0.109 and +0.108
+     - 0
+     - 0
+     - 614,258 and 615,080
+     - release_1_4

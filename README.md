@@ -12,7 +12,7 @@ layout and a compact derivative in a smaller L. The same RTL with sky130 wrapper
 
 ![Compact derivative](runs/region_stabilizer_compact.png)
 
-**Release 1.4** is tag `v1.4` (the release record names its commit). It hands
+**Release 1.4** is commit 82138cf (tag `v1.4`; the later commits add the release record and documents). It hands
 off two layouts of release 1.3's RTL and netlist, each signed off at both grades: the release layout of 1.3, rebuilt
 DEF for DEF with its views unchanged, and the compact derivative, an L of 3,200.00 x 1,600.04 um against 3,646.40 x
 1,823.06 um, for a chip that cannot give the block the release outline (specification, Compact derivative; run
@@ -21,6 +21,10 @@ record Compact derivative (release 1.4)). The derivative's placed cells and macr
 `views/region_stabilizer_compact/`. Function, registers, ports, latency and update time are those of 1.3, so nothing
 changes for software. The hand-off power is now also given with every macro access counted at the Liberty's
 energy, which a chip needs to budget its supply (integration notes, Release 1.4).
+`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of 82138cf (run `release-1.4`,
+`runs/release_1_4.rst`, 117 minutes) rebuilt both layouts DEF for DEF and gave SIGNOFF PASS for all four levels,
+31 checks each with nothing open (views equal to those committed, figures equal to those recorded, goals met), and
+all 25 steps of make signoff passed.
 
 Release 1.3 is commit f6fa89d (tag `v1.3`), a power-recovery spin on a new layout in the release outline: the fetch
 reads a bank's macro only for a word that the window needs and its capture register does not hold, and the update
