@@ -54,8 +54,13 @@ module region_stabilizer_tb;
 
   // clocks and resets
   real clk_period = 9.708;
+  real clk_arrival = 0.0;
+  real pclk_arrival = 0.0;
+  real pclk_start = PCLK_START;
   logic clk = 1'b0;
   logic pclk = 1'b0;
+  logic clk_port = 1'b0;
+  logic pclk_port = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
 
@@ -97,7 +102,7 @@ module region_stabilizer_tb;
   logic [7:0] scan_out;
 
   region_stabilizer dut (
-    .clk(clk),
+    .clk(clk_port),
     .rst_n(rst_n),
     .s_mask_tvalid(s_mask_tvalid),
     .s_mask_tready(s_mask_tready),
@@ -114,7 +119,7 @@ module region_stabilizer_tb;
     .m_map_tdata(m_map_tdata),
     .m_map_tuser(m_map_tuser),
     .m_map_tlast(m_map_tlast),
-    .pclk(pclk),
+    .pclk(pclk_port),
     .presetn(presetn),
     .paddr(paddr),
     .psel(psel),
@@ -133,14 +138,30 @@ module region_stabilizer_tb;
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 9.708;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) clk_port = ~clk_port;
   end
 
   // pclk, offset from clk
   initial begin
-    #(PCLK_START);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    if (!$value$plusargs("pclk_start_ns=%f", pclk_start)) pclk_start = PCLK_START;
+    #(pclk_start);
+    forever #(PCLK_PERIOD / 2.0) pclk_port = ~pclk_port;
   end
+
+  // The port budgets are referred to each clock's arrival at the registers, so with a layout's delays the
+  // block's clock ports lead the clocks that time the bench by that arrival.
+  initial begin
+    if (!$value$plusargs("clk_arrival_ns=%f", clk_arrival)) clk_arrival = 0.0;
+    if (!$value$plusargs("pclk_arrival_ns=%f", pclk_arrival)) pclk_arrival = 0.0;
+  end
+
+  always @(clk_port)
+    if (clk_arrival == 0.0) clk = clk_port;
+    else clk <= #(clk_arrival) clk_port;
+
+  always @(pclk_port)
+    if (pclk_arrival == 0.0) pclk = pclk_port;
+    else pclk <= #(pclk_arrival) pclk_port;
 
   string test_name = "workload";
   longint cycle = 0;
@@ -1492,7 +1513,7 @@ module region_stabilizer_tb;
   task automatic step_to_reset(input int kind);
     real phase;
     #(DRIVE_DELAY);
-    phase = $realtime - PCLK_START - PCLK_PERIOD / 2.0;
+    phase = $realtime - pclk_start - pclk_arrival - PCLK_PERIOD / 2.0;
     phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
     if (kind != RESET_CORE && (phase < 0.05 || phase > PCLK_PERIOD - 0.05)) #0.5;
   endtask
