@@ -2,13 +2,18 @@
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout ci-early unit access
-CI_STAGES := ci-function unit access xprop ci-layout ci-early ci-compact
+.PHONY: ci ci-function ci-function-120 ci-layout ci-early unit access
+CI_STAGES := ci-function ci-function-120 unit access xprop ci-layout ci-early ci-compact
 ci: $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(CI_OUT)/ci-function
+
+# the bench at the 120 MHz grade's period, from its own design file
+ci-function-120:
+	$(MAKE) --no-print-directory design-grades-check design-grades-fault
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,120) --only design,bench -j 8 --out $(CI_OUT)/ci-function-120
 
 unit:
 	$(UNIT_SIM) rtl/fusion_lane.sv tests/unit/fusion_lane_tb.sv

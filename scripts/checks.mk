@@ -159,3 +159,23 @@ unloaded-check-fault:
 	    echo "FAIL unloaded_fault  the release layout passed with nothing listed"; exit 1; fi
 	grep -q 'rebuffer10626/Y' $(CHECKS_DIR)/unloaded_fault.log || { cat $(CHECKS_DIR)/unloaded_fault.log; exit 1; }
 	echo "PASS unloaded_fault  the release layout's unloaded inverter fails the check when it is not listed"
+
+# Design files of the other grades: design.json with clk at the grade's
+# period (written by scripts/design_grade.py), which the configurations name
+# as design$grade_tag.json, so that the bench and gate simulation of a grade
+# run at its own clock.
+DESIGN_GRADES := $(filter-out 103,$(SIGNOFF_GRADES))
+.PHONY: design-grades design-grades-check design-grades-fault
+design-grades:
+	$(foreach grade,$(DESIGN_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) --out design-$(grade).json &&) true
+
+design-grades-check:
+	$(foreach grade,$(DESIGN_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) --out design-$(grade).json --check &&) true
+
+# a grade file left at the base period must fail the check
+design-grades-fault:
+	mkdir -p $(CHECKS_DIR)/design_grade
+	cp design.json $(CHECKS_DIR)/design_grade/stale.json
+	if python3 scripts/design_grade.py --period $(call grade_period,120) --out $(CHECKS_DIR)/design_grade/stale.json --check; then \
+	    echo "FAIL design_grade_fault  a grade file at the base period passed"; exit 1; fi
+	echo "PASS design_grade_fault  a grade file at the base period fails the check"

@@ -1,6 +1,6 @@
 include = ["signoff/region_stabilizer.limits.toml", "signoff/region_stabilizer.sources.toml"]
 name = "region_stabilizer$grade_tag"
-design = "design.json"
+design = "design$grade_tag.json"
 patience = 3
 
 [files]

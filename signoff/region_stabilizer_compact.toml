@@ -1,6 +1,6 @@
 include = ["signoff/region_stabilizer_compact.limits.toml", "signoff/region_stabilizer_compact.sources.toml"]
 name = "region_stabilizer_compact$grade_tag"
-design = "design.json"
+design = "design$grade_tag.json"
 patience = 3
 
 [files]
