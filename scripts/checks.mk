@@ -6,10 +6,12 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 xprop:
 	python3 scripts/xprop/run.py --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl
 
-# the release layout's synthesized netlist, and the derivative's routed one
-XPROP_NETLIST ?= $(if $(LAYOUT_SUFFIX),$(BUILD_DIR)/final/$(LAYOUT).v,$(SYNTH_DIR)/synth.v)
-xprop-netlist: $(XPROP_NETLIST)
-	python3 scripts/xprop/run.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop/netlist
+# each layout's routed netlist, and with the release layout the synthesized
+# netlist that both layouts share
+XPROP_NETLISTS ?= $(if $(LAYOUT_SUFFIX),,$(SYNTH_DIR)/synth.v) $(BUILD_DIR)/final/$(LAYOUT).v
+xprop-netlist: $(XPROP_NETLISTS)
+	$(foreach netlist,$(XPROP_NETLISTS),python3 scripts/xprop/run.py --netlist $(netlist) \
+	    --work $(CHECKS_DIR)/xprop/$(basename $(notdir $(netlist))) &&) true
 
 # pslverr without its reset: the check must find it unknown
 XPROP_FAULT := $(CHECKS_DIR)/xprop/lost_reset
