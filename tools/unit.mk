@@ -3,3 +3,6 @@ UNIT_SIM := poppy sim --top fusion_lane_tb --seed 1
 
 # unit testbench of the fetch reads, with the kit's SRAM and cell models
 FETCH_SIM := poppy sim --top fetch_reads_tb --seed 1 -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2
+
+# unit testbenches of the surviving mutants, each with its own top, with the kit's SRAM and cell models
+UNIT_MUTANT_SIM := poppy sim --seed 1 -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1
