@@ -44,3 +44,11 @@ unit-fetch-fault:
 	    || { tail -n 20 $(FETCH_FAULT_LOG); echo "FAIL unit_fetch_fault  no stale word after a readout read"; exit 1; }
 	grep -m 1 -E 'fetch_reads: [0-9]+ checks failed' $(FETCH_FAULT_LOG) | sed 's/.*fetch_reads: /fetch_reads: /'
 	echo "PASS unit_fetch_fault  a word kept past a readout read is found stale"
+
+# Surviving mutants that no port shows, each with a unit testbench that must pass on the RTL and fail on a copy
+# with the mutant (run record Surviving mutants)
+.PHONY: unit-mutants
+unit-mutants:
+	rm -rf $(CURDIR)/build/checks/unit_mutants
+	UNIT_SIM="$(UNIT_MUTANT_SIM)" UNIT_MODELS="$(FETCH_MODELS)" tests/cases/unit_mutants/run.sh \
+	    $(CURDIR)/build/checks/unit_mutants
