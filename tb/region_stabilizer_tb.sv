@@ -101,31 +101,79 @@ module region_stabilizer_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // port timing, for runs with a layout's delays: the stream, readout and APB inputs are unknown from their clock
+  // edge until the budget, and the outputs must change inside their window
+  localparam real STREAM_BUDGET = 4.4;
+  localparam real READOUT_BUDGET = 3.9;
+  localparam real APB_BUDGET = 9.0;
+  localparam int STREAM_GROUP = 0;
+  localparam int READOUT_GROUP = 1;
+  localparam int APB_GROUP = 2;
+
+  bit port_timing = 1'b0;
+  real stream_budget = STREAM_BUDGET;
+  real readout_budget = READOUT_BUDGET;
+  real apb_budget = APB_BUDGET;
+  logic stream_known = 1'b1;
+  logic readout_known = 1'b1;
+  logic apb_known = 1'b1;
+
+  // inputs as the block sees them
+  logic s_mask_tvalid_port;
+  logic [47:0] s_mask_tdata_port;
+  logic [3:0] s_mask_tuser_port;
+  logic s_mask_tlast_port;
+  logic s_vec_tvalid_port;
+  logic [15:0] s_vec_tdata_port;
+  logic [3:0] s_vec_tuser_port;
+  logic s_vec_tlast_port;
+  logic m_map_tready_port;
+  logic [11:0] paddr_port;
+  logic psel_port;
+  logic penable_port;
+  logic pwrite_port;
+  logic [31:0] pwdata_port;
+
+  assign s_mask_tvalid_port = stream_known ? s_mask_tvalid : 1'bx;
+  assign s_mask_tdata_port = stream_known ? s_mask_tdata : 48'bx;
+  assign s_mask_tuser_port = stream_known ? s_mask_tuser : 4'bx;
+  assign s_mask_tlast_port = stream_known ? s_mask_tlast : 1'bx;
+  assign s_vec_tvalid_port = stream_known ? s_vec_tvalid : 1'bx;
+  assign s_vec_tdata_port = stream_known ? s_vec_tdata : 16'bx;
+  assign s_vec_tuser_port = stream_known ? s_vec_tuser : 4'bx;
+  assign s_vec_tlast_port = stream_known ? s_vec_tlast : 1'bx;
+  assign m_map_tready_port = readout_known ? m_map_tready : 1'bx;
+  assign paddr_port = apb_known ? paddr : 12'bx;
+  assign psel_port = apb_known ? psel : 1'bx;
+  assign penable_port = apb_known ? penable : 1'bx;
+  assign pwrite_port = apb_known ? pwrite : 1'bx;
+  assign pwdata_port = apb_known ? pwdata : 32'bx;
+
   region_stabilizer dut (
     .clk(clk_port),
     .rst_n(rst_n),
-    .s_mask_tvalid(s_mask_tvalid),
+    .s_mask_tvalid(s_mask_tvalid_port),
     .s_mask_tready(s_mask_tready),
-    .s_mask_tdata(s_mask_tdata),
-    .s_mask_tuser(s_mask_tuser),
-    .s_mask_tlast(s_mask_tlast),
-    .s_vec_tvalid(s_vec_tvalid),
+    .s_mask_tdata(s_mask_tdata_port),
+    .s_mask_tuser(s_mask_tuser_port),
+    .s_mask_tlast(s_mask_tlast_port),
+    .s_vec_tvalid(s_vec_tvalid_port),
     .s_vec_tready(s_vec_tready),
-    .s_vec_tdata(s_vec_tdata),
-    .s_vec_tuser(s_vec_tuser),
-    .s_vec_tlast(s_vec_tlast),
+    .s_vec_tdata(s_vec_tdata_port),
+    .s_vec_tuser(s_vec_tuser_port),
+    .s_vec_tlast(s_vec_tlast_port),
     .m_map_tvalid(m_map_tvalid),
-    .m_map_tready(m_map_tready),
+    .m_map_tready(m_map_tready_port),
     .m_map_tdata(m_map_tdata),
     .m_map_tuser(m_map_tuser),
     .m_map_tlast(m_map_tlast),
     .pclk(pclk_port),
     .presetn(presetn),
-    .paddr(paddr),
-    .psel(psel),
-    .penable(penable),
-    .pwrite(pwrite),
-    .pwdata(pwdata),
+    .paddr(paddr_port),
+    .psel(psel_port),
+    .penable(penable_port),
+    .pwrite(pwrite_port),
+    .pwdata(pwdata_port),
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
@@ -239,6 +287,158 @@ module region_stabilizer_tb;
     end
   end
 
+  // data that a valid or ready flag offers is known once the reset has acted
+  always @(posedge clk)
+    if (core_armed && m_map_tvalid === 1'b1 && $isunknown({m_map_tdata, m_map_tuser, m_map_tlast}))
+      fail($sformatf("readout word on offer with unknown bits: tdata %016h tuser %b tlast %b", m_map_tdata,
+                     m_map_tuser, m_map_tlast));
+
+  always @(posedge pclk)
+    if (apb_armed && pready === 1'b1 && $isunknown({prdata, pslverr}))
+      fail($sformatf("APB access phase with unknown bits: prdata %08h pslverr %b", prdata, pslverr));
+
+  // reset assertions at the ports, against which a run with a layout's delays reads its timing checks
+  always @(negedge rst_n) $display("RESET rst_n asserted at %0.3f ns", $realtime);
+  always @(negedge presetn) $display("RESET presetn asserted at %0.3f ns", $realtime);
+
+  // closed in reset, between the edges too, once the reset has been low for a whole cycle of its clock. The
+  // specification gives pslverr no reset value, so it is held to 0 here only in the port timing mode.
+  int core_low_edges = 0;
+  int apb_low_edges = 0;
+
+  always @(posedge clk or posedge rst_n)
+    if (rst_n) core_low_edges = 0;
+    else if (core_low_edges < 2) core_low_edges++;
+
+  always @(posedge pclk or posedge presetn)
+    if (presetn) apb_low_edges = 0;
+    else if (apb_low_edges < 2) apb_low_edges++;
+
+  always @(rst_n, core_low_edges, s_mask_tready, s_vec_tready, m_map_tvalid)
+    if (!rst_n && core_low_edges == 2 && (s_mask_tready !== 1'b0 || s_vec_tready !== 1'b0 || m_map_tvalid !== 1'b0))
+      fail($sformatf("stream port not closed in core reset: s_mask_tready %b s_vec_tready %b m_map_tvalid %b",
+                     s_mask_tready, s_vec_tready, m_map_tvalid));
+
+  always @(presetn, apb_low_edges, pready, pslverr)
+    if (!presetn && apb_low_edges == 2 && (pready !== 1'b0 || (port_timing && pslverr !== 1'b0)))
+      fail($sformatf("APB outputs not cleared in APB reset: pready %b pslverr %b", pready, pslverr));
+
+  // port timing
+  real clk_edge_time = -1.0;
+  real pclk_edge_time = -1.0;
+  int window_checked [3] = '{0, 0, 0};
+  int window_in_reset [3] = '{0, 0, 0};
+  real window_earliest [3] = '{1.0e9, 1.0e9, 1.0e9};
+  real window_latest [3] = '{0.0, 0.0, 0.0};
+  int blanked_clk_edges = 0;
+  int blanked_pclk_edges = 0;
+
+  initial begin
+    real period_ns;
+    port_timing = $test$plusargs("port_timing");
+    if (!$value$plusargs("stream_budget_ns=%f", stream_budget)) stream_budget = STREAM_BUDGET;
+    if (!$value$plusargs("readout_budget_ns=%f", readout_budget)) readout_budget = READOUT_BUDGET;
+    if (!$value$plusargs("apb_budget_ns=%f", apb_budget)) apb_budget = APB_BUDGET;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.708;
+`ifdef VERILATOR
+    if (port_timing) fail("the port timing mode needs a four-state simulator");
+`endif
+    if (port_timing) begin
+      if (stream_budget <= 0.0 || readout_budget <= 0.0 || stream_budget >= period_ns ||
+          readout_budget >= period_ns || apb_budget <= 0.0 || apb_budget >= PCLK_PERIOD)
+        fail($sformatf("port budgets %0.3f, %0.3f and %0.3f ns do not fit the periods", stream_budget,
+                       readout_budget, apb_budget));
+      $display("port timing: budgets %0.3f ns (streams), %0.3f ns (readout), %0.3f ns (APB)", stream_budget,
+               readout_budget, apb_budget);
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (port_timing) begin
+      stream_known = 1'b0;
+      readout_known = 1'b0;
+      stream_known <= #(stream_budget) 1'b1;
+      readout_known <= #(readout_budget) 1'b1;
+      blanked_clk_edges++;
+    end
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (port_timing) begin
+      apb_known = 1'b0;
+      apb_known <= #(apb_budget) 1'b1;
+      blanked_pclk_edges++;
+    end
+  end
+
+  // a change at the edge itself breaks the minimum delay of 0, which the other side relies on for hold
+  task automatic check_output_change(input string name, input int group, input logic [63:0] value);
+    real edge_time;
+    real period;
+    real budget;
+    real elapsed;
+    bit in_reset;
+    if (!port_timing) return;
+    if (group == APB_GROUP) begin
+      edge_time = pclk_edge_time;
+      period = PCLK_PERIOD;
+      budget = apb_budget;
+      in_reset = !presetn || !apb_armed;
+    end else begin
+      edge_time = clk_edge_time;
+      period = clk_period;
+      budget = (group == STREAM_GROUP) ? stream_budget : readout_budget;
+      in_reset = !rst_n || !core_armed;
+    end
+    if (edge_time < 0.0 || in_reset) begin
+      window_in_reset[group]++;
+      return;
+    end
+    elapsed = $realtime - edge_time;
+    if (elapsed < 0.001 || elapsed > period - 0.002)
+      fail($sformatf("%s changed to %0h at its clock edge, where it must hold", name, value));
+    if (elapsed > period - budget)
+      fail($sformatf("%s changed to %0h %0.3f ns after its clock edge, later than the %0.3f ns that its %0.3f ns budget leaves",
+                     name, value, elapsed, period - budget, budget));
+    window_checked[group]++;
+    if (elapsed < window_earliest[group]) window_earliest[group] = elapsed;
+    if (elapsed > window_latest[group]) window_latest[group] = elapsed;
+  endtask
+
+  // left out of two-state builds, which can show no unknown window and would run about 3% slower with them
+`ifndef VERILATOR
+  always @(s_mask_tready) if (port_timing) check_output_change("s_mask_tready", STREAM_GROUP, 64'(s_mask_tready));
+  always @(s_vec_tready) if (port_timing) check_output_change("s_vec_tready", STREAM_GROUP, 64'(s_vec_tready));
+  always @(m_map_tvalid) if (port_timing) check_output_change("m_map_tvalid", READOUT_GROUP, 64'(m_map_tvalid));
+  always @(m_map_tdata) if (port_timing) check_output_change("m_map_tdata", READOUT_GROUP, m_map_tdata);
+  always @(m_map_tuser) if (port_timing) check_output_change("m_map_tuser", READOUT_GROUP, 64'(m_map_tuser));
+  always @(m_map_tlast) if (port_timing) check_output_change("m_map_tlast", READOUT_GROUP, 64'(m_map_tlast));
+  always @(prdata) if (port_timing) check_output_change("prdata", APB_GROUP, 64'(prdata));
+  always @(pready) if (port_timing) check_output_change("pready", APB_GROUP, 64'(pready));
+  always @(pslverr) if (port_timing) check_output_change("pslverr", APB_GROUP, 64'(pslverr));
+`endif
+
+  // a window that saw no change would pass without checking anything
+  task automatic report_port_timing();
+    string names [3];
+    if (!port_timing) return;
+    names = '{"stream", "readout", "APB"};
+    $display("port timing: inputs unknown until their budget after %0d clk and %0d pclk edges", blanked_clk_edges,
+             blanked_pclk_edges);
+    for (int g = 0; g < 3; g++) begin
+      if (window_checked[g] == 0)
+        $display("port timing: no %s output change outside reset, so that window is unchecked in this run (%0d in reset not judged)",
+                 names[g], window_in_reset[g]);
+      else
+        $display("port timing: %0d %s output changes checked against their window, %0d in reset not judged, earliest %0.3f ns and latest %0.3f ns after the edge",
+                 window_checked[g], names[g], window_in_reset[g], window_earliest[g], window_latest[g]);
+    end
+    if (window_checked[STREAM_GROUP] + window_checked[READOUT_GROUP] + window_checked[APB_GROUP] == 0)
+      fail("port timing: no output change was checked");
+  endtask
+
   // pclk edges with both resets released, up to the one where STATUS_VALID must be 1; a core reset after that
   // leaves it set
   int status_edges = 0;
@@ -257,6 +457,10 @@ module region_stabilizer_tb;
     bit finish;
     bit [7:0] gap;
   } mask_beat_t;
+
+  // when the stream sources and the ISP change their inputs after the edge, holding the previous values until then
+  real stream_delay = DRIVE_DELAY;
+  real ready_delay = DRIVE_DELAY;
 
   mask_beat_t mask_queue [$];
   int mask_idle = 0;
@@ -289,18 +493,18 @@ module region_stabilizer_tb;
     end
     if (!s_mask_tvalid || s_mask_tready) begin
       if (mask_queue.size() != 0 && mask_idle >= int'(mask_queue[0].gap)) begin
-        s_mask_tvalid <= #DRIVE_DELAY 1'b1;
-        s_mask_tdata <= #DRIVE_DELAY mask_queue[0].data;
-        s_mask_tuser <= #DRIVE_DELAY mask_queue[0].user;
-        s_mask_tlast <= #DRIVE_DELAY mask_queue[0].last;
+        s_mask_tvalid <= #(stream_delay) 1'b1;
+        s_mask_tdata <= #(stream_delay) mask_queue[0].data;
+        s_mask_tuser <= #(stream_delay) mask_queue[0].user;
+        s_mask_tlast <= #(stream_delay) mask_queue[0].last;
         if (mask_queue[0].start) mask_start_offered.push_back(cycle);
       end else begin
         if (mask_queue.size() != 0) mask_idle++;
         else mask_idle = 0;
-        s_mask_tvalid <= #DRIVE_DELAY 1'b0;
-        s_mask_tdata <= #DRIVE_DELAY {step_random(mask_idle_state), step_random(mask_idle_state)};
-        s_mask_tuser <= #DRIVE_DELAY 4'(step_random(mask_idle_state));
-        s_mask_tlast <= #DRIVE_DELAY step_random(mask_idle_state) > 32'h8000_0000;
+        s_mask_tvalid <= #(stream_delay) 1'b0;
+        s_mask_tdata <= #(stream_delay) {step_random(mask_idle_state), step_random(mask_idle_state)};
+        s_mask_tuser <= #(stream_delay) 4'(step_random(mask_idle_state));
+        s_mask_tlast <= #(stream_delay) step_random(mask_idle_state) > 32'h8000_0000;
       end
     end
   end
@@ -333,17 +537,17 @@ module region_stabilizer_tb;
     end
     if (!s_vec_tvalid || s_vec_tready) begin
       if (vector_queue.size() != 0 && vector_idle >= int'(vector_queue[0].gap)) begin
-        s_vec_tvalid <= #DRIVE_DELAY 1'b1;
-        s_vec_tdata <= #DRIVE_DELAY vector_queue[0].data;
-        s_vec_tuser <= #DRIVE_DELAY vector_queue[0].user;
-        s_vec_tlast <= #DRIVE_DELAY vector_queue[0].last;
+        s_vec_tvalid <= #(stream_delay) 1'b1;
+        s_vec_tdata <= #(stream_delay) vector_queue[0].data;
+        s_vec_tuser <= #(stream_delay) vector_queue[0].user;
+        s_vec_tlast <= #(stream_delay) vector_queue[0].last;
       end else begin
         if (vector_queue.size() != 0) vector_idle++;
         else vector_idle = 0;
-        s_vec_tvalid <= #DRIVE_DELAY 1'b0;
-        s_vec_tdata <= #DRIVE_DELAY 16'(step_random(vector_idle_state));
-        s_vec_tuser <= #DRIVE_DELAY 4'(step_random(vector_idle_state));
-        s_vec_tlast <= #DRIVE_DELAY step_random(vector_idle_state) > 32'h8000_0000;
+        s_vec_tvalid <= #(stream_delay) 1'b0;
+        s_vec_tdata <= #(stream_delay) 16'(step_random(vector_idle_state));
+        s_vec_tuser <= #(stream_delay) 4'(step_random(vector_idle_state));
+        s_vec_tlast <= #(stream_delay) step_random(vector_idle_state) > 32'h8000_0000;
       end
     end
   end
@@ -437,7 +641,7 @@ module region_stabilizer_tb;
     end
     last_offer_pending = rst_n && m_map_tvalid && !m_map_tready;
     last_offer = {m_map_tdata, m_map_tuser, m_map_tlast};
-    m_map_tready <= #DRIVE_DELAY !ready_hold && int'(step_random(ready_state) % 100) < ready_percent;
+    m_map_tready <= #(ready_delay) !ready_hold && int'(step_random(ready_state) % 100) < ready_percent;
   end
 
   // apb master
@@ -1871,6 +2075,25 @@ module region_stabilizer_tb;
     end
     set_ready(1'b0, 100);
     check_status_updates(4, 4);
+
+    // The stream inputs and m_map_tready arrive at the end of their budgets, first with slow vectors and then
+    // with the vectors ahead of the mask. At 8.333 ns the stream budget ends after the falling edge of clk.
+    step_off_edge();
+    stream_delay = stream_budget;
+    ready_delay = readout_budget;
+    set_ready(1'b0, 60);
+    mask_gap_percent = 30;
+    for (int f = 5; f <= 6; f++) begin
+      make_random(f, 64, 8);
+      vector_gap_percent = (f == 5) ? 85 : 0;
+      queue_vectors(f, f, FAULT_NONE, -1, -1);
+      if (f == 6) wait_vector_taken(vector_taken + ROW_WORDS);
+      expect_frame(f, f);
+      queue_mask(f, f, 1'b1, FAULT_NONE, -1, -1);
+      wait_maps(f);
+    end
+    set_ready(1'b0, 100);
+    check_status_updates(6, 4);
   endtask
 
   // for runs whose wait count depends on the readout's timing
@@ -2100,6 +2323,7 @@ module region_stabilizer_tb;
     repeat (200) @(posedge clk);
     if (expected_count != 0 || readout_word != 0) fail("readout not idle at the end of the run");
     $display("%0d maps read out and matched the model", maps_read);
+    report_port_timing();
     $display("BENCH PASS");
     $finish;
   endtask
