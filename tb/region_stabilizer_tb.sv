@@ -287,15 +287,26 @@ module region_stabilizer_tb;
     end
   end
 
-  // data that a valid or ready flag offers is known once the reset has acted
-  always @(posedge clk)
+  // Once its reset has been released, every control output is known at each edge of its clock, and so is the
+  // data that a valid or ready flag offers.
+  bit core_released = 1'b0;
+  bit apb_released = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n) core_released = 1'b1;
+    if (core_released && $isunknown({m_map_tuser, m_map_tlast}))
+      fail($sformatf("readout control output unknown: m_map_tuser %b m_map_tlast %b", m_map_tuser, m_map_tlast));
     if (core_armed && m_map_tvalid === 1'b1 && $isunknown({m_map_tdata, m_map_tuser, m_map_tlast}))
       fail($sformatf("readout word on offer with unknown bits: tdata %016h tuser %b tlast %b", m_map_tdata,
                      m_map_tuser, m_map_tlast));
+  end
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
+    if (apb_armed && presetn) apb_released = 1'b1;
+    if (apb_released && $isunknown(pslverr)) fail("pslverr unknown");
     if (apb_armed && pready === 1'b1 && $isunknown({prdata, pslverr}))
       fail($sformatf("APB access phase with unknown bits: prdata %08h pslverr %b", prdata, pslverr));
+  end
 
   // reset assertions at the ports, against which a run with a layout's delays reads its timing checks
   always @(negedge rst_n) $display("RESET rst_n asserted at %0.3f ns", $realtime);
