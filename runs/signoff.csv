@@ -14,7 +14,7 @@ region_stabilizer,setup_slack_ns,1.4978
 region_stabilizer,synth_cells,24229
 region_stabilizer,timed_endpoints,26121
 region_stabilizer,wire_length_um,2.51748e+06
-region_stabilizer-120,bench_update_cycles,4021
+region_stabilizer-120,bench_update_cycles,4022
 region_stabilizer-120,cell_area_um2,614258
 region_stabilizer-120,core_area_um2,6.42048e+06
 region_stabilizer-120,die_area_um2,6.64761e+06
@@ -72,7 +72,7 @@ region_stabilizer_compact,setup_slack_ns,1.69736
 region_stabilizer_compact,synth_cells,24229
 region_stabilizer_compact,timed_endpoints,26121
 region_stabilizer_compact,wire_length_um,2.54587e+06
-region_stabilizer_compact-120,bench_update_cycles,4021
+region_stabilizer_compact-120,bench_update_cycles,4022
 region_stabilizer_compact-120,cell_area_um2,615080
 region_stabilizer_compact-120,core_area_um2,4.92101e+06
 region_stabilizer_compact-120,die_area_um2,5.12013e+06
