@@ -29,6 +29,7 @@ HANDOFF_LIBS_fast_1p32V_m40C := $(FAST_LIB_FILES)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(LAYOUT).v $(HANDOFF_DIR)/$(LAYOUT).lef \
     $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/$(LAYOUT)_%.lib) $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_DIR)/$(LAYOUT)_%.spef) \
+    $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_DIR)/$(LAYOUT)_%.sdf) \
     $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/$(SDC_VIEW)%.sdc) $(HANDOFF_DIR)/$(SDC_VIEW)clock_insertion.rst $(HANDOFF_DIR)/$(LAYOUT)_scan_chains.txt \
     $(HANDOFF_DIR)/$(LAYOUT)_spares.csv
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/lef.check $(HANDOFF_NAMES:%=$(HANDOFF_LOGS)/liberty_%.check) \
@@ -103,6 +104,20 @@ $(HANDOFF_DIR)/$(LAYOUT)_shift_%.lib: $(HANDOFF_DIR)/$(LAYOUT)_func_%.lib $(HAND
 
 $(HANDOFF_DIR)/$(LAYOUT)_%.spef: $(HANDOFF_DIR)/$(LAYOUT)_func_%.lib
 	test -s $@
+
+# SDF of the routed netlist with the corner's extracted parasitics, for the
+# chip's simulation and the block's own. The slow corner takes the
+# constraints' late derates and the fast corner the early ones, as sign-off
+# times setup and hold there.
+SDF_DERATE_SIDE_slow_1p08V_125C := late
+SDF_DERATE_SIDE_fast_1p32V_m40C := early
+# $(call write_sdf,CORNER,NETLIST,SPEF,SDF)
+write_sdf = env SDF_LIBS="$(HANDOFF_LIBS_$(1))" SDF_NETLIST=$(2) SDF_DESIGN=$(DESIGN) SDF_SPEF=$(3) \
+    SDF_DEF=$(FINAL_DIR)/$(LAYOUT).def SDF_PHYSICAL_MASTERS="$(ANTENNA_CELLS)" SDF_DERATE_SIDE=$(SDF_DERATE_SIDE_$(1)) \
+    SDF_DERATE_SDC=$(CURDIR)/constraints/interfaces.sdc SDF_FILE=$(4) $(STA_EXE) -no_init -no_splash -exit flow/write_sdf.tcl
+
+$(HANDOFF_DIR)/$(LAYOUT)_%.sdf: $(HANDOFF_DIR)/$(LAYOUT).v $(HANDOFF_DIR)/$(LAYOUT)_%.spef flow/write_sdf.tcl constraints/interfaces.sdc
+	$(call handoff_step,sdf_$*,$(call write_sdf,$*,$<,$(HANDOFF_DIR)/$(LAYOUT)_$*.spef,$@),$@)
 
 # Standalone constraints of each mode and corner, with the mean clock arrival
 # that sign-off's helper gives measured on the routed layout and written in as
