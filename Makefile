@@ -328,3 +328,4 @@ clean:
 include tools/checks.mk scripts/checks.mk tools/unit.mk scripts/unit.mk tools/access.mk scripts/access.mk scripts/power.mk
 include ci.mk
 include flow/handoff.mk
+include tools/gls.mk

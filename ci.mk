@@ -50,19 +50,33 @@ ci-compact-early: $(PLACED_DEF)
 
 # Both layouts from a clean checkout: each to GDS, its sign-off runs, and the
 # own checks on its result. The steps that read only the RTL run once, with
-# the release layout. Every step runs even when one
-# before it fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 unloaded-check-fault mutant-proofs sky130-bench
-SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench
+# the release layout. The two layouts run side by side once the shared
+# synthesis is built, each in a make of its own without the jobserver, and
+# every step runs even when one before it fails; the target fails if any did.
+SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 gls unloaded-check-fault mutant-proofs sky130-bench gls-fault
+SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench gls-fault
+SIGNOFF_STATUS := $(CURDIR)/build/signoff-steps
 layout_steps = $(if $(filter $(DESIGN),$(1)),$(SIGNOFF_STEPS),$(filter-out $(SHARED_STEPS),$(SIGNOFF_STEPS)))
-.PHONY: signoff
+.PHONY: signoff $(LAYOUTS:%=signoff-layout-%)
 signoff:
-	failed=""; count=0; \
-	$(foreach layout,$(LAYOUTS),if $(MAKE) --no-print-directory LAYOUT=$(layout) final; then \
-	    for step in $(call layout_steps,$(layout)); do \
-	        count=$$((count + 1)); \
-	        $(MAKE) --no-print-directory LAYOUT=$(layout) $$step || failed="$$failed $(layout):$$step"; \
-	    done; \
-	else failed="$$failed $(layout):final"; fi;) \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory synth
+	-$(MAKE) --no-print-directory -j $(words $(LAYOUTS)) $(LAYOUTS:%=signoff-layout-%)
+	failed="$$(cat $(LAYOUTS:%=$(SIGNOFF_STATUS)/%.failed))" \
+	    && count=$$(cat $(LAYOUTS:%=$(SIGNOFF_STATUS)/%.count) | awk '{ total += $$1 } END { print total }') \
+	    || { echo "signoff: a layout left no status"; exit 1; }; \
+	if [ -n "$$(echo $$failed)" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	echo "signoff: $$count passed, 0 failed"
+
+$(LAYOUTS:%=signoff-layout-%): signoff-layout-%:
+	failed=""; count=0; \
+	if $(MAKE) -j 1 --no-print-directory LAYOUT=$* final; then \
+	    for step in $(call layout_steps,$*); do \
+	        count=$$((count + 1)); \
+	        $(MAKE) -j 1 --no-print-directory LAYOUT=$* $$step || failed="$$failed $*:$$step"; \
+	    done; \
+	else failed="$$failed $*:final"; fi; \
+	echo "$$count" > $(SIGNOFF_STATUS)/$*.count; \
+	echo "$$failed" > $(SIGNOFF_STATUS)/$*.failed; \
+	echo "signoff: $*: $$count steps, failed:$${failed:- none}"
