@@ -355,3 +355,209 @@ configuration or the checks that the derivative runs.
        section keeps the reasons. The project's term for the post-route
        repair stage stays the ECO stage, as in the flow.
      - none needed
+
+Release 1.5
+===========
+
+The specification's Verification section was reviewed by a reviewer who had
+no part in it, with the requirements and the section alone, hunting for what
+a simulation with the layout's delays would still miss or wrongly pass. Of
+the 23 findings, 15 were rated serious. Each serious one is answered below by
+a change to the testbench, the simulation with delays or the specification,
+or is left open with its reason. The minor ones changed the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The bench drives its inputs 1 ns after the clock and samples its
+       outputs at the next edge, so an input or output path that misses its
+       port budget but fits in the period passes the simulation with delays.
+     - serious
+     - The bench's port-timing mode, on in the runs with delays: the stream,
+       readout and APB inputs are unknown from the clock edge at the
+       registers until their budget, and each output change is checked
+       against the window from the edge to the period less its budget.
+     - make gls (port timing in every run with delays); seen failing on an
+       input wire and an output wire raised past their budgets
+   * - V2
+     - The ready signals s_mask_tready, s_vec_tready and m_map_tready
+       seemed to have no budget.
+     - serious
+     - None needed in the design: the constraints give the stream readies
+       the stream budget (4.4 ns) and m_map_tready the readout budget
+       (3.9 ns), as the specification's port groups name them. The section
+       now says so, and the port-timing mode checks them.
+     - sign-off's port budgets; make gls
+   * - V3
+     - SDF entries can fail to apply without failing the run (empty typical
+       field, conditions, bus bits, port wires, cells without checks).
+     - serious
+     - Slow is read at its maximum and fast at its minimum field. The
+       simulator's copy of the SDF moves the SRAM's access condition to the
+       clock event, as the kit's model states it, and the count of entries
+       that the simulator may leave out is fixed by kind; a run whose log
+       counts anything else fails.
+     - make gls (count of unapplied entries in every run)
+   * - V4
+     - An SDF written under the functional mode's case analysis could lose
+       the scan pins' arcs and checks.
+     - serious
+     - The SDF is written with no constraints read, only the derates, so no
+       constant disables an arc; the scan run takes the same file.
+     - make handoff (SDF), make gls (scan run at both corners)
+   * - V5
+     - A timing check only reports, so a register that takes a bad value
+       inside a reset's assertion stays known, and the unknown check cannot
+       show a use without a reload.
+     - serious
+     - Not changed: the simulator's notifiers would make every first stage
+       unknown too, and the kit's flip-flop checks ignore RESET_B. Each
+       excused violation is listed by instance and time, and only at a
+       register whose own reset input is asserted within the window.
+     - open; run record Simulation with delays lists the excused
+       violations
+   * - V6
+     - A first stage that goes metastable costs an extra cycle that no
+       simulation shows, so the acknowledge and need flags may arrive a
+       cycle apart.
+     - serious
+     - The pclk side takes a new transfer only when its request is low and
+       the acknowledge it sees is low, and it latches the need flag's rising
+       edge, so it accepts both flags in either order (specification,
+       Configuration and status crossings). No simulation adds the cycle.
+     - open, by reasoning
+   * - V7
+     - A reset asserted asynchronously clears the SRAM controls and the
+       clock gates' enables at any phase, so a word may be corrupted or a
+       gated clock cut short.
+     - serious
+     - A core reset empties both buffers, and every word is written again
+       before it is read, so a word corrupted during the assertion is never
+       used. The gates' latches pass the enable only while the clock is low,
+       so a clear reaches the gated clock only at the latch's edge. Neither
+       window is aimed at by a run.
+     - open, by reasoning
+   * - V8
+     - presetn could clear the transfer register while the core loads it.
+     - serious
+     - None needed: the transfer register has no reset and its clock gate's
+       enable is held low by presetn, and the status snapshot likewise by
+       rst_n, so a reset of one side never changes the data that the other
+       loads. The section now says so.
+     - reset_edges and config_cdc runs with delays; crossings check
+   * - V9
+     - Two fixed phases of pclk stress only one direction of crossing, and
+       at 120 MHz the phase moves slowly.
+     - serious
+     - Each layout, grade and corner runs at two phases, the bench's own
+       and one in which pclk's edges reach the registers just after clk's,
+       and the reset and transfer runs sweep resets over every cycle of a
+       transfer. A phase aimed at each first stage's window is not made.
+     - make gls; open for the aimed phase
+   * - V10
+     - The bound on the crossing data paths was not stated, and a clock
+       group could cancel it.
+     - serious
+     - The constraints bound every path between the clocks by one period of
+       the capturing clock, with no clock group and false paths on hold
+       alone. The handshake loads no sooner than two capturing edges after
+       its first stage samples the flag, so the bound leaves at least one
+       period. The section now states it.
+     - sign-off's exceptions and timing checks
+   * - V11
+     - Capture with test_mode at 1 is simulated at the grade's period but
+       timed by no mode.
+     - serious
+     - Not changed: the specification's modes are the functional one and
+       shift. With scan_en at 0, test_mode changes only the reset
+       synchronizers' bypass, which the tester holds inactive, so capture
+       paths are the functional ones.
+     - open; the scan run's capture at the grade's period
+   * - V12
+     - The scan run shifts with pclk half a shift period after clk, which
+       would hide a chain that crosses between the clocks.
+     - serious
+     - None needed: chains 0 to 6 shift on clk and chain 7 on pclk, so no
+       chain changes clock.
+     - the scan chain definition; make check-floorplan's chain check
+   * - V13
+     - A reduced set of runs would drop the reset cases that the
+       requirements ask for.
+     - serious
+     - The set keeps reset_edges (a core reset in every cycle of an update's
+       start) and config_cdc (presetn in every cycle of a transfer, with APB
+       writes and status reads during updates). The resets run (each reset
+       at its minimum length, an access in the first cycle after each) is
+       left out for its time, named with its reason.
+     - make gls; open for the resets run
+   * - V14
+     - The unknown checks started only after both resets were released, so
+       a ready output that is unknown or high during reset passed.
+     - serious
+     - Every bench run now checks that s_mask_tready, s_vec_tready,
+       m_map_tvalid and pready are 0 with four-state compares while their
+       reset is held.
+     - every bench run, RTL and with delays
+   * - V15
+     - The scan run is compared with the same netlist without delays, which
+       hides a chain wired wrongly after placement.
+     - serious
+     - The shifted-out bits are also compared with the chain definition's
+       order and length, and the capture with the run without delays.
+     - make gls scan run
+   * - V16
+     - The derate in the SDF and the bench's clock arrival were assumed.
+     - minor
+     - The SDF writer applies the constraints' late derates at slow and
+       early at fast and says so in the file; the arrivals are read from the
+       built insertion table.
+     - make handoff
+   * - V17
+     - The fast corner mixes -40 C cells with the SRAM's -55 C view.
+     - minor
+     - Stated: the kit gives the SRAM no -40 C view, and sign-off uses the
+       same pair.
+     - none
+   * - V18
+     - The RTL reference run does not match the pclk phase at the
+       registers.
+     - minor
+     - The comparison takes the FIGURE lines, which count clk cycles of one
+       domain, and the bench's checks allow the crossings' latency.
+     - make gls
+   * - V19
+     - The reset window and the exceptions were loosely defined.
+     - minor
+     - Exceptions are matched by exact instance and check, and the window
+       is defined from each register's own reset input.
+     - make gls-fault (a first stage left out of the list)
+   * - V20
+     - The simulation with delays did not gate sign-off.
+     - minor
+     - make signoff runs make gls for each layout and make gls-fault.
+     - make signoff
+   * - V21
+     - The simulator's pulse rejection can swallow glitches on clock and
+       reset nets.
+     - minor
+     - Stated as a limit of the simulation.
+     - none
+   * - V22
+     - The latency assertion is undefined for three lanes.
+     - minor
+     - The block has four lanes, for which the latency is 11 cycles.
+     - none needed
+   * - V23
+     - The four-state reset check did not read the release layout's routed
+       netlist.
+     - minor
+     - make xprop-netlist reads each layout's routed netlist and the
+       synthesized one.
+     - make signoff

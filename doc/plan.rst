@@ -1347,3 +1347,355 @@ straps over the macros take 4 um of every 30 um, which leaves about 400 of
 the 457 tracks in the 192 um pin band to the 78 nets. The port budgets are
 the release layout's (4.4 ns on the streams), and sign-off's port check
 judges them on the extracted layout at both grades.
+
+
+Verification
+============
+
+The block is verified on its RTL against the reference model, on its
+netlists against the RTL, and on each layout by static timing and by
+simulation with the delays of its extracted parasitics. A check that reads
+only the RTL is the same for both layouts. A check of a netlist reads the
+one synthesized netlist or the routed netlist of each layout, the release
+layout and the compact derivative. A check that depends on the clock runs at
+each grade, 103 MHz (clk at 9.708 ns) and 120 MHz (clk at 8.333 ns), with
+pclk at 20 ns in both, and sign-off judges each layout at each grade as a
+level of its own. The corners are slow (1.08 V, 125 C, maximum RC), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC), where the SRAM's fast
+view is characterized at -55 C.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 13 31 21 18 17
+
+   * - check
+     - covers
+     - leaves out
+     - layouts, grades, corners
+     - where it runs
+   * - RTL testbench, with the reference model
+     - Function against the model in twelve runs, the workload's update
+       cycles (at most 8,500), each run's FIGURE lines, and the RTL
+       assertions
+     - Gates and delays. The two-state runs see no unknowns.
+     - RTL, at each grade's period
+     - Sign-off's bench check in a two-state simulator, in CI at both
+       grades and in make signoff at all four levels. The workload run also
+       in the four-state simulator (make access-counts, the assertions'
+       failing cases).
+   * - unit testbenches (tests/unit)
+     - The fusion lane against a reference of its rules. The warp address
+       unit and four bank pairs, with the kit's SRAM and cell models,
+       against a model of the front buffer, for each window word and
+       macro access over three seeds.
+     - The rest of the block, delays
+     - RTL
+     - make unit in CI, where a copy that keeps a stale word must fail
+   * - RTL assertions
+     - In each RTL bench run: each accepted beat written 10 + 4/LANES
+       edges later to its own bank and address, every window word equal
+       to the front buffer's, no fetch outside the map, and one access per
+       macro and cycle
+     - Netlists, which synthesis builds without them, and mutants, which
+       sign-off inserts without them
+     - RTL
+     - All bench runs. make latency-fault and make window-fault in CI see
+       two of them fail on a changed copy of the RTL.
+   * - coverage
+     - 90% of the RTL's lines and of its branches over all bench runs
+     - Whether a reached line's effect is checked, toggles, netlists
+     - RTL, at each grade's period
+     - Sign-off, in CI at 103 MHz and in make signoff at all four levels
+   * - mutants
+     - Sign-off's draw of 30 mutants over all modules and 20 in control
+       logic, of which the bench must catch 85% and 70%. A survivor is
+       answered by a run that kills it, or by a proof
+       (tests/cases/mutant_proofs) that it changes no output of its module
+       under the interface description's input rules, which fails without
+       the rule, or by a reason with the unit test or assertion that
+       catches it.
+     - Mutants not drawn, the assertions, a bounded proof beyond its bound
+     - RTL, at each grade's period
+     - Sign-off, in CI at 103 MHz and in make signoff at all four levels.
+       make mutant-proofs in make signoff.
+   * - gate simulation
+     - All bench runs on the synthesized netlist and on each layout's
+       routed netlist, with the cells' Liberty functions and no delay, from
+       three random starts and from all ones, scan_en and test_mode at 0
+     - Delays, timing checks, unknowns, the scan mode, the RTL assertions
+     - Each layout, at each grade's period
+     - Sign-off, in make signoff at every level
+   * - four-state reset check (scripts/xprop)
+     - From unknown registers, both resets held for their minimum length,
+       then 400 idle clk cycles and six APB accesses. Each control output
+       must be known in each cycle, and prdata whenever pready is 1.
+     - Data outputs, traffic, a reset of one domain alone, delays
+     - RTL. The release layout's synthesized netlist and the derivative's
+       routed netlist. 9.708 ns, no delay.
+     - make xprop and make xprop-fault (pslverr without its reset) in CI,
+       make xprop-netlist in make signoff
+   * - scan shift (scripts/scan_shift)
+     - A random pattern through each of the eight chains at 25 MHz in the
+       shift mode, 256 bits compared at scan_out
+     - Capture, delays, the routed netlist
+     - Each layout's placed netlist, no delay
+     - make scan-shift in make signoff. A rewired chain must fail in CI.
+   * - equivalence
+     - The placed netlist equal to the RTL, and the routed netlist to the
+       placed one cell for cell, with scan_en and test_mode at 0 and
+       scan_out left out. Sign-off proves the routed netlist equal to the
+       synthesized one and to the RTL, with random runs where its proof is
+       incomplete.
+     - Scan paths, glitches, crossings, delays, the start state
+     - The release layout's placed netlist in CI. Each layout's routed
+       netlist in make signoff and at each sign-off level.
+     - make equiv and make equiv-fault (a changed gate) in CI, make
+       equiv-final in make signoff
+   * - static timing
+     - Setup, hold, recovery, removal and pulse width in the func and
+       shift modes with extracted parasitics and 5% derates on cells and
+       nets, the port budgets from the mean clock arrival, the skew at the
+       port registers, slew, capacitance and fanout
+     - Function, glitches, crosstalk, metastability. scan_en switching
+       within a functional period, since only the shift mode times it.
+     - Each layout at each grade. Slow, typical and fast.
+     - Sign-off, in make signoff at every level. Its early checks on both
+       placed layouts at 120 MHz in CI.
+   * - crossings
+     - Each crossing between clk and pclk and each asynchronous input has a
+       listed scheme with that scheme's structure in the routed netlist:
+       the five handshake flags through two-stage synchronizers, each reset
+       through its own, and the transfer register and the status snapshot
+       qualified by the handshakes
+     - Data stability, pulse widths, reconvergence, metastability, the
+       shift mode
+     - Each layout in the func mode, at each grade
+     - Sign-off, in make signoff at every level
+   * - hand-off views
+     - Each timing model has all the ports, its clock to output agrees
+       with the block's own timing on the routed netlist within 5 ps, its
+       insertion delays are the measured ones, and clock to output falls from
+       slow to fast. The routed netlist reads with each standalone SDC
+       and its SPEF, with every driven net annotated. Each check fails on a
+       broken copy.
+     - The 103 MHz grade (the views carry 8.333 ns), the bounds between
+       clk and pclk, derates in the models' clock paths
+     - Each layout at 120 MHz. Slow, typical and fast, func and shift.
+     - make handoff and make handoff-faults, in make signoff
+   * - simulation with delays
+     - The bench runs and a scan run on the routed netlist with the kit's
+       cell and SRAM models, delays and timing checks. Function with the
+       layout's delays on the paths that the runs toggle, the hold buffers,
+       clock gating, the SRAM reads into their capture registers, and the
+       ports against clocks at the registers' mean arrival.
+     - See Limits of the simulation with delays
+     - Each layout at each grade. Slow and fast, two or more phases of
+       pclk.
+     - make gls for each layout and make gls-fault, in make signoff,
+       outside CI for their time
+
+Simulation with delays
+----------------------
+
+Each layout's routed netlist is simulated with the kit's cell and SRAM
+models and with the delays and timing checks of an SDF file. OpenSTA writes
+the file from the routed netlist and the layout's extracted parasitics, one
+corner in a session of its own and with no constraints read, so that no
+case analysis removes an arc of the scan or test pins: the delays of the
+slow Liberty and the maximum-RC SPEF, and those of the fast Liberty and the
+minimum-RC SPEF. The writer multiplies every cell and net delay by the
+constraints' derate that is pessimistic at the corner, 1.05 at slow and 0.95
+at fast, and names it in the file. Timing checks keep the Liberty's values.
+The simulation reads the slow file at its maximum and the fast file at its
+minimum field. The SRAMs take their delays and checks from their Liberty
+through the same file. The Liberty states the SRAM's access condition on
+both events of a check, where the kit's model states it on the clock alone,
+so the simulator's copy of the file moves it to the clock event. What the
+simulator may still leave out is fixed by kind: the SRAM's bit-mask checks,
+whose pins are tied, the wires to output ports whose delay rounds to zero at
+1 ps, the SRAM model's BIST path, the flip-flops' reset-to-output arcs whose
+rising value is empty, and negative limits that one delayed copy of a pin
+cannot meet, which the simulator narrows and never widens. A run whose log
+counts any other entry left out fails.
+
+The port budgets count from the mean clock arrival at the registers, so the
+bench's clocks follow the block's clock ports by that arrival, read from the
+layout's clock insertion table and scaled by the SDF's derate. In the runs of
+the first phase the bench also checks the budgets themselves: each stream,
+readout and APB input is unknown from the clock edge until its budget
+(4.4 ns, 3.9 ns and 9.0 ns), and each output change must fall after the edge
+and no later than the period less its budget. s_mask_tready and s_vec_tready
+take the stream budget and m_map_tready the readout budget, as the
+constraints give them. With both arrivals at 0 and without port timing, the
+bench is the one that runs on the RTL.
+
+The simulation runs at both grades and at two phases of pclk against clk:
+the bench's own start of pclk 3.3 ns after clk, and one in which pclk's
+rising edges reach the registers 0.1 ns after clk's at the start of a run,
+so that the synchronizers' first stages on pclk sample their flags close to
+the clock edge. The reset and transfer runs place resets in every cycle of a transfer
+at both phases. A phase aimed at each first stage's window is not made.
+
+A run takes about fifteen times its time without delays, so the twelve runs
+would take about 12 hours a layout. The set takes seven: the workload, the
+frames offered back to back (overlap), early frame starts (early_tuser), the
+stalls with their frames whose inputs arrive at their budgets, a core reset
+in every cycle of an update's start (reset_edges), presetn in every cycle of
+a transfer with APB writes and status reads during updates (config_cdc), and
+the register map. The framing, borders, frame_pairing and fusion_rules runs
+exercise clk-domain logic that equivalence and the workload cover, and the
+resets run, a third of the set's time, is left out too; scripts/gls/left_out.txt
+gives each reason. Each run is compared with the same run on the RTL in the
+four-state simulator, with the same plusargs and grade and both arrivals at
+0, and must print the same FIGURE lines. make gls runs the whole set for the
+layout that LAYOUT names and writes a table of grade, corner, phase, run,
+result, cycles, timing-check violations by kind and wall time.
+
+The scan run loads all eight chains at 25 MHz in the shift mode (scan_en
+and test_mode at 1, both resets inactive). Chains 0 to 6 shift on clk and
+chain 7 on pclk, so no chain changes clock. scan_en then falls within its
+input budget of the shift mode, clk gives two edges one grade period apart
+for a capture at speed, pclk gives its two edges while clk is stopped, and
+the chains are shifted out at 25 MHz. Each bit shifted in must come out
+after the chain's length from the scan definition, and the captured state
+must equal that of the same sequence on the netlist without delays. The scan
+run is made at both grades and both corners.
+
+Synchronizers, resets and clock gates
+-------------------------------------
+
+A timing check reports its violation without making the register unknown,
+and each violation is judged by exact instance and kind of check against
+the cases below. The first stage of each synchronizer samples a flag of the
+other clock at any phase, so its setup and hold checks at D are expected to
+fail. These are the synchroniser entries of the sign-off configuration's
+crossing list, each traced in the netlist to the sync_cell that it feeds.
+The raw rst_n and presetn reach only their reset synchronizers (the reset
+entry of that list), and their release is asynchronous.
+
+.. list-table:: Timing-check violations expected in the simulation
+   :header-rows: 1
+   :widths: 40 8 20 32
+
+   * - register
+     - clock
+     - checks
+     - reason
+   * - u_config_transfer.u_sync_config_request.stage1_q
+     - clk
+     - setup and hold at D
+     - samples the configuration request from pclk
+   * - u_config_transfer.u_sync_config_acknowledge.stage1_q
+     - pclk
+     - setup and hold at D
+     - samples the configuration acknowledge from clk
+   * - u_config_transfer.u_sync_config_need.stage1_q
+     - pclk
+     - setup and hold at D
+     - samples the need flag from clk
+   * - u_status_transfer.u_sync_status_request.stage1_q
+     - pclk
+     - setup and hold at D
+     - samples the status request from clk
+   * - u_status_transfer.u_sync_status_acknowledge.stage1_q
+     - clk
+     - setup and hold at D
+     - samples the status acknowledge from pclk
+   * - the two stages of each reset synchronizer
+     - clk, pclk
+     - recovery and removal at RESET_B
+     - rst_n and presetn are released at any phase of their clock
+
+When a reset is released, the second stage still holds the first stage's
+reset value, so a violation there cannot release the domain early. The
+synchronized resets are released at clock edges and are timed, so a
+recovery or removal violation at any other register fails the run.
+
+Reset assertion is asynchronous. A reset reaches the registers of its domain
+over the spread of its tree, and registers already cleared can change the
+data inputs of others close to a clock edge. Such a violation is excused at
+a register whose own reset pin is reached by that reset, from the reset's
+assertion at the port until one period of the register's clock after the
+latest arrival of the reset at its pin, which OpenSTA computes from the same
+SDF. A register without a reset, a clock gate or an SRAM is excused in the
+same window only when registers that feed it are reset by that port, and
+only where what it holds goes with the reset: every register behind such a
+clock gate is reset by the same port or has none, and an SRAM's words count
+again only after a core reset, which marks both buffers empty. The value
+such a register takes is as arbitrary as at power-up, from which the bench's
+resets and the four-state reset check start. The run record lists each
+excused violation with its reset and time. Checks are judged from the first
+assertion of each reset, because the registers are unknown before it.
+
+The transfer register and the status snapshot have no exception. The
+transfer register has no reset, and its clock gate's enable is held low
+while presetn is asserted, as the snapshot's is while rst_n is, so a reset of
+one side never changes the data that the other side loads. The constraints
+bound every path between the clocks by one period of the capturing clock,
+with no clock group and false paths on hold alone, and the handshake loads
+no sooner than two capturing edges after its first stage takes the flag, so
+the bound leaves at least one period.
+
+The clock gates are the kit's model of sg13g2_slgcp_1. Its latch passes the
+enable (GATE, or scan_en at SCE) while the clock is low and its AND gate
+forms the gated clock, so the simulation gates each clock as the cell does,
+with the cell's delays and its checks of GATE and SCE against the rising
+clock. scan_en is constant in the bench runs and switches only in the scan
+run.
+
+Pass
+----
+
+A layout passes the simulation at a grade, corner and phase when:
+
+* each run ends in BENCH PASS and prints the same FIGURE lines as its RTL
+  run, with the port budgets checked in the first phase,
+* each bit that the scan run shifts out comes out after its chain's length,
+  and the captured state equals that of the run without delays,
+* no timing check is violated but those excused above, and each excused one
+  is listed,
+* the ready and valid outputs are 0 while their reset is held, and after
+  each reset's release no control output (s_mask_tready, s_vec_tready,
+  m_map_tvalid, m_map_tuser, m_map_tlast, pready, pslverr) is unknown at
+  any edge of its clock, nor prdata while pready is 1, nor m_map_tdata while
+  m_map_tvalid is 1,
+* every SDF entry is applied or is of a kind listed above.
+
+m_map_tdata has no reset and is unknown until the first word. scan_out is
+judged in the scan run alone, because in the netlist each bit is the last
+register of its chain, which may hold data without a reset, while the RTL
+drives it 0. A run that cannot finish, or a report that cannot be read,
+fails.
+
+The check must also fail on three broken inputs: the workload at slow with
+an SDF whose delay on one register-to-register path is raised past the
+period, the scan capture at fast with the hold cells of one path at almost
+no delay, and the layout's set judged against a configuration that lacks
+one synchronizer. make gls-fault runs them, and make signoff runs make gls
+for each layout and make gls-fault.
+
+Limits of the simulation with delays
+------------------------------------
+
+The simulation sees only the paths and transitions that its runs toggle, so
+static timing stays the check of all paths. Each corner's SDF holds one
+delay per arc, so launch and capture clocks move together. On-chip
+variation between them and crosstalk are absent, and the derate in the SDF
+shifts the whole corner. The typical corner is not simulated. The fast
+corner pairs the cells at -40 C with the SRAM's -55 C view, the only fast
+view the kit gives, as sign-off does. Metastability is not modelled: a
+first stage inside its window takes at once the value that the delays
+give, so the extra cycle that a metastable first stage can cost, and the
+order in which the acknowledge and need flags then arrive, rest on the
+handshake's design and are shown by no simulation. Timing checks do not
+make a register unknown, so a value taken in violation inside a reset's
+assertion is judged by the rule above and not by its effect. Resets are
+asserted where the bench places them, so the windows of the SRAM controls
+and the clock gates' latches are not aimed at. Capture with test_mode at 1
+is timed by no mode of the constraints, which have the functional and the
+shift mode alone. The simulator rejects pulses shorter than a cell's delay,
+so a glitch on a clock or reset net can vanish before a pulse-width check.
+The runs start from unknown registers instead of a random state, which
+sign-off's gate simulation covers without delays. The scan run shifts one
+pattern and captures once at speed, which is no test of the chains' fault
+coverage; the machine has no ATPG tool.

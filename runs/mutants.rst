@@ -272,3 +272,241 @@ which both copies share and which the mutated register never passes.
 
 Mutants 8, 12, 13, 102 and 104 rest on reasoning, 90 is proved within 10 clk
 cycles, 108 is proved, and 105 is killed only outside sign-off.
+
+
+Release 1.5
+===========
+
+Release 1.5 keeps the RTL of release 1.4, so sign-off's draw (default seed)
+is that of ``mutants-3``, with the same eight survivors. Each survivor now has
+an answer: a run of the top-level bench that kills it, an unbounded proof that
+it changes no output, or, where the ports cannot show it, the reason and a
+unit testbench that fails on it. No RTL was changed for a mutant. Runs
+``mutants-4`` and ``mutants-5`` are sign-off's mutants check with this
+release's testbench at each grade's period, 8.333 ns for
+region_stabilizer-120 and 9.708 ns for region_stabilizer (``--only mutants``,
+``-j 5`` and ``-j 6``).
+
+.. code-block:: text
+
+   mutants-4 (region_stabilizer-120): PASS  mutants  2 of 2 items passed, 424 s
+     all: 93.333 % (at least 85), 28 of 30 caught
+     control: 75 % (at least 70), 15 of 20 caught
+     12,all,caught,test=stalls,rtl/ihp/clock_gate.sv:8: ... inverted at pin CLK of u_vector_buffer.gen_slot[1].u_cg_slot.u_icg
+     BENCH FAIL: frame 5 read out with mismatching words (run stalls, cycle 59491, 495802.2 ns)
+   mutants-5 (region_stabilizer): PASS  mutants  2 of 2 items passed, 375 s
+     all: 90 % (at least 85), 27 of 30 caught
+     control: 75 % (at least 70), 15 of 20 caught
+     survivor 12 (all): rtl/ihp/clock_gate.sv:8: ... inverted at pin CLK of u_vector_buffer.gen_slot[1].u_cg_slot.u_icg
+
+Input timing in the stalls run
+------------------------------
+
+Mutant 12 gives vector slot 1 an inverted clock, so the slot loads at the
+falling edge of clk with the enable of the coming rising edge. It takes the
+same vector half a cycle early as long as the vector inputs have settled by
+the falling edge. The specification lets the stream inputs arrive up to
+4.4 ns after the clock at the registers. At 9.708 ns the falling edge comes
+0.454 ns after that, but at 8.333 ns it comes at 4.167 ns, before the budget
+ends. The stalls run therefore ends with two more frames in which every
+stream input arrives 4.4 ns after the edge and m_map_tready 3.9 ns after it,
+each holding its previous value until then: one frame with slow vectors and
+one with the vectors a row ahead of the mask. All other checks of the run
+stay as they were, and the two frames are checked like any other. At
+8.333 ns the mutant's slot takes the previous beat's vector, and frame 5 is
+read out with wrong words in word 1 of its rows:
+
+.. code-block:: text
+
+   readout mismatch: frame 5, row 0, word 1, cycle 58732: expected 26a0158007b10491, seen 28a100b107b10491
+   readout mismatch: frame 5, row 1, word 1, cycle 58791: expected 28e0000000002e60, seen 2a31154000002e60
+
+The run takes 666 us of simulated time at 8.333 ns, against 404 us before.
+With the real RTL it passes at both periods.
+
+Answers
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 5 22 54
+
+   * - mutant
+     - module
+     - line
+     - change
+     - answer
+   * - 12
+     - clock_gate, slot 1 of the vector buffer
+     - 8
+     - clock inverted at the gate's CLK pin, so the slot loads at the
+       falling edge
+     - At region_stabilizer-120 killed by the stalls run (``mutants-4``).
+       At region_stabilizer it survives sign-off's count: at 9.708 ns every
+       stream input within its budget has settled 0.454 ns before the
+       falling edge, so the slot takes the same vector and no port can
+       differ. The check that catches it is the same stalls run at the
+       120 MHz grade's period, on the same RTL and bench. Not proved at
+       9.708 ns, because a proof would need a model of the input timing and
+       of the mask input's use of each slot.
+   * - 90
+     - map_readout
+     - 114
+     - select_valid_q never reset
+     - Proved equal at the module's ports by k-induction, at both levels
+       (``select_valid`` proof, below), under the rule that a core reset
+       holds over a rising clk edge. The reset synchronizer keeps the
+       module's reset low over two edges, and the specification's minimum
+       reset is four cycles. This replaces the bounded proof of release 1.0.
+   * - 108
+     - mask_input
+     - 171
+     - ``handshake & boundary`` stuck at 1 in frame_drop_q
+     - Proved equal by k-induction (``frame_drop`` proof), as in release
+       1.3, at both levels.
+   * - 8
+     - bank_pair
+     - 82
+     - captured_a_q never reset
+     - Reason and unit testbench ``bank_pair_reset_tb``. The flag misses only
+       the asynchronous clear, so a core reset in the cycle after a read of
+       pair 0's macro A lets the capture register load that read at the
+       first clk edge of the reset, which then clears the flag. A core reset
+       empties both buffers and clears the fetch's last addresses, so every
+       word that the window or the readout takes from that register later
+       has been read into it again or is zeroed. No port shows it at either
+       level. The unit testbench resets the pair between each kind of read
+       and its capture, for both macros and in both clock phases, and
+       expects the register to keep its word, since its gate's enable is a
+       flip-flop that the reset clears. It fails on the mutant in the 4 cases
+       of macro A.
+   * - 13
+     - sync_cell, request synchronizer of the configuration transfer
+     - 12
+     - stage1_q never reset
+     - Reason and unit testbench ``sync_cell_tb``. With the request high
+       through a core reset, the core loads the set one clk cycle sooner
+       after the release. The set is the same, because the transfer register
+       changes only while the request is low. A request that falls during
+       the reset, because the pclk side saw the acknowledge before the reset
+       cleared it, falls within three pclk edges of the reset's start, long
+       before the release of a reset of the specification's minimum length.
+       The specification bounds the transfer time from above only, so no
+       port check written from it fails, at either level. The unit
+       testbench drives random inputs and
+       resets at random phases and expects the output to follow the input
+       two edges later, with both stages cleared by the reset. On the mutant
+       56 checks fail, each an output that rises at the first edge after a
+       release.
+   * - 102
+     - buffer_control
+     - 39
+     - front_q stuck at 1 where empty_a_q clears, so the first swap after a
+       core reset marks buffer A full too
+     - Reason and unit testbench ``buffer_control_tb``. After the first swap
+       buffer A is the back buffer. The fetch reads only the front buffer,
+       the readout reads the buffer that the swap made front, and the next
+       update writes A in full before the swap that makes it front, where
+       both versions mark it full. No port shows it at either level. The
+       unit testbench runs random swaps and resets against the
+       specification's rule that a core reset empties both buffers and a
+       swap fills only the new front, and fails on the mutant with
+       ``empty_a 0 empty_b 0 after 1 swaps since reset, expected 1 0``.
+   * - 104
+     - vector_buffer
+     - 115
+     - ``free_now_word == word_q`` stuck at 1, so s_vec_tready rises for the
+       waiting slot whenever the mask frees any slot
+     - Reason and unit testbench ``vector_buffer_tb``. The mask frees the
+       slots of a block row in raster order, and the vector input refills
+       them in the same order behind it, so while the waiting slot is
+       occupied the slot being freed is that slot itself. No port shows it at
+       either level. The unit testbench frees the slots of each block row in
+       a random order and checks the specification's rule that vector (n, w)
+       is accepted only into a free slot w. On the mutant it fails with
+       ``vector (1, 17) of frame 0 accepted into slot 17, which still holds
+       vector (0, 17) of frame 0``. A proof on the mask input and the vector
+       buffer together, with the engine's own invariants (abc pdr), was
+       stopped undecided after 30 minutes.
+   * - 105
+     - warp_address
+     - 104
+     - even_word_out stuck at 0, so a fetch reads words outside the map that
+       the shifter zeroes
+     - Reason and unit testbench ``fetch_reads_tb``, as in release 1.3. The
+       extra reads cost power but change no port at either level. The fetch
+       unit testbench fails on it with ``fetch_reads: 2207 checks failed``
+       (seed 1). The RTL assertion against outside reads stops the workload
+       and borders runs at both periods (``warp_address: bank 0 reads row 66
+       word 40, outside the map``), but sign-off's mutants check runs without
+       assertions.
+
+Proofs and unit testbenches
+---------------------------
+
+``make mutant-proofs`` runs the two proofs, each once with its input rule
+and once without it, which must fail. The ``select_valid`` check compares
+both copies of the readout at every register and port, and also asserts
+where they may differ inside: the mutated flag only before the first clk edge
+of a reset, an entry's clock gate latch only while clk is high or in a reset,
+and a FIFO entry only where it holds no word. Without those the induction
+starts from states in which a stale entry waits unread for any number of
+cycles. The proof takes 49 s at depth 12 on one core.
+
+.. code-block:: text
+
+   PASS frame_drop the mutant equals the module: DONE (PASS, rc=0)
+   PASS frame_drop without its input rule the mutant differs: DONE (FAIL, rc=2)
+   PASS select_valid the mutant equals the module: DONE (PASS, rc=0)
+   PASS select_valid without its input rule the mutant differs: DONE (FAIL, rc=2)
+
+   select_valid/proof: successful proof by k-induction.
+   select_valid/free:  failed assertion ... select_valid_check.sv:99.33-99.80 step 9
+
+Without the rule the mutated flag is still set after a reset that ends before
+any clk edge, and the next edge writes a word into the FIFO that the real
+module does not.
+
+``make unit-mutants`` (part of ``make unit``) runs each unit testbench on the
+RTL, where it must pass, and on a copy with its mutant
+(``tests/cases/unit_mutants``), where it must fail. It took 21 s.
+
+.. code-block:: text
+
+   PASS capture_reset bank_pair_reset_tb fails on the mutant: bank_pair: 4 checks failed
+   PASS stage1_reset sync_cell_tb fails on the mutant: sync_cell: 56 checks failed
+   PASS empty_a buffer_control_tb fails on the mutant: buffer_control: 126 checks failed
+   PASS free_here vector_buffer_tb fails on the mutant: vector_buffer: 2 checks failed
+   PASS even_word_out fetch_reads_tb fails on the mutant: fetch_reads: 2207 checks failed
+
+Bench time and coverage
+-----------------------
+
+Sign-off's design, bench and coverage checks pass at both levels with this
+testbench. In its bench check the twelve runs took 30.0 s at
+region_stabilizer and 30.3 s at region_stabilizer-120 (limit 40 s), against
+22.9 s in release 1.4's run. The two added frames of the stalls run account
+for about 0.8 s of that: run one after another, the runs took 28.7 s with them
+and 27.4 s without them at 9.708 ns, and 28.0 s and 26.2 s at 8.333 ns. The
+rest comes with the other testbench changes of this release and with the
+machine's load, which were not separated. A bench check under a load of about
+10 on the machine took 40.2 s. Coverage is 100% of lines (554 of 554) and
+99.5% of branches (214 of 215) at both levels.
+
+Scores
+------
+
+Sign-off's figures for release 1.5 are those of the release run's mutants
+check at region_stabilizer and at region_stabilizer-120, and are entered
+here from that run.
+
+Not checked
+-----------
+
+Mutant 12 survives sign-off's count at region_stabilizer, and mutants 8, 13,
+102, 104 and 105 survive it at both levels, since sign-off runs neither the
+unit testbenches nor the RTL assertions. Mutants 90 and 108 also stay
+survivors in its count, because its own proof does not decide them. Mutants
+8, 13, 102 and 104 rest on reasoning at the block's ports, and 12 at
+9.708 ns on the input budget. Only the default seed was run, and the unit
+testbenches were run with seed 1 only.
