@@ -54,10 +54,10 @@ gls_plan = python3 scripts/gls/plan.py --layout $(LAYOUT) --netlist $(GLS_NETLIS
     --insertion $(GLS_INSERTION) --chains $(GLS_CHAINS) $(foreach grade,$(GLS_GRADES),--grade $(grade)=$(call grade_period,$(grade))) \
     $(foreach corner,$(GLS_CORNERS),--corner $(corner)=$(GLS_SIDE_$(corner)):$(2)/$(corner).sdf:$(2)/$(corner).json) \
     --runs "$(3)" --left-out $(GLS_LEFT_OUT) --rtl-work $(GLS_RTL_DIR) --work $(1) --out $(1)/plan.json $(GLS_PLAN_FLAGS)
-# $(call gls_judge,DIR,CONFIG,ARRIVAL_DIR)
+# $(call gls_judge,DIR,CONFIG,OUT)
 gls_judge = python3 scripts/gls/judge.py --plan $(1)/plan.json --results $(1)/results --config $(2) \
     $(foreach model,$(GLS_CELL_MODELS),--cell-models $(model)) \
-    $(foreach corner,$(GLS_CORNERS),--arrival $(corner)=$(3)/reset_arrival_$(corner).csv) --out $(1)/verdict
+    $(foreach corner,$(GLS_CORNERS),--arrival $(corner)=$(1)/reset_arrival_$(corner).csv) --out $(3)
 
 gls-run: SHELL := /bin/bash
 gls-run: gls-sdf
@@ -67,7 +67,7 @@ gls-run: gls-sdf
 
 gls-judge: SHELL := /bin/bash
 gls-judge:
-	$(call gls_judge,$(GLS_DIR),$(GLS_CONFIG),$(GLS_DIR)) | tee $(GLS_DIR)/judge.log; exit $${PIPESTATUS[0]}
+	$(call gls_judge,$(GLS_DIR),$(GLS_CONFIG),$(GLS_DIR)/verdict) | tee $(GLS_DIR)/judge.log; exit $${PIPESTATUS[0]}
 
 gls: SHELL := /bin/bash
 gls: gls-run
@@ -105,7 +105,7 @@ gls-fault: gls-sdf
 	grep -qE '^FAIL gls +103-fast-scan: ' $(GLS_FAULTS)/hold.log || { echo "FAIL gls_fault     the hold fault was not found"; exit 1; }
 	sed 's/, *"u_status_transfer.acknowledge_q"//' $(GLS_CONFIG) > $(GLS_FAULTS)/crossing/config.toml
 	! cmp -s $(GLS_CONFIG) $(GLS_FAULTS)/crossing/config.toml || { echo "FAIL gls_fault     the configuration was not changed"; exit 1; }
-	if $(call gls_judge,$(GLS_DIR),$(GLS_FAULTS)/crossing/config.toml,$(GLS_DIR)) > $(GLS_FAULTS)/crossing.log 2>&1; then \
+	if $(call gls_judge,$(GLS_DIR),$(GLS_FAULTS)/crossing/config.toml,$(GLS_FAULTS)/crossing/verdict) > $(GLS_FAULTS)/crossing.log 2>&1; then \
 	    echo "FAIL gls_fault     the set passed without the status acknowledge synchronizer"; exit 1; fi
 	grep -E '^FAIL gls ' $(GLS_FAULTS)/crossing.log | head -n 3
 	grep -q ' at u_status_transfer.u_sync_status_acknowledge.stage1_q' $(GLS_FAULTS)/crossing.log \
