@@ -512,3 +512,43 @@ the runs are at the 120 MHz grade.
      - 0
      - 614,258 and 615,080
      - release_1_4
+   * - mutants-4
+     - 5411a1a
+     - sign-off's mutants check at region_stabilizer-120 with the bench at 8.333 ns: 28 of 30 and 15 of 20, mutant 12 killed by the stalls run
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - mutants-5
+     - 5411a1a
+     - sign-off's mutants check at region_stabilizer: 27 of 30 and 15 of 20, mutant 12 survives at 9.708 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - record-1.5
+     - bfeecc6, d3b31ad
+     - both layouts unchanged (DEF 8ca0ee90 and 90298142): sign-off pass at the four levels with --record, the -120 levels on the bench of bfeecc6 at 8.333 ns (4,022 update cycles), the 103 levels on that of d3b31ad, which adds unknown checks
+     - +0.123 and +0.322 (120 MHz), +1.498 and +1.697 (103 MHz)
+     - 0
+     - +0.109 and +0.108
+     - 0
+     - 0
+     - 614,258 and 615,080
+     - mutants
+   * - release-1.5
+     - 1bf8a8e
+     - both layouts to GDS, hand-off views with SDF, sign-off pass for the four levels with --release, the simulation with delays of both layouts, every own check, clean checkout, 130 minutes
+     - +0.123 and +0.322 (120 MHz), +1.498 and +1.697 (103 MHz)
+     - 0
+     - +0.109 and +0.108
+     - 0
+     - 0
+     - 614,258 and 615,080
+     - release_1_5, gls_1_5

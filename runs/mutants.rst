@@ -496,9 +496,29 @@ machine's load, which were not separated. A bench check under a load of about
 Scores
 ------
 
-Sign-off's figures for release 1.5 are those of the release run's mutants
-check at region_stabilizer and at region_stabilizer-120, and are entered
-here from that run.
+Sign-off's mutant figures were renewed with ``--record`` in run
+``record-1.5`` at all four levels, and the release run ``release-1.5``
+repeated them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - region_stabilizer, region_stabilizer_compact
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 8, 12, 13, 90, 102, 104, 105, 108
+   * - region_stabilizer-120, region_stabilizer_compact-120
+     - 28 of 30 (93.3%)
+     - 15 of 20 (75%)
+     - 8, 13, 90, 102, 104, 105, 108
+
+The bars are 85% and 70%. The two layouts share the RTL and the bench, so
+their draws and verdicts are the same.
 
 Not checked
 -----------
