@@ -380,11 +380,12 @@ or is left open with its reason. The minor ones changed the text.
        outputs at the next edge, so an input or output path that misses its
        port budget but fits in the period passes the simulation with delays.
      - serious
-     - The bench's port-timing mode, on in the runs with delays: the stream,
-       readout and APB inputs are unknown from the clock edge at the
-       registers until their budget, and each output change is checked
-       against the window from the edge to the period less its budget.
-     - make gls (port timing in every run with delays); seen failing on an
+     - The bench's port-timing mode, on in the first phase's runs with
+       delays: the stream, readout and APB inputs are unknown from the clock
+       edge at the registers until their budget, and each output change is
+       checked against the window from the edge to the period less its
+       budget.
+     - make gls (first phase, both grades and corners); seen failing on an
        input wire and an output wire raised past their budgets
    * - V2
      - The ready signals s_mask_tready, s_vec_tready and m_map_tready

@@ -16,6 +16,10 @@ its own set of views. Everything else in these notes holds for both, and the
 figures in them are those of the release layout unless the section for 1.4
 gives the derivative's.
 
+Release 1.5 hands off the same two layouts with the same views, and adds
+each layout's routed netlist and SDF at two corners for the chip's
+simulation with the layout's delays (Release 1.5 below).
+
 The release layout of 1.4 is the layout of release 1.3, rebuilt DEF for DEF,
 with the same views (Release 1.3 below). Its outline, the 249 signal pins,
 the ports, the power grid and the port budgets are those of release 1.2.
@@ -580,6 +584,69 @@ The spare flops are on no scan chain. A fix that uses one leaves a flop that
 scan can't reach, unless the fix also stitches it into a chain. The
 floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
+
+
+Release 1.5
+===========
+
+Release 1.5 hands off the two layouts of release 1.4 unchanged, DEF for DEF,
+with the same views. It adds, for each layout, the routed netlist and its
+SDF at the slow and the fast corner, so that the chip can simulate the block
+with its layout's delays. They are built, not committed:
+
+.. code-block:: text
+
+   make handoff LAYOUT=region_stabilizer
+   make handoff LAYOUT=region_stabilizer_compact
+
+.. list-table:: Gate-level simulation files of a layout (build/LAYOUT/handoff/)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - LAYOUT.v
+     - routed netlist, flat, with the kit's cells and the eight SRAMs; the
+       antenna diodes (36 in the release layout, 79 in the derivative) and
+       the fill cells are left out
+   * - LAYOUT_slow_1p08V_125C.sdf
+     - delays at 1.08 V, 125 C and maximum RC, every cell and net delay
+       multiplied by the constraints' late derate of 1.05; read at its
+       maximum field
+   * - LAYOUT_fast_1p32V_m40C.sdf
+     - delays at 1.32 V, -40 C (the SRAMs' -55 C view) and minimum RC, every
+       delay multiplied by the early derate of 0.95; read at its minimum field
+
+The SDF is written by OpenSTA from the netlist, the Liberty of the corner and
+the extracted SPEF of the same make handoff, with no constraints read. Its
+timing checks are the Liberty's, without derates. Annotate it on the block's
+instance with the kit's Verilog models of the cells and the SRAM, with
+negative limits enabled. The SRAM's Liberty puts its access condition on
+both events of each data, address and enable check, while the kit's SRAM
+model states it on the clock event alone, so a simulator that matches
+conditions strictly leaves those 8,960 checks out. The project's own runs
+move the condition to the clock event in a copy of the file (tools/). The
+bit-mask checks (4,096) keep a condition that the model does not state and
+stay out, which is harmless while A_BM is tied as in this netlist.
+
+The port budgets are referred to each clock's mean arrival at the
+registers. In a chip-level simulation the chip's clock network gives that
+arrival by itself. A testbench of the block alone must drive and sample its
+ports against its clocks delayed by the mean arrival of the corner, which
+clock_insertion.rst gives, multiplied by the SDF's derate.
+
+The first stages of the five handshake synchronizers and both stages of the
+two reset synchronizers report setup, hold, recovery and removal violations
+whenever a flag or a reset changes near their clock edge. These are expected
+(specification, Verification). Every other violation after the first reset
+points at a fault, except at registers that a reset is clearing at that
+moment. The project's own runs of both layouts, at both grades and both
+corners, are in the run record Simulation with delays (release 1.5).
+
+The bench and the gate simulation of the 120 MHz levels now run at that
+grade's 8.333 ns. The workload's first update after the resets then takes
+4,022 clk cycles, one more than at 9.708 ns, and every later one 4,018 at
+both, against the bound of 4,100.
 
 
 Release 1.4

@@ -2,6 +2,62 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 hands off the two layouts of release 1.4 unchanged, DEF for DEF
+(8ca0ee90 and 90298142), with the same views, and adds the verification
+that a chip team expects before it takes the block: the routed netlist of
+each layout simulated with its layout's delays at both grades and at the
+slow and fast corners, the testbench at each grade's own period, and an
+answer for every mutant that survives sign-off's draw. RTL, registers,
+ports, pins and port budgets are those of 1.4.
+
+Changes since release 1.4
+-------------------------
+
+* The specification has a Verification section: what each simulation,
+  proof and timing check covers and leaves out at each layout, grade and
+  corner, and the plan of the simulation with delays. Its review is in the
+  design review (V1 to V23).
+* ``make handoff`` also writes each layout's SDF at slow and fast from the
+  routed netlist and its extracted parasitics, with the constraints'
+  derates, beside the routed netlist (integration notes, Release 1.5).
+* ``make gls`` simulates a layout's routed netlist with that SDF, the kit's
+  cell and SRAM models and timing checks: seven bench runs at both grades,
+  both corners and two phases of pclk against clk, each against its RTL
+  run's figures, and a scan run at both corners with one capture at the
+  grade's period. Timing-check violations pass only at the synchronizers of
+  the crossing list and under the reset-assertion rule of the specification.
+  ``make gls-fault`` shows it failing on a late path, a path without its
+  hold cells and an unlisted synchronizer. ``make signoff`` runs both, and
+  now runs the two layouts side by side.
+* The testbench's clocks can follow the block's clock ports by the clocks'
+  arrival at the registers, its port-timing mode makes each input unknown
+  until its budget and checks each output change against its window, every
+  run checks that the ready and valid outputs are 0 in reset and that the
+  control outputs are known after it, and the stalls run ends with two
+  frames whose inputs arrive at their budgets. Every earlier check stays.
+* The -120 levels of sign-off take design-120.json, design.json with clk at
+  8.333 ns, so their bench and gate simulation run at the grade's period.
+  The workload's first update then takes 4,022 cycles, against 4,021 at
+  9.708 ns. CI runs the bench at both periods.
+* Mutant 90 is proved by k-induction, and mutants 8, 13, 102, 104 and 105
+  have unit testbenches that fail on them (``make unit-mutants``, in CI).
+  Mutant 12 is killed at the -120 levels.
+* ``make xprop-netlist`` also reads the release layout's routed netlist.
+
+The release commit is 1bf8a8e (tag ``v1.5``). ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of it (run
+``release-1.5``, 130 minutes) rebuilt both layouts DEF for DEF, gave SIGNOFF
+PASS at the four levels with 31 checks each, and passed all 28 steps. Each
+layout's simulation with delays passed 60 of 60 runs at the RTL runs'
+cycles, with every timing-check violation at a synchronizer's first stage
+or inside a reset's assertion, and every output change inside its port
+budget. Sign-off's mutant figures are 27 of 30 and 15 of 20 at 103 MHz, and
+28 of 30 and 15 of 20 at 120 MHz. Timing, power and area are those of
+release 1.4.
+
 Release 1.4
 ===========
 

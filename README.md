@@ -12,7 +12,18 @@ layout and a compact derivative in a smaller L. The same RTL with sky130 wrapper
 
 ![Compact derivative](runs/region_stabilizer_compact.png)
 
-**Release 1.4** is commit 82138cf (tag `v1.4`; the later commits add the release record and documents). It hands
+**Release 1.5** is commit 1bf8a8e (tag `v1.5`; the later commits add the release record and documents). It
+hands off the two layouts of release 1.4 unchanged, DEF for DEF, with the same views, and adds the verification that
+a chip team expects before it takes the block: each layout's routed netlist simulated with its layout's delays
+(SDF from the extracted parasitics at slow and fast) at both grades, the testbench at each grade's own period, and
+an answer for every mutant that survives sign-off's draw (specification, Verification; run records Simulation with
+delays (release 1.5) and Surviving mutants). `make handoff` now also writes each layout's routed netlist and SDF
+for the chip's own simulation (integration notes, Release 1.5). `make signoff SIGNOFF_RUN_FLAGS=--release` from a
+clean checkout of 1bf8a8e (run `release-1.5`, `runs/release_1_5.rst`, 130 minutes) rebuilt both layouts DEF
+for DEF and gave SIGNOFF PASS for all four levels, 31 checks each with nothing open, and all 28 steps of make
+signoff passed, the simulation with delays of both layouts among them.
+
+Release 1.4 is commit 82138cf (tag `v1.4`). It hands
 off two layouts of release 1.3's RTL and netlist, each signed off at both grades: the release layout of 1.3, rebuilt
 DEF for DEF with its views unchanged, and the compact derivative, an L of 3,200.00 x 1,600.04 um against 3,646.40 x
 1,823.06 um, for a chip that cannot give the block the release outline (specification, Compact derivative; run
@@ -39,8 +50,9 @@ was run for it.
 
 Each figure comes from the run named in its row (run table and records in `runs/`). Timing is sign-off's at every
 corner with 5% OCV and extracted parasitics. The release layout's figures are those of `record-1.3` (content of
-ec2303e, the same layout as 1.4's release layout), and the derivative's those of `record-compact-1.4` (content of
-0f01115).
+ec2303e, the same layout as 1.4's and 1.5's release layout), and the derivative's those of `record-compact-1.4`
+(content of 0f01115), except where a row names `record-1.5` or `release-1.5`, which signed off the same two layouts
+again.
 
 | target | requirement | release layout | compact derivative |
 |---|---|---|---|
@@ -67,7 +79,10 @@ ec2303e, the same layout as 1.4's release layout), and the derivative's those of
 | clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns at the SRAM clock pins | 0.52 to 0.60 ns early, 0.049 to 0.051 ns |
 | DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules 0 markers (extra-drc-compact-14, 862 rules) |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench |
-| mutants | 85% overall, 70% in control | 90% and 75% | the same RTL and bench |
+| mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz (`record-1.5`); survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 each killed, proved or caught by a unit testbench | the same RTL and bench |
+| testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same |
+| gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.5`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs; 5,863 violations, all at synchronizer first stages or inside a reset's assertion; port budgets met, latest output change 1.49 ns after the edge | 60 of 60; 5,853 excused, none other; latest output change 1.90 ns |
+| ATPG | not asked by the requirements | not run: the machine has no ATPG tool | not run |
 | sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent |
 
 LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (run record Trial synthesis), and 4 lanes
@@ -78,6 +93,21 @@ pair 3's channel; one row step smaller gives 70.0%, but pair 3's 15-row channel 
 route (run record Compact derivative (release 1.4)).
 
 ## Closed and open
+
+Closed for release 1.5:
+
+- The specification's Verification section, reviewed from the requirements and the section alone (design review,
+  Release 1.5: 23 findings, 15 serious, each fixed, answered or left open with its reason below).
+- Each layout's routed netlist simulated with the SDF of its extracted parasitics at slow and fast, at both grades
+  and two phases of pclk, against the RTL runs' figures, with the port budgets checked, a scan run at each grade
+  and corner, and no timing-check violation but those that the specification excuses; `make gls-fault` fails on a
+  late path, a path without its hold cells and an unlisted synchronizer. `make signoff` runs both, and `make
+  handoff` writes the netlist and SDF for the chip.
+- The bench and gate simulation of the 120 MHz levels at 8.333 ns, and CI running the bench at both periods.
+- Every surviving mutant answered (run record Surviving mutants, Release 1.5), sign-off's mutant figures renewed
+  with `--record` at all four levels.
+- Both layouts rebuilt DEF for DEF with their views equal to those committed, SIGNOFF PASS with `--release` and
+  `--record` for all four levels.
 
 Closed for release 1.4:
 
@@ -93,8 +123,9 @@ Closed for release 1.4:
   integration notes and here.
 - CI runs the derivative's flow through placement with its early checks.
 
-Open: the derivative's utilization is 69.2% at placement against the 70% aimed at (see the note under the table),
-and the known limits below. No item of sign-off is pending.
+Open: the runs that the simulation with delays leaves out and what it cannot show (known limits below), the
+derivative's utilization of 69.2% against the 70% aimed at (see the note under the table), and the other known
+limits. No item of sign-off is pending.
 
 ## Building and testing
 
@@ -102,18 +133,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and mutants), the fusion lane's and the fetch's
-unit testbenches, the SRAM access counts of the workload, the four-state reset check, the flow through global and
+It runs sign-off's function checks (lock, design, bench, coverage and mutants), the bench again at the 120 MHz
+grade's period with the check of its design file, the fusion lane's, the fetch's and the surviving mutants' unit
+testbenches, the SRAM access counts of the workload, the four-state reset check, the flow through global and
 detailed placement with its constraint, floorplan and scan checks, the equivalence of the placed netlist with the
 RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade, then the
 compact derivative's flow through placement with its constraint, layout and floorplan checks and sign-off's early
-checks. It took 12 minutes on 8 cores at 0f01115.
+checks. It took 18 minutes on 8 cores at 1bf8a8e, with the release run beside it.
 
 | target | result |
 |---|---|
 | `make synth` | synthesized netlist at the layout's grade, `build/region_stabilizer/synth/` |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow by stage; each stage's database is kept |
-| `make signoff` | both layouts from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades and the own checks on each |
+| `make signoff` | both layouts side by side from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades, the simulation with delays and the own checks on each |
 | `make ... LAYOUT=region_stabilizer_compact` | any layout target for the compact derivative, into `build/region_stabilizer_compact/` |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same with sign-off's release bars, compared with `runs/signoff.csv` |
 | `make signoff-grade SIGNOFF_GRADE=103\|120` | sign-off of the final layout at one grade, into `build/region_stabilizer/signoff` or `signoff-120` |
@@ -129,6 +161,10 @@ checks. It took 12 minutes on 8 cores at 0f01115.
 | `make access-counts` | the workload's SRAM accesses by frame, bank and kind, against the fewest that the algorithm needs |
 | `make unit-fetch` | the fetch unit testbench: warp address unit and bank pairs against a model of the front buffer |
 | `make sky130-synth`, `make sky130-bench` | the sky130 reference and its testbench run on the netlist |
+| `make gls` | the layout's routed netlist with its SDF at both grades, slow and fast, against the RTL runs, `build/LAYOUT/gls/verdict/` |
+| `make gls-fault` | the three broken inputs that the simulation with delays must fail on |
+| `make unit-mutants` | the unit testbenches of the surviving mutants, each on the RTL and on a copy with its mutant |
+| `make design-grades` | design-120.json written from design.json with clk at the grade's period (`make design-grades-check` compares) |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
 OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, and the synthesis,
@@ -160,10 +196,11 @@ place-and-route, simulation and equivalence tools listed with their versions in 
   341 pJ per cycle. The integration notes give both figures and say that a chip budgets with the per-access one.
 - The per-access power counts the RTL's accesses in the simulator's workload run, while sign-off's other groups
   come from its gate-level run, 3.5 clock edges shorter; the counts do not depend on the layout or the grade.
-- Mutant 105 of sign-off's draw (the even-word border flag stuck at 0, which makes the fetch read words outside
-  the map that the shifter zeroes) survives sign-off's count. The RTL assertion against outside reads and the fetch
-  unit testbench both fail on it, but sign-off inserts mutants without assertions and a release runs only the
-  locked testbench. Mutant 8 (a capture flag without its reset) rests on reasoning (run record Surviving mutants).
+- Sign-off still counts eight survivors at 103 MHz and seven at 120 MHz, since no port shows them: 8, 13, 102,
+  104 and 105 are caught by unit testbenches (and 105 by the RTL assertion), 90 and 108 are proved by k-induction
+  under the specification's input rules, which sign-off's own proof does not take, and 12 is killed at 8.333 ns
+  only, because at 9.708 ns the stream inputs settle before the falling edge at which the mutant's slot loads (run
+  record Surviving mutants, Release 1.5).
 - The release layout's netlist has one inverter that timing repair left without a load (rebuffer10626), beside
   the 312 spare outputs. It serves no function, and the layout is kept DEF for DEF. The derivative's ECO stage
   removes such cells, and `make unloaded-check` fails on any but the listed one.
@@ -192,8 +229,13 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 - The equivalence proofs hold scan_en and test_mode at 0, let an unknown of the RTL take any value, and leave
   glitches and clock crossings to sign-off's crossing check. The routed netlist is proved through the placed
   one.
-- Five surviving mutants of release 1.3's draw (8, 12, 13, 102 and 104) rest on reasoning only, and one (90) is
-  proved only within ten cycles (run record Surviving mutants).
+- The simulation with delays takes seven of the twelve bench runs (resets, framing, borders, frame_pairing and
+  fusion_rules left out for their time), checks the port budgets in the first phase only, and does not model
+  metastability, aim a phase at each synchronizer's window or at the SRAM controls' and clock gates' windows during
+  a reset's assertion, simulate the typical corner or catch glitches shorter than a cell's delay. A timing check
+  only reports, so a value taken in violation inside a reset's assertion is judged by the specification's rule, not
+  by its effect (specification, Verification; design review V5 to V13).
+- No ATPG was run, since the machine has no ATPG tool; the scan run shifts one pattern and captures once.
 - The standalone hand-off constraints count port delays from the mean clock arrival, so on input paths they are
   about 0.1 ns less pessimistic than sign-off, which counts from one reference register's late or early arrival.
   The timing models leave out the clk to pclk bounds, and their clock tree path arcs carry no derates
