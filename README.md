@@ -176,11 +176,11 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers |
 | `model/` | untimed reference model |
-| `tb/` | self-checking top-level testbench (twelve runs) |
-| `tests/` | unit testbenches, the SRAM access counter, mutant proofs, and the broken inputs that each own check must fail on |
+| `tb/` | self-checking top-level testbench (twelve runs), with clock arrivals, pclk phase and port-timing mode for runs with the layout's delays |
+| `tests/` | unit testbenches (the surviving mutants' among them), the SRAM access counter, mutant proofs, and the broken inputs that each own check must fail on |
 | `constraints/` | speed grades, SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
 | `flow/` | flow settings and hooks: outline, macros, pins (with release 1.2's pin table), power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views; `flow/compact/` the derivative's settings, macros and pins |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, clock trees, TopMetal2 spacing, pins; setup by path class, worst paths, power breakdown |
+| `scripts/` | own checks: floorplan and scan targets, scan shift and capture, four-state reset, clock trees, TopMetal2 spacing, pins, the plan and judge of the simulation with delays, the grade design files; setup by path class, worst paths, power breakdown |
 | `signoff/` | sign-off configuration of each layout, the specification's locked limits, the supply sources, and the configurations with the kit's extra DRC rules |
 | `views/` | committed hand-off views of the release layout (1.3 and 1.4): LEF, timing models, standalone constraints, scan chain order, clock insertion table, spare cell list; `views/region_stabilizer_compact/` the derivative's |
 | `doc/` | specification, interface, design review, integration notes, port note, release notes |
