@@ -1387,10 +1387,13 @@ view is characterized at -55 C.
      - The fusion lane against a reference of its rules. The warp address
        unit and four bank pairs, with the kit's SRAM and cell models,
        against a model of the front buffer, for each window word and
-       macro access over three seeds.
+       macro access over three seeds. The capture flags, the
+       synchronizer cell, the buffer flags and the vector buffer's slot
+       rule, each against the specification, for the surviving mutants.
      - The rest of the block, delays
      - RTL
-     - make unit in CI, where a copy that keeps a stale word must fail
+     - make unit in CI, where a copy that keeps a stale word must fail and
+       each surviving mutant's copy must fail its testbench
    * - RTL assertions
      - In each RTL bench run: each accepted beat written 10 + 4/LANES
        edges later to its own bank and address, every window word equal
@@ -1430,8 +1433,8 @@ view is characterized at -55 C.
        then 400 idle clk cycles and six APB accesses. Each control output
        must be known in each cycle, and prdata whenever pready is 1.
      - Data outputs, traffic, a reset of one domain alone, delays
-     - RTL. The release layout's synthesized netlist and the derivative's
-       routed netlist. 9.708 ns, no delay.
+     - RTL. The synthesized netlist and each layout's routed netlist.
+       9.708 ns, no delay.
      - make xprop and make xprop-fault (pslverr without its reset) in CI,
        make xprop-netlist in make signoff
    * - scan shift (scripts/scan_shift)
