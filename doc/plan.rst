@@ -1673,8 +1673,11 @@ fails.
 The check must also fail on three broken inputs: the workload at slow with
 an SDF whose delay on one register-to-register path is raised past the
 period, the scan capture at fast with the hold cells of one path at almost
-no delay, and the layout's set judged against a configuration that lacks
-one synchronizer. make gls-fault runs them, and make signoff runs make gls
+no delay and its capturing register's clock later by the margin they leave
+plus half their delay (a control run with the cells in place must pass,
+since every hold-buffered path keeps at least 0.16 ns without its cells),
+and the layout's set judged against a configuration that lacks one
+synchronizer. make gls-fault runs them, and make signoff runs make gls
 for each layout and make gls-fault.
 
 Limits of the simulation with delays

@@ -324,7 +324,7 @@ input:
    PASS gls_fault     a late path, a path short of its hold cells and an unlisted synchronizer each fail the check
    late path (u_writeback_packer.write_data_q raised by 9.708 ns, slow, 103 MHz):
      FAIL gls 103-slow-p1-workload: exit 1; BENCH FAIL: readout word on offer with unknown bits: tdata f2a018901b3019eX tuser 1 tlast 0 (run workload, cycle 4040, 39227.4 ns)
-   hold cells at almost no delay (fast, 103 MHz, scan capture; the control run with the cells passed):
+   hold13478 (0.247 ns) on read_pointer_q[2]/SCD at almost no delay, capture clock 0.305 ns later (fast, 103 MHz, scan capture; the control run with the cell passed):
      FAIL gls 103-fast-scan: scan capture: FAIL, 1 of 8 chains; unload differs from the zero-delay run's in chains 0 1
    configuration without u_status_transfer.acknowledge_q in its crossing list:
      FAIL gls 120-slow-p1-workload: setup at u_status_transfer.u_sync_status_acknowledge.stage1_q$_DFF_P_ (sg13g2_sdfrbpq_1) at 5314.709 ns, short by 57 ps
