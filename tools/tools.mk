@@ -6,7 +6,7 @@ SYNTH_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # the standard cells first, since the first Liberty file sets the units, and the SRAM last
 export SYNTH_LIBS := $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $(SYNTH_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+                     $(SYNTH_PLATFORM)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 export SYNTH_TECH_LEF := $(SYNTH_PLATFORM)/lef/sg13g2_tech.lef
 export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export SYNTH_THREADS

@@ -6,3 +6,6 @@ FETCH_SIM := poppy sim --top fetch_reads_tb --seed 1 -nospecify --timescale 1ns/
 
 # unit testbenches of the surviving mutants, each with its own top, with the kit's SRAM and cell models
 UNIT_MUTANT_SIM := poppy sim --seed 1 -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1
+
+# unit testbench of the memory derivative's SRAM wrapper, with the kit's SRAM model
+M512_SIM := poppy sim --top map_sram_m512_tb --seed 1 -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2
