@@ -1,10 +1,13 @@
 DESIGN := region_stabilizer
 comma := ,
 
-# Layouts of the one RTL: the release outline, and the compact derivative with
-# its own settings in flow/compact/. Synthesis is shared; every layout result
-# goes to build/LAYOUT.
-LAYOUTS := $(DESIGN) $(DESIGN)_compact
+# Layouts: the release outline and the compact derivative, two layouts of one
+# netlist, and the memory derivative, whose map banks each take two 512x64
+# macros through a wrapper of its own, in the release outline. Each layout
+# has its settings in flow/ (the derivatives in flow/compact/ and flow/m512/);
+# the first two share one synthesis, the memory derivative has its own. Every
+# layout result goes to build/LAYOUT.
+LAYOUTS := $(DESIGN) $(DESIGN)_compact $(DESIGN)_m512
 LAYOUT ?= $(DESIGN)
 ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT must be one of $(LAYOUTS))
@@ -13,7 +16,10 @@ LAYOUT_SUFFIX := $(patsubst $(DESIGN)%,%,$(LAYOUT))
 FLOW_CONFIG := flow/$(if $(LAYOUT_SUFFIX),$(patsubst _%,%,$(LAYOUT_SUFFIX))/)config.mk
 FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 LANES ?= 4
-RTL_LIST ?= rtl/region_stabilizer_ihp.f
+# the memory derivative's RTL differs only in its SRAM wrapper
+MEMORY := $(if $(filter $(DESIGN)_m512,$(LAYOUT)),m512)
+SRAM_CELL := RM_IHPSG13_1P_$(if $(MEMORY),512x64,1024x64)_c2_bm_bist
+RTL_LIST ?= rtl/region_stabilizer_ihp$(if $(MEMORY),_$(MEMORY)).f
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -28,7 +34,7 @@ grade_period = $(shell echo 'set ::GRADE $(1); source constraints/grade.tcl; put
 signoff_vars = $(if $(filter-out 103,$(1)),-D grade=$(1) -D grade_tag=-$(1) -D period=$(call grade_period,$(1)))
 signoff_out = $(BUILD_DIR)/signoff$(if $(filter-out 103,$(1)),-$(1))
 VARIANT := $(if $(filter-out 4,$(LANES)),_lanes$(LANES))
-SYNTH_DIR := $(CURDIR)/build/$(DESIGN)/synth$(VARIANT)
+SYNTH_DIR := $(CURDIR)/build/$(DESIGN)$(if $(MEMORY),_$(MEMORY))/synth$(VARIANT)
 FLOW_WORK := $(BUILD_DIR)/flow$(VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base

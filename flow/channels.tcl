@@ -11,16 +11,20 @@
 set block [ord::get_db_block]
 set channel_groups [dict create]
 foreach group [$block getGroups] {
-    if {[regexp {^pair[0-3]_channel$} [$group getName]]} {
+    if {[regexp {^pair[0-3][ab]?_channel$} [$group getName]]} {
         dict set channel_groups [$group getName] $group
     }
 }
 proc channel_of {inst} {
+    upvar 1 channel_groups groups
     set group [$inst getGroup]
     if {$group ne "NULL"} {
         return [$group getName]
     }
-    if {[[$inst getMaster] isBlock] && [regexp {^u_pair([0-3])\.} [$inst getName] -> pair]} {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_pair([0-3])\.u_bank_([ab])\.} [$inst getName] -> pair bank]} {
+        if {[dict exists $groups pair${pair}${bank}_channel]} {
+            return pair${pair}${bank}_channel
+        }
         return pair${pair}_channel
     }
     return ""

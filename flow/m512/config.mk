@@ -1,0 +1,31 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+M512_DIR := $(FLOW_DIR)/m512
+
+# macros: each map bank in two 512x64 macros
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# floorplan: the release outline, with the notch's lower edge one row lower
+# so that the notch is at least 0.5H high (the plan's Memory derivative section)
+export DIE_AREA = 0.00 0.00 3646.40 0.00 3646.40 908.30 2187.68 908.30 2187.68 1823.06 0.00 1823.06
+export CORE_AREA = 20.00 20.00 3626.40 20.00 3626.40 888.30 2167.68 888.30 2167.68 1803.06 20.00 1803.06
+export MACRO_PLACEMENT_TCL = $(M512_DIR)/macros.tcl
+export PDN_TCL = $(M512_DIR)/pdn.tcl
+
+# pins at release 1.2's places
+export PRE_IO_PLACEMENT_TCL = $(M512_DIR)/pins.tcl
+
+# capture registers and read muxes between each bank's two macros
+export PRE_GLOBAL_PLACE_TCL = $(M512_DIR)/capture.tcl
+
+# clock tree: sixteen macro clock pins on the branch
+export PRE_CTS_TCL = $(M512_DIR)/clock_detach.tcl
+export POST_CTS_TCL = $(M512_DIR)/post_cts.tcl
+
+# ECO stage: buffers and inverters that repair left without a load are removed
+export ECO_REMOVE_UNLOADED = 1
+
+$(HOOKED_RESULTS)/2_1_floorplan.odb: $(M512_DIR)/macros.tcl
+$(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(M512_DIR)/pdn.tcl
+$(HOOKED_RESULTS)/3_2_place_iop.odb: $(M512_DIR)/pins.tcl
+$(HOOKED_RESULTS)/3_3_place_gp.odb: $(M512_DIR)/capture.tcl
+$(HOOKED_RESULTS)/4_1_cts.odb: $(M512_DIR)/clock_detach.tcl $(M512_DIR)/post_cts.tcl $(M512_DIR)/clock_macros.tcl
