@@ -165,14 +165,19 @@ unloaded-check-fault:
 # Design files of the other grades: design.json with clk at the grade's
 # period (written by scripts/design_grade.py), which the configurations name
 # as design$grade_tag.json, so that the bench and gate simulation of a grade
-# run at its own clock.
+# run at its own clock. The memory derivative's are design_m512$grade_tag.json,
+# with its own wrapper, macro and flow settings.
 DESIGN_GRADES := $(filter-out 103,$(SIGNOFF_GRADES))
+design_files = $(foreach grade,$(DESIGN_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) \
+        --out design-$(grade).json $(1) &&) \
+    $(foreach grade,$(SIGNOFF_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) --memory m512 \
+        --out design_m512$(if $(filter-out 103,$(grade)),-$(grade)).json $(1) &&) true
 .PHONY: design-grades design-grades-check design-grades-fault
 design-grades:
-	$(foreach grade,$(DESIGN_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) --out design-$(grade).json &&) true
+	$(call design_files,)
 
 design-grades-check:
-	$(foreach grade,$(DESIGN_GRADES),python3 scripts/design_grade.py --period $(call grade_period,$(grade)) --out design-$(grade).json --check &&) true
+	$(call design_files,--check)
 
 # a grade file left at the base period must fail the check
 design-grades-fault:
