@@ -22,6 +22,7 @@ unit:
 # the workload's SRAM accesses, and the counter's failing cases
 access:
 	$(MAKE) --no-print-directory access-counts access-counts-fault
+	$(MAKE) --no-print-directory LAYOUT=region_stabilizer_m512 ACCESS_OUT=$(ACCESS_OUT)/m512 ACCESS_SAME_AS=$(ACCESS_OUT) access-counts access-counts-m512-fault
 
 # the placed database, its constraints and floorplan, and the checks seen failing on broken copies
 ci-layout:

@@ -11,7 +11,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import power_breakdown
 from power_breakdown import GROUPS, table
 
-MACRO_CELL = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CLOCK_PIN = "A_CLK"
 CLOCK_PORT = "clk"
 ACCESS_STATES = {
@@ -25,6 +24,7 @@ KINDS = [
     ("wrong_buffer_reads", "read of the wrong buffer", "read"),
 ]
 COUNT_COLUMNS = ["frame", "bank", "macro", "role"] + [column for column, _, _ in KINDS]
+MACRO_COLUMNS = ["frame", "bank", "macro", "half", "role"] + [column for column, _, _ in KINDS]
 WINDOW_COLUMNS = ["test", "period_ns", "edges", "window_ns", "status"]
 TOLERANCE = 0.001
 WINDOW_TOLERANCE = 0.01
@@ -284,17 +284,17 @@ def pin_groups(cell):
     return found
 
 
-def macro_energies(path):
+def macro_energies(path, macro_cell):
     library = parse_liberty(path)
-    cells = [cell for cell in library.find("cell") if cell.names == [MACRO_CELL]]
+    cells = [cell for cell in library.find("cell") if cell.names == [macro_cell]]
     if len(cells) != 1:
-        fail(f"{path} holds {len(cells)} cells named {MACRO_CELL}")
+        fail(f"{path} holds {len(cells)} cells named {macro_cell}")
     cell = cells[0]
     groups = pin_groups(cell)
 
     clocks = [group for base, bits, group in groups if base == CLOCK_PIN and bits is None and group.kind == "pin"]
     if len(clocks) != 1:
-        fail(f"{path}: {MACRO_CELL} has {len(clocks)} pins named {CLOCK_PIN}")
+        fail(f"{path}: {macro_cell} has {len(clocks)} pins named {CLOCK_PIN}")
     clock_entries = power_entries(clocks[0], f"{path}:{clocks[0].line}: pin {CLOCK_PIN}")
     energies = {}
     for access, state in ACCESS_STATES.items():
@@ -302,7 +302,7 @@ def macro_energies(path):
                     if node is None or holds(node, {pin: state.get(pin, 0) for pin in condition_pins(node)})]
         wanted = " & ".join(("" if value else "!") + pin for pin, value in state.items())
         if len(matching) != 1:
-            fail(f"{path}: pin {CLOCK_PIN} of {MACRO_CELL} has {len(matching)} internal_power entries "
+            fail(f"{path}: pin {CLOCK_PIN} of {macro_cell} has {len(matching)} internal_power entries "
                  f"for a {access} ({wanted}), so its {access} energy is missing or ambiguous")
         energies[access] = matching[0]
 
@@ -310,7 +310,7 @@ def macro_energies(path):
     unit = library.attributes.get("leakage_power_unit", "")
     scale = {"1nW": 1e-6, "1uW": 1e-3, "1mW": 1.0, "1pW": 1e-9}.get(unit)
     if leakage is None:
-        fail(f"{path}: {MACRO_CELL} has no cell_leakage_power")
+        fail(f"{path}: {macro_cell} has no cell_leakage_power")
     if scale is None:
         fail(f"{path}: leakage_power_unit '{unit}' is not one of 1pW, 1nW, 1uW, 1mW")
     try:
@@ -332,7 +332,8 @@ def macro_energies(path):
 
 # inputs
 
-def liberty_of_run(run):
+# the macro is the cell with the clock pin CLOCK_PIN among the Liberty files that the power check read
+def macro_of_run(run):
     script = run / "power" / "power.tcl"
     if not script.is_file():
         fail(f"no file {script}, so the power check's Liberty files are unknown")
@@ -340,16 +341,29 @@ def liberty_of_run(run):
     if not match:
         fail(f"{script} has no line 'set ::so::libs [list ...]'")
     libraries = [Path(path) for path in re.findall(r"\"([^\"]*)\"", match[1])]
-    holding = []
+    cell_line = re.compile(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
+    clock_line = re.compile(rf"\s*pin\s*\(\s*\"?{CLOCK_PIN}\"?\s*\)")
+    found = set()
     for path in libraries:
         if not path.is_file():
             fail(f"{path}, which the power check read, is missing")
+        cell = None
         with open(path, errors="replace") as stream:
-            if any(re.match(rf"\s*cell\s*\(\s*\"?{MACRO_CELL}\"?\s*\)", line) for line in stream):
-                holding.append(path)
-    if len(holding) != 1:
-        fail(f"{len(holding)} of the power check's Liberty files define {MACRO_CELL}")
-    return holding[0]
+            for line in stream:
+                match = cell_line.match(line)
+                if match:
+                    cell = match[1]
+                elif cell and clock_line.match(line):
+                    found.add((path, cell))
+    if len(found) != 1:
+        named = ", ".join(f"{cell} in {path}" for path, cell in sorted(found)) or "none"
+        fail(f"{len(found)} cells of the power check's Liberty files have a pin {CLOCK_PIN} ({named}), "
+             "so the macro is not known")
+    return found.pop()
+
+
+def liberty_of_run(run):
+    return macro_of_run(run)[0]
 
 
 def read_csv(path, columns):
@@ -410,6 +424,26 @@ def read_counts(folder):
             if (frame, macro) not in seen:
                 fail(f"{path} has no row for frame {frame} macro {macro}")
 
+    # a layout with two macros a bank lists them in access_macros.csv, and they must add up to the banks
+    path = folder / "access_macros.csv"
+    if path.is_file():
+        rows = read_csv(path, MACRO_COLUMNS)
+        sums = {column: 0 for column, _, _ in KINDS}
+        named = set()
+        for line, row in rows:
+            frame = number(path, line, "frame", row["frame"], int)
+            if frame not in frames:
+                fail(f"{path}:{line}: frame {frame} is not one of the bank rows' frames")
+            named.add(row["macro"])
+            for column, _, _ in KINDS:
+                sums[column] += number(path, line, column, row[column], int)
+        for column, _, _ in KINDS:
+            if sums[column] != counts[column]:
+                fail(f"{path}: {column} of the macros add up to {sums[column]}, those of the banks to {counts[column]}")
+        if len(rows) != len(named) * len(frames):
+            fail(f"{path} has {len(rows)} rows, not one for each of {len(named)} macros in {len(frames)} frames")
+        macros = sorted(named)
+
     path = folder / "access_window.csv"
     rows = read_csv(path, WINDOW_COLUMNS)
     if len(rows) != 1:
@@ -450,7 +484,7 @@ def read_report(run):
         fail(f"{path} lacks the figure {error} among power_mw, macro_power_mw and workload_ns")
 
 
-def read_macro_instances(run):
+def read_macro_instances(run, macro_cell):
     path = run / "power" / "instances.tsv"
     try:
         instances = power_breakdown.read_table(
@@ -458,9 +492,9 @@ def read_macro_instances(run):
             ["internal_w", "switching_w", "leakage_w", "total_w"])
     except SystemExit as error:
         fail(str(error.code).removeprefix("power_breakdown: "))
-    macros = {name: row for name, row in instances.items() if row["cell"] == MACRO_CELL}
+    macros = {name: row for name, row in instances.items() if row["cell"] == macro_cell}
     if not macros:
-        fail(f"{path} lists no {MACRO_CELL}")
+        fail(f"{path} lists no {macro_cell}")
     return macros
 
 
@@ -553,9 +587,9 @@ def main():
         fail(f"{options.run / 'report.json'} gives no period_clk_ns, and no --period-ns was given")
     groups = read_breakdown(options.breakdown)
     counts, count_macros, frames, window = read_counts(options.counts)
-    liberty = liberty_of_run(options.run)
-    energies, leakage_mw, pins = macro_energies(liberty)
-    instances = read_macro_instances(options.run)
+    liberty, macro_cell = macro_of_run(options.run)
+    energies, leakage_mw, pins = macro_energies(liberty, macro_cell)
+    instances = read_macro_instances(options.run, macro_cell)
     activity, simulated_ns = read_activity(options.run, instances)
 
     # the breakdown must be this run's
@@ -567,7 +601,7 @@ def main():
         fail(f"the breakdown's macros give {groups['macros']:.4f} mW and the run's macro_power_mw is "
              f"{report['macro_power_mw']:.4f} mW")
     if len(instances) != len(count_macros):
-        fail(f"the layout has {len(instances)} {MACRO_CELL} and the counts name {len(count_macros)} macros")
+        fail(f"the layout has {len(instances)} {macro_cell} and the counts name {len(count_macros)} macros")
 
     # time bases
     if window["test"] != "workload":

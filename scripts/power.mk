@@ -78,3 +78,20 @@ power-per-access-fault: power-breakdown
 	grep -qE "pin A_CLK of .* has 0 internal_power entries for a read .* read energy is missing" $(ACCESS_POWER_FAULT)/energy.log \
 	    || { echo "FAIL access_power_fault    the energy case did not name the missing read energy"; exit 1; }
 	echo "PASS access_power_fault    a missing count, group and read energy each stop the per-access power"
+
+# the memory derivative's power per access before it has a layout: the release
+# layout's per-access power at both grades, the derivative's access counts and
+# the 512x64 macro's typical Liberty
+M512_POWER_103 ?= $(CURDIR)/build/power/signoff
+M512_POWER_120 ?= $(CURDIR)/build/power/signoff-120
+M512_COUNTS ?= $(CURDIR)/build/$(DESIGN)_m512/access
+M512_ESTIMATE ?= runs/power/m512_estimate.rst
+M512_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: m512-estimate
+m512-estimate:
+	$(POWER_PYTHON) scripts/m512_estimate.py --run-103 $(CURDIR)/build/$(DESIGN)/signoff \
+	    --run-120 $(CURDIR)/build/$(DESIGN)/signoff-120 --power-103 $(M512_POWER_103) --power-120 $(M512_POWER_120) \
+	    --counts $(M512_COUNTS) --liberty $(M512_LIBERTY) --synth-release $(CURDIR)/build/$(DESIGN)/synth/area.rpt \
+	    --synth-m512 $(CURDIR)/build/$(DESIGN)_m512/synth/area.rpt --rst $(M512_ESTIMATE) \
+	    --command "make m512-estimate M512_POWER_103=$(M512_POWER_103) M512_POWER_120=$(M512_POWER_120) M512_COUNTS=$(M512_COUNTS)"

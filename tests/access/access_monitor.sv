@@ -13,6 +13,48 @@ module access_monitor;
   logic [7:0] read;
   logic [9:0] address [8];
 
+`ifdef ACCESS_M512
+  // Each bank is held in two macros, the lower one with words 0 to 511 and the upper one with words
+  // 512 to 999. The bank's pins are those of the enabled macro, so its counts compare with the
+  // single-macro banks, and an access of either macro is an access of the bank.
+  logic [7:0] enable_lower;
+  logic [7:0] enable_upper;
+  logic [7:0] write_lower;
+  logic [7:0] write_upper;
+  logic [7:0] read_lower;
+  logic [7:0] read_upper;
+  logic [8:0] address_lower [8];
+  logic [8:0] address_upper [8];
+
+`define ACCESS_BANK_PINS(m, bank) \
+  assign enable_lower[m] = bank.u_macro_lower.A_MEN; \
+  assign enable_upper[m] = bank.u_macro_upper.A_MEN; \
+  assign write_lower[m] = bank.u_macro_lower.A_WEN; \
+  assign write_upper[m] = bank.u_macro_upper.A_WEN; \
+  assign read_lower[m] = bank.u_macro_lower.A_REN; \
+  assign read_upper[m] = bank.u_macro_upper.A_REN; \
+  assign address_lower[m] = bank.u_macro_lower.A_ADDR; \
+  assign address_upper[m] = bank.u_macro_upper.A_ADDR; \
+  assign enable[m] = enable_lower[m] | enable_upper[m]; \
+  assign write[m] = (enable_lower[m] & write_lower[m]) | (enable_upper[m] & write_upper[m]); \
+  assign read[m] = (enable_lower[m] & read_lower[m]) | (enable_upper[m] & read_upper[m]); \
+  assign address[m] = enable_upper[m] ? {1'b1, address_upper[m]} : {1'b0, address_lower[m]};
+
+  `ACCESS_BANK_PINS(0, dut.u_pair0.u_bank_a)
+  `ACCESS_BANK_PINS(1, dut.u_pair0.u_bank_b)
+  `ACCESS_BANK_PINS(2, dut.u_pair1.u_bank_a)
+  `ACCESS_BANK_PINS(3, dut.u_pair1.u_bank_b)
+  `ACCESS_BANK_PINS(4, dut.u_pair2.u_bank_a)
+  `ACCESS_BANK_PINS(5, dut.u_pair2.u_bank_b)
+  `ACCESS_BANK_PINS(6, dut.u_pair3.u_bank_a)
+  `ACCESS_BANK_PINS(7, dut.u_pair3.u_bank_b)
+`undef ACCESS_BANK_PINS
+
+  // counts per macro, index 2m lower and 2m + 1 upper
+  int half_update_reads [16];
+  int half_update_writes [16];
+  int half_readout_reads [16];
+`else
   assign enable[0] = dut.u_pair0.u_bank_a.u_macro.A_MEN;
   assign enable[1] = dut.u_pair0.u_bank_b.u_macro.A_MEN;
   assign enable[2] = dut.u_pair1.u_bank_a.u_macro.A_MEN;
@@ -48,6 +90,7 @@ module access_monitor;
   assign address[5] = dut.u_pair2.u_bank_b.u_macro.A_ADDR;
   assign address[6] = dut.u_pair3.u_bank_a.u_macro.A_ADDR;
   assign address[7] = dut.u_pair3.u_bank_b.u_macro.A_ADDR;
+`endif
 
   // run state
   bit reset_seen = 1'b0;
@@ -99,6 +142,12 @@ module access_monitor;
     return (macro % 2 == 0) ? "A" : "B";
   endfunction
 
+`ifdef ACCESS_M512
+  function automatic string half_name(int half);
+    return (half % 2 == 0) ? "lower" : "upper";
+  endfunction
+
+`endif
   function automatic void report_error(input string kind, input string message);
     if (!error_count.exists(kind)) error_count[kind] = 0;
     error_count[kind]++;
@@ -112,6 +161,13 @@ module access_monitor;
       update_writes[m] = 0;
       readout_reads[m] = 0;
     end
+`ifdef ACCESS_M512
+    for (int h = 0; h < 16; h++) begin
+      half_update_reads[h] = 0;
+      half_update_writes[h] = 0;
+      half_readout_reads[h] = 0;
+    end
+`endif
     for (int k = 0; k < 4; k++) begin
       for (int a = 0; a < BANK_WORDS; a++) touched[k][a] = 1'b0;
       last_address[k] = -1;
@@ -133,6 +189,12 @@ module access_monitor;
     for (int m = 0; m < 8; m++)
       $display("ACCESS_MACRO frame=%0d pair=%0d buffer=%s update_reads=%0d update_writes=%0d readout_reads=%0d",
                frame, m / 2, buffer_name(m), update_reads[m], update_writes[m], readout_reads[m]);
+`ifdef ACCESS_M512
+    for (int h = 0; h < 16; h++)
+      $display("ACCESS_HALF frame=%0d pair=%0d buffer=%s half=%s update_reads=%0d update_writes=%0d readout_reads=%0d",
+               frame, h / 4, buffer_name(h / 2), half_name(h), half_update_reads[h], half_update_writes[h],
+               half_readout_reads[h]);
+`endif
     for (int k = 0; k < 4; k++)
       $display("ACCESS_FLOOR frame=%0d pair=%0d distinct=%0d reuse=%0d no_reuse=%0d writes=%0d readout=%0d",
                frame, k, distinct[k], reuse[k], no_reuse[k], destinations[k], map_words[k]);
@@ -226,6 +288,36 @@ module access_monitor;
           end
         end
 
+`ifdef ACCESS_M512
+        // the macros of each bank: one enabled at most, and the other one all low
+        for (int m = 0; m < 8; m++) begin
+          bit enabled [2];
+          bit writes_now [2];
+          bit reads_now [2];
+          enabled = '{enable_lower[m] === 1'b1, enable_upper[m] === 1'b1};
+          writes_now = '{write_lower[m] !== 1'b0, write_upper[m] !== 1'b0};
+          reads_now = '{read_lower[m] !== 1'b0, read_upper[m] !== 1'b0};
+          if (enabled[0] && enabled[1])
+            report_error("both_macros", $sformatf("pair %0d buffer %s: A_MEN of both macros asserted, addresses %0d and %0d",
+                                                  m / 2, buffer_name(m), address_lower[m], address_upper[m]));
+          for (int half = 0; half < 2; half++) begin
+            if (!enabled[half] && (writes_now[half] || reads_now[half]))
+              report_error("unselected_access", $sformatf("pair %0d buffer %s %s macro: A_MEN %b with A_WEN %b A_REN %b",
+                                                          m / 2, buffer_name(m), half_name(half),
+                                                          half ? enable_upper[m] : enable_lower[m],
+                                                          half ? write_upper[m] : write_lower[m],
+                                                          half ? read_upper[m] : read_lower[m]));
+            if (!enabled[half]) continue;
+            if (writes_now[half]) begin
+              if (update_open) half_update_writes[2 * m + half]++;
+            end else if (reads_now[half]) begin
+              if (update_open) half_update_reads[2 * m + half]++;
+              else if (update_closed) half_readout_reads[2 * m + half]++;
+            end
+          end
+        end
+
+`endif
         // A readout that is still running during an update shares the front macros with the fetch, and
         // the pins can then no longer tell the two apart.
         if (dut.m_map_tvalid === 1'b1 && dut.m_map_tready === 1'b1) begin

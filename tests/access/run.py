@@ -17,6 +17,11 @@ FRAMES = 5
 MAP_WORDS = 4000
 BANKS = 4
 BUFFERS = "AB"
+HALVES = ["lower", "upper"]
+MEMORIES = {
+    "": {"cell": "RM_IHPSG13_1P_1024x64_c2_bm_bist", "defines": []},
+    "m512": {"cell": "RM_IHPSG13_1P_512x64_c2_bm_bist", "defines": ["+define+ACCESS_M512"]},
+}
 
 RECORDS = {
     "ACCESS_FRAME": r"frame=(?P<frame>\d+) number=(?P<number>\d+) state=(?P<state>\w+) front_empty=(?P<front_empty>[01]) "
@@ -24,6 +29,8 @@ RECORDS = {
                     r"first_edge=(?P<first_edge>\d+) close_edge=(?P<close_edge>\d+)",
     "ACCESS_MACRO": r"frame=(?P<frame>\d+) pair=(?P<pair>[0-3]) buffer=(?P<buffer>[AB]) update_reads=(?P<update_reads>\d+) "
                     r"update_writes=(?P<update_writes>\d+) readout_reads=(?P<readout_reads>\d+)",
+    "ACCESS_HALF": r"frame=(?P<frame>\d+) pair=(?P<pair>[0-3]) buffer=(?P<buffer>[AB]) half=(?P<half>lower|upper) "
+                   r"update_reads=(?P<update_reads>\d+) update_writes=(?P<update_writes>\d+) readout_reads=(?P<readout_reads>\d+)",
     "ACCESS_FLOOR": r"frame=(?P<frame>\d+) pair=(?P<pair>[0-3]) distinct=(?P<distinct>\d+) reuse=(?P<reuse>\d+) "
                     r"no_reuse=(?P<no_reuse>\d+) writes=(?P<writes>\d+) readout=(?P<readout>\d+)",
     "ACCESS_ERROR": r"kind=(?P<kind>\w+) frame=(?P<frame>\d+) edge=(?P<edge>\d+) (?P<message>.*)",
@@ -33,6 +40,7 @@ RECORDS = {
 
 COLUMNS = ["frame", "bank", "macro", "role", "fetch_reads", "fetch_floor", "fetch_reuse", "fetch_no_reuse",
            "writes", "writes_needed", "readout_reads", "readout_needed", "wrong_buffer_reads"]
+MACRO_COLUMNS = ["frame", "bank", "macro", "half", "role", "fetch_reads", "writes", "readout_reads", "wrong_buffer_reads"]
 
 
 def cannot(message):
@@ -76,11 +84,14 @@ def parse(log):
 def frame_records(parsed):
     frames = {}
     for record in parsed["ACCESS_FRAME"]:
-        frames.setdefault(record["frame"], {"macros": {}, "floors": {}})["frame"] = record
+        frames.setdefault(record["frame"], {"macros": {}, "floors": {}, "halves": {}})["frame"] = record
     for record in parsed["ACCESS_MACRO"]:
-        frames.setdefault(record["frame"], {"macros": {}, "floors": {}})["macros"][(record["pair"], record["buffer"])] = record
+        frames.setdefault(record["frame"], {"macros": {}, "floors": {}, "halves": {}})["macros"][(record["pair"], record["buffer"])] = record
     for record in parsed["ACCESS_FLOOR"]:
-        frames.setdefault(record["frame"], {"macros": {}, "floors": {}})["floors"][record["pair"]] = record
+        frames.setdefault(record["frame"], {"macros": {}, "floors": {}, "halves": {}})["floors"][record["pair"]] = record
+    for record in parsed["ACCESS_HALF"]:
+        key = (record["pair"], record["buffer"], record["half"])
+        frames.setdefault(record["frame"], {"macros": {}, "floors": {}, "halves": {}})["halves"][key] = record
     return frames
 
 
@@ -135,6 +146,68 @@ def judge(frames, failures):
     return rows
 
 
+# each bank's two macros against the bank's own row
+def judge_halves(frames, rows, failures):
+    macro_rows = []
+    for row in rows:
+        halves = frames[row["frame"]]["halves"]
+        buffer = row["macro"][0]
+        found = [halves.get((row["bank"], buffer, half)) for half in HALVES]
+        if None in found:
+            failures.append(("unparsed", f"frame {row['frame']} bank {row['macro']} has {len(found) - found.count(None)} "
+                             "of its two macro records"))
+            continue
+        pair = []
+        for half, record in zip(HALVES, found):
+            front = row["role"] == "front"
+            pair.append({"frame": row["frame"], "bank": row["bank"], "macro": f"{row['macro']}_{half}", "half": half,
+                         "role": row["role"], "fetch_reads": record["update_reads"] if front else 0,
+                         "writes": 0 if front else record["update_writes"],
+                         "readout_reads": 0 if front else record["readout_reads"],
+                         "wrong_buffer_reads": record["readout_reads"] if front else record["update_reads"]})
+        for column in MACRO_COLUMNS[5:]:
+            if sum(macro[column] for macro in pair) != row[column]:
+                failures.append(("macro_sum", f"frame {row['frame']} bank {row['macro']}: {column} of the two macros "
+                                 f"add up to {sum(macro[column] for macro in pair)}, the bank has {row[column]}"))
+        macro_rows += pair
+    return macro_rows
+
+
+# the bank rows and the window against another run's, frame by frame
+def compare_banks(rows, edges, other, failures):
+    path = other / "access_counts.csv"
+    if not path.is_file():
+        failures.append(("bank_counts", f"no file {path} to compare with"))
+        return
+    with path.open() as handle:
+        theirs = {(int(row["frame"]), row["macro"]): row
+                  for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+    ours = {(row["frame"], row["macro"]): row for row in rows}
+    if sorted(theirs) != sorted(ours):
+        failures.append(("bank_counts", f"{len(ours)} frame and bank rows here, {len(theirs)} in {path}, "
+                         "or not the same ones"))
+    differ = 0
+    for key in sorted(set(ours) & set(theirs)):
+        changed = [column for column in COLUMNS if str(ours[key][column]) != theirs[key].get(column)]
+        if changed:
+            differ += 1
+            if differ <= 5:
+                failures.append(("bank_counts", f"frame {key[0]} bank {key[1]}: "
+                                 + ", ".join(f"{column} {ours[key][column]} against {theirs[key].get(column)}"
+                                             for column in changed)))
+    if differ > 5:
+        failures.append(("bank_counts", f"{differ} frame and bank rows differ from {path} in all"))
+    window = other / "access_window.csv"
+    if not window.is_file():
+        failures.append(("bank_counts", f"no file {window} to compare with"))
+        return
+    with window.open() as handle:
+        theirs = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if len(theirs) != 1 or theirs[0].get("edges") != str(edges):
+        failures.append(("bank_counts", f"the run has {edges} clock edges, {window} gives "
+                         f"{', '.join(row.get('edges', '?') for row in theirs) or 'none'}"))
+
+
 def update_written(record):
     return record["state"] == "written" and record["beats"] == MAP_WORDS and record["writes"] == MAP_WORDS
 
@@ -162,7 +235,7 @@ def simple_table(header, body):
     return lines
 
 
-def write_rst(path, test, run, root, frames, rows, failures, seconds, status):
+def write_rst(path, test, run, root, frames, rows, failures, seconds, status, macro_rows=None, compared=None):
     fronts = {}
     for row in rows:
         if row["role"] == "front":
@@ -211,6 +284,22 @@ def write_rst(path, test, run, root, frames, rows, failures, seconds, status):
     lines += ["", "Per frame and bank", "------------------", ""]
     lines += simple_table(["frame", "bank", "front", "fetch reads", "floor", "with reuse", "no reuse", "back",
                            "writes", "needed", "readout reads", "needed"], by_bank)
+    if macro_rows is not None:
+        lines += ["", "Per macro", "---------", "",
+                  "Each bank is held in two macros, the lower one with words 0 to 511 and the upper one with words "
+                  "512 to 999. A bank's counts above are those of its two macros together.", ""]
+        by_half = []
+        for half in HALVES:
+            for role in ("front", "back"):
+                selected = [row for row in macro_rows if row["half"] == half and row["role"] == role]
+                by_half.append([half, role] + [number(sum(row[column] for row in selected))
+                                               for column in MACRO_COLUMNS[5:]])
+        lines += simple_table(["macro", "role", "fetch reads", "writes", "readout reads", "wrong buffer reads"], by_half)
+        lines += ["", "Per frame and macro", "-------------------", ""]
+        by_macro = [[row["frame"], row["macro"], row["role"], number(row["fetch_reads"]), number(row["writes"]),
+                     number(row["readout_reads"]), number(row["wrong_buffer_reads"])] for row in macro_rows]
+        lines += simple_table(["frame", "macro", "role", "fetch reads", "writes", "readout reads",
+                               "wrong buffer reads"], by_macro)
     lines += ["", "Result", "------", ""]
     if failures:
         lines += ["The run fails on these checks:", ""]
@@ -218,13 +307,19 @@ def write_rst(path, test, run, root, frames, rows, failures, seconds, status):
     else:
         lines.append("Every check passes: no macro shows two accesses in one cycle, every read lies in the buffer "
                      "of its phase, all five frames are complete, and no count that the algorithm needs is zero.")
+        if macro_rows is not None:
+            lines[-1] += (" At no edge are both macros of a bank enabled, an unselected macro has A_WEN and A_REN "
+                          "low at every edge, and the two macros' counts add up to their bank's.")
+        if compared is not None:
+            lines[-1] += (f" The bank rows and the number of clock edges equal those in ``{compared}``, "
+                          "frame by frame.")
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_csv(path, rows):
+def write_csv(path, rows, columns=COLUMNS):
     with path.open("w", newline="") as handle:
         handle.write("# generated by tests/access/run.py\n")
-        writer = csv.DictWriter(handle, fieldnames=COLUMNS)
+        writer = csv.DictWriter(handle, fieldnames=columns)
         writer.writeheader()
         writer.writerows(rows)
 
@@ -245,6 +340,9 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--test", default="workload", help="the testbench's run")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--memory", choices=sorted(MEMORIES), default="",
+                        help="m512: each bank in two 512x64 macros")
+    parser.add_argument("--same-as", type=Path, help="folder of a run whose bank rows these must equal")
     arguments = parser.parse_args()
 
     simulator = os.environ.get("ACCESS_SIM", "").strip()
@@ -258,7 +356,7 @@ def main():
         kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
         kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
         kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+        kit / "sg13g2_sram" / "verilog" / f"{MEMORIES[arguments.memory]['cell']}.v",
     ]
     for path in libraries + BENCH:
         if not path.is_file():
@@ -271,10 +369,11 @@ def main():
     out = arguments.out.resolve()
     work = out / "sim"
     work.mkdir(parents=True, exist_ok=True)
-    for stale in ("access_counts.rst", "access_counts.csv", "access_window.csv"):
+    for stale in ("access_counts.rst", "access_counts.csv", "access_window.csv", "access_macros.csv"):
         (out / stale).unlink(missing_ok=True)
     file_list = work / "sim.f"
-    lines = [f"-v {path}" for path in libraries] + design_files + [str(path) for path in BENCH]
+    lines = MEMORIES[arguments.memory]["defines"] + [f"-v {path}" for path in libraries] + design_files
+    lines += [str(path) for path in BENCH]
     file_list.write_text("\n".join(lines) + "\n")
 
     run = [f"+test={arguments.test}", PERIOD]
@@ -308,6 +407,9 @@ def main():
 
     frames = frame_records(parsed)
     rows = judge(frames, failures)
+    macro_rows = judge_halves(frames, rows, failures) if arguments.memory else None
+    if arguments.same_as:
+        compare_banks(rows, ends[0]["edges"] if len(ends) == 1 else None, arguments.same_as.resolve(), failures)
     complete = [index for index, frame in sorted(frames.items()) if "frame" in frame and frame_complete(frame["frame"])]
     if complete != list(range(1, FRAMES + 1)):
         seen = ", ".join(f"{index} {frame['frame']['state']}" for index, frame in sorted(frames.items())
@@ -315,8 +417,11 @@ def main():
         failures.append(("frames", f"{len(complete)} complete frames of {FRAMES} (seen: {seen})"))
 
     status = "failed" if failures else "passed"
-    write_rst(out / "access_counts.rst", arguments.test, run, root, frames, rows, failures, seconds, status)
+    write_rst(out / "access_counts.rst", arguments.test, run, root, frames, rows, failures, seconds, status,
+              macro_rows, arguments.same_as.resolve() if arguments.same_as else None)
     write_csv(out / "access_counts.csv", rows)
+    if macro_rows is not None:
+        write_csv(out / "access_macros.csv", macro_rows, MACRO_COLUMNS)
     if len(ends) == 1:
         write_window(out / "access_window.csv", arguments.test, ends[0]["edges"], status)
 
@@ -328,6 +433,12 @@ def main():
                f"{number(sums['fetch_no_reuse'])} without), writes {number(sums['writes'])} of "
                f"{number(sums['writes_needed'])}, readout {number(sums['readout_reads'])} of "
                f"{number(sums['readout_needed'])}, table in {out / 'access_counts.rst'}")
+    if macro_rows is not None:
+        for half in HALVES:
+            selected = [row for row in macro_rows if row["half"] == half]
+            print(f"access: {half} macros: fetch {number(sum(row['fetch_reads'] for row in selected))} reads, "
+                  f"writes {number(sum(row['writes'] for row in selected))}, "
+                  f"readout {number(sum(row['readout_reads'] for row in selected))}")
     print(f"{'FAIL' if failures else 'PASS'} access_counts {summary}")
     return 1 if failures else 0
 
