@@ -253,7 +253,7 @@ check-floorplan: $(PLACED_DEF)
 
 check-scan-faults: $(PLACED_DEF) $(FLOW_RESULTS)/3_place.v
 	tests/cases/expect_failures.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt \
-	    $(FLOW_RESULTS)/3_place.v $(BUILD_DIR)/cases
+	    $(FLOW_RESULTS)/3_place.v $(BUILD_DIR)/cases $(FLOW_CONFIG)
 
 # layout picture
 PICTURE_EXE ?= openroad
@@ -303,8 +303,10 @@ ci-checks:
 	    || { grep -E 'FLW-095|ERROR' $(CHECK_LOGS)/ci_layout.log | head -n 40; exit 1; }
 	grep 'FLW-0953' $(CHECK_LOGS)/ci_layout.log
 
-# The checks above, each on a broken copy of its input, must fail.
+# The checks above, each on a broken copy of its input, must fail. The memory
+# derivative also has a bank's upper macro moved off its lower macro's x.
 FAULTS := $(BUILD_DIR)/faults
+LAYOUT_FAULTS := $(strip macro_overlap macro_notch macro_orient supply_open $(if $(MEMORY),bank_offset))
 ci-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
 	rm -rf $(FAULTS)
 	mkdir -p $(FAULTS)/unmatched $(FAULTS)/unconstrained $(FAULTS)/logs
@@ -317,7 +319,7 @@ ci-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
 	        > $(FAULTS)/logs/$$fault.log 2>&1; then echo "the $$fault constraints passed"; exit 1; fi; \
 	    echo "the $$fault constraints fail as they should:"; grep -E 'FLW-094|$(NAME_MISMATCH)' $(FAULTS)/logs/$$fault.log | head -n 3; \
 	done
-	for fault in macro_overlap macro_notch macro_orient supply_open; do \
+	for fault in $(LAYOUT_FAULTS); do \
 	    env FAULT=$$fault FAULT_DB=$< FAULT_DIR=$(FAULTS) \
 	        $(OPENROAD_EXE) -no_init -exit flow/ci_faults.tcl > $(FAULTS)/logs/write_$$fault.log 2>&1 || exit 1; \
 	    if $(MAKE) --no-print-directory ci-checks CHECK_MODES= CHECK_DB=$(FAULTS)/$$fault.odb CHECK_LOGS=$(FAULTS)/logs \

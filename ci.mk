@@ -3,7 +3,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(CURDIR)/build/signoff
 
 .PHONY: ci ci-function ci-function-120 ci-layout ci-early unit access
-CI_STAGES := ci-function ci-function-120 unit access xprop ci-layout ci-early ci-compact
+CI_STAGES := ci-function ci-function-120 unit access xprop ci-layout ci-early ci-compact ci-m512
 ci: $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
@@ -49,11 +49,27 @@ ci-compact: ci-layout
 ci-compact-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early$(LAYOUT_SUFFIX)
 
-# Both layouts from a clean checkout: each to GDS, its sign-off runs, and the
+# the memory derivative through placement from its own synthesis, with the
+# same checks, the failing cases of its banks, and sign-off's early run
+M512 := $(DESIGN)_m512
+ci-m512: ci-layout
+	$(MAKE) --no-print-directory LAYOUT=$(M512) ci-flow
+	$(MAKE) --no-print-directory LAYOUT=$(M512) ci-faults
+	$(MAKE) --no-print-directory LAYOUT=$(M512) place
+	$(MAKE) --no-print-directory LAYOUT=$(M512) check-floorplan
+	$(MAKE) --no-print-directory LAYOUT=$(M512) check-scan-faults
+	$(MAKE) --no-print-directory LAYOUT=$(M512) ci-m512-early
+
+ci-m512-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_vars,$(LAYOUT_GRADE)) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/ci-early$(LAYOUT_SUFFIX)
+
+# Every layout from a clean checkout: each to GDS, its sign-off runs, and the
 # own checks on its result. The steps that read only the RTL run once, with
-# the release layout. The two layouts run side by side once the shared
-# synthesis is built, each in a make of its own without the jobserver, and
-# every step runs even when one before it fails; the target fails if any did.
+# the release layout. The layouts run side by side once the synthesis that the
+# release and compact layouts share is built, each in a make of its own
+# without the jobserver. The memory derivative's own synthesis is built by its
+# final step. Every step runs even when one before it fails, and the target
+# fails if any did.
 SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 gls unloaded-check-fault mutant-proofs sky130-bench gls-fault
 SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench gls-fault
 SIGNOFF_STATUS := $(CURDIR)/build/signoff-steps

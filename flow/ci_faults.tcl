@@ -1,9 +1,13 @@
-proc bank {name} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match "*$name*" [$inst getName]]} {
+# a bank's macro, or in the memory derivative the bank's lower or upper one
+proc bank {name {half lower}} {
+    set block [ord::get_db_block]
+    foreach macro [list $name.u_macro $name.u_macro_$half] {
+        set inst [$block findInst $macro]
+        if {$inst ne "NULL"} {
             return $inst
         }
     }
+    utl::error FLW 955 "No macro of $name in the layout."
 }
 proc move {inst x y} {
     $inst setPlacementStatus PLACED
@@ -21,7 +25,7 @@ switch $::env(FAULT) {
     }
     macro_notch {
         # pair 3's B macro into the notch
-        set moved [bank u_pair3.u_bank_b]
+        set moved [bank u_pair3.u_bank_b upper]
         lassign [$moved getLocation] x y
         move $moved $x [expr {[[$block getDieArea] yMax] - [[$moved getBBox] getDY] - 20000}]
     }
@@ -31,6 +35,12 @@ switch $::env(FAULT) {
         $turned setPlacementStatus PLACED
         $turned setOrient R0
         $turned setPlacementStatus FIRM
+    }
+    bank_offset {
+        # bank 1A's upper macro one site east of its lower macro
+        set moved [bank u_pair1.u_bank_a upper]
+        lassign [$moved getLocation] x y
+        move $moved [expr {$x + [[lindex [$block getRows] 0] getSpacing]}] $y
     }
     supply_open {
         # one cell off its supply

@@ -26,8 +26,10 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 # macros: fixed, on the grid, inside the die and out of the notch, apart from each
-# other, A in FS with its pins up and B in N with its pins down
+# other, A in FS with its pins up and B in N with its pins down, or in the
+# memory derivative each bank's lower macro in FS and its upper in N above it
 set macros {}
+set halves [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lappend macros $inst
@@ -52,9 +54,32 @@ foreach inst [$block getInsts] {
     if {[regexp {u_bank_b\W+u_macro$} $name] && [$inst getOrient] ne "R0"} {
         fail "$name is [$inst getOrient], not N."
     }
+    if {[regexp {^(.*u_bank_[ab])\W+u_macro_(lower|upper)$} $name -> bank half]} {
+        dict set halves $bank $half $inst
+    } elseif {![regexp {u_bank_[ab]\W+u_macro$} $name]} {
+        fail "$name belongs to no bank."
+    }
 }
-if {[llength $macros] != 8} {
-    fail "[llength $macros] macros, not 8."
+dict for {bank pair} $halves {
+    if {![dict exists $pair lower] || ![dict exists $pair upper]} {
+        fail "$bank has no [expr {[dict exists $pair lower] ? "upper" : "lower"}] macro."
+        continue
+    }
+    set lower [dict get $pair lower]
+    set upper [dict get $pair upper]
+    if {[$lower getOrient] ne "MX"} {
+        fail "[$lower getName] is [$lower getOrient], not FS."
+    }
+    if {[$upper getOrient] ne "R0"} {
+        fail "[$upper getName] is [$upper getOrient], not N."
+    }
+    if {[[$upper getBBox] xMin] != [[$lower getBBox] xMin] || [[$upper getBBox] yMin] <= [[$lower getBBox] yMax]} {
+        fail "[$upper getName] is not above [$lower getName] at its x."
+    }
+}
+set expected [expr {[dict size $halves] ? 16 : 8}]
+if {[llength $macros] != $expected} {
+    fail "[llength $macros] macros, not $expected."
 }
 foreach first $macros {
     foreach second $macros {

@@ -23,7 +23,7 @@ done
 # settings as the flow sees them, platform defaults included
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-names="PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BLOCKAGE_HALO FLOORPLAN_UTILIZATION FLOORPLAN_PAIR_EDGES FLOORPLAN_PAIR_CHANNELS FLOORPLAN_EDGE_TOLERANCE"
+names="PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BLOCKAGE_HALO FLOORPLAN_UTILIZATION FLOORPLAN_PAIR_EDGES FLOORPLAN_PAIR_CHANNELS FLOORPLAN_EDGE_TOLERANCE FLOORPLAN_DIE FLOORPLAN_NOTCH FLOORPLAN_BANK_ROWS"
 if ! make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$(realpath "$settings")" \
         WORK_HOME="$scratch" $(printf 'print-%s ' $names) > "$scratch/settings.txt" 2>&1; then
     echo "FAIL inputs             the flow's settings can't be read from $settings"
@@ -44,6 +44,9 @@ export CHECK_UTILIZATION=$(setting FLOORPLAN_UTILIZATION)
 export CHECK_PAIR_EDGES=$(setting FLOORPLAN_PAIR_EDGES)
 export CHECK_PAIR_CHANNELS=$(setting FLOORPLAN_PAIR_CHANNELS)
 export CHECK_EDGE_TOLERANCE=$(setting FLOORPLAN_EDGE_TOLERANCE)
+export CHECK_DIE=$(setting FLOORPLAN_DIE)
+export CHECK_NOTCH=$(setting FLOORPLAN_NOTCH)
+export CHECK_BANK_ROWS=$(setting FLOORPLAN_BANK_ROWS)
 
 openroad -no_init -no_splash -exit -threads 4 "$root/scripts/check_floorplan.tcl" > "$scratch/check.log" 2>&1
 status=$?

@@ -150,12 +150,38 @@ if { [llength $points] != 6 || ![info exists corner_x]
   exit 1
 }
 set notch [list $corner_x $corner_y $right $top]
-report [expr { abs($width - 2 * $height) <= $dbu }] outline \
-  "die [um $width] x [um $height] um, W - 2H = [um [expr { $width - 2 * $height }]] um"
 set notch_width [expr { $right - $corner_x }]
 set notch_height [expr { $top - $corner_y }]
-report [expr { abs($notch_width - 0.4 * $width) <= $dbu && abs($notch_height - 0.5 * $height) <= $row_height }] notch_size \
-  "notch [um $notch_width] x [um $notch_height] um against 0.4W x 0.5H = [um [expr { 0.4 * $width }]] x [um [expr { 0.5 * $height }]] um"
+set die_setting [expr { [info exists ::env(CHECK_DIE)] ? [string trim $::env(CHECK_DIE)] : "" }]
+set notch_rule [expr { [info exists ::env(CHECK_NOTCH)] ? [string trim $::env(CHECK_NOTCH)] : "" }]
+if { $notch_rule ni {"" at_least} } {
+  report 0 inputs "FLOORPLAN_NOTCH is $notch_rule, not at_least"
+  exit 2
+}
+
+# A layout with FLOORPLAN_DIE and FLOORPLAN_NOTCH at_least is held to that
+# bounding box and to a notch no smaller than 0.4W x 0.5H, the others to
+# W = 2H and a notch within a row of 0.4W x 0.5H.
+if { $die_setting == "" } {
+  report [expr { abs($width - 2 * $height) <= $dbu }] outline \
+    "die [um $width] x [um $height] um, W - 2H = [um [expr { $width - 2 * $height }]] um"
+} else {
+  if { [llength $die_setting] != 2 || ![string is double -strict [lindex $die_setting 0]]
+       || ![string is double -strict [lindex $die_setting 1]] } {
+    report 0 inputs "FLOORPLAN_DIE is '$die_setting', not a width and a height"
+    exit 2
+  }
+  lassign $die_setting want_width want_height
+  report [expr { $width == round($want_width * $dbu) && $height == round($want_height * $dbu) }] outline \
+    "die [um $width] x [um $height] um, FLOORPLAN_DIE $want_width x $want_height um"
+}
+if { $notch_rule == "" } {
+  report [expr { abs($notch_width - 0.4 * $width) <= $dbu && abs($notch_height - 0.5 * $height) <= $row_height }] notch_size \
+    "notch [um $notch_width] x [um $notch_height] um against 0.4W x 0.5H = [um [expr { 0.4 * $width }]] x [um [expr { 0.5 * $height }]] um"
+} else {
+  report [expr { $notch_width >= 0.4 * $width && $notch_height >= 0.5 * $height }] notch_size \
+    "notch [um $notch_width] x [um $notch_height] um, at least 0.4W x 0.5H = [um [expr { 0.4 * $width }]] x [um [expr { 0.5 * $height }]] um"
+}
 
 # core: rows lie 20 um inside the die, and reach within a row of that line
 set core [list [expr { $left + $margin }] [expr { $bottom + $margin }] [expr { $right - $margin }] [expr { $top - $margin }]]
@@ -193,12 +219,30 @@ foreach gap $gaps {
 report [expr { [llength $rows] > 0 && [llength $outside] == 0 && !$short }] core_margin \
   "[llength $rows] rows, [llength $outside] closer than 20 um to the die edge, rows stop short of the 20 um line by [join [lmap gap $gaps { um $gap }] {, }] um (west, south, east, north, notch west, notch south)"
 
+# the core's notch edges on the site and row grids of the rows
+if { $notch_rule == "at_least" && [llength $rows] > 0 } {
+  set grid_x [lindex [[lindex $rows 0] getOrigin] 0]
+  set grid_y [lindex [[lindex $rows 0] getOrigin] 1]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  foreach row $rows {
+    lassign [$row getOrigin] x y
+    set grid_x [expr { min($grid_x, $x) }]
+    set grid_y [expr { min($grid_y, $y) }]
+  }
+  set off_x [expr { ($core_corner_x - $grid_x) % $site_width }]
+  set off_y [expr { ($core_corner_y - $grid_y) % $row_height }]
+  report [expr { $off_x == 0 && $off_y == 0 }] notch_grid \
+    "core notch corner at [um $core_corner_x] [um $core_corner_y] um, [um $off_x] um off the site grid and [um $off_y] um off the row grid from [um $grid_x] [um $grid_y] um"
+}
+
 # utilization, with the core as the die's L less 20 um all round
 set core_area [expr { double([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])
                       - double($notch_width) * $notch_height }]
 set cell_area 0.0
 set macro_area 0.0
 set macros [dict create]
+set bank_macros [dict create]
+set loose {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { double([$master getWidth]) * [$master getHeight] }]
@@ -206,6 +250,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + $area }]
     if { [regexp {u_pair([0-3])\W+u_bank_([ab])\W+u_macro$} [$inst getName] -> pair bank] } {
       dict set macros $pair $bank $inst
+    } elseif { [regexp {u_pair([0-3])\W+u_bank_([ab])\W+u_macro_(lower|upper)$} [$inst getName] -> pair bank half] } {
+      dict set bank_macros $pair$bank $half $inst
+    } else {
+      lappend loose [$inst getName]
     }
   } elseif { [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} } {
     set cell_area [expr { $cell_area + $area }]
@@ -323,98 +371,176 @@ foreach bterm [$block getBTerms] {
 report [expr { $setting_level <= $max_level && [llength $high_layers] == 0 && [llength $pin_layers] == 0 }] routing_layers \
   "MAX_ROUTING_LAYER $::env(CHECK_MAX_ROUTING_LAYER), $segments signal wire segments, [llength $high_layers] above Metal5, [llength $pin_layers] pins above Metal5"
 
-# macros: pair k is A below in FS and B above in N across its channel, 100 um
-# unless the settings give another
-set channels {100 100 100 100}
-if { [info exists ::env(CHECK_PAIR_CHANNELS)] && [string trim $::env(CHECK_PAIR_CHANNELS)] != "" } {
-  set channels $::env(CHECK_PAIR_CHANNELS)
-}
-set edge_lines [dict create west [lindex $core 0] south [lindex $core 1] east [lindex $core 2] north [lindex $core 3] \
-  notch_west $core_corner_x]
-set pair_edges {0 west north 1 north notch_west 2 west south 3 east south}
-if { [info exists ::env(CHECK_PAIR_EDGES)] && [string trim $::env(CHECK_PAIR_EDGES)] != "" } {
-  set pair_edges $::env(CHECK_PAIR_EDGES)
-}
-set core_edges [dict create]
-foreach { pair first second } $pair_edges {
-  if { ![dict exists $edge_lines $first] || ![dict exists $edge_lines $second] } {
-    report 0 inputs "pair $pair stands against an unknown core edge ($first, $second)"
-    exit 2
+# Banks of the memory derivative: the lower macro in MX with its pins up,
+# the upper in R0 above it at the same x, and between them a channel of the
+# whole rows that FLOORPLAN_BANK_ROWS names for the bank, one halo each side.
+set bank_rows [expr { [info exists ::env(CHECK_BANK_ROWS)] ? [string trim $::env(CHECK_BANK_ROWS)] : "" }]
+if { [llength $bank_rows] == 0 } {
+  # macros: pair k is A below in FS and B above in N across its channel, 100 um
+  # unless the settings give another
+  set channels {100 100 100 100}
+  if { [info exists ::env(CHECK_PAIR_CHANNELS)] && [string trim $::env(CHECK_PAIR_CHANNELS)] != "" } {
+    set channels $::env(CHECK_PAIR_CHANNELS)
   }
-  dict set core_edges $pair [list $first [dict get $edge_lines $first] $second [dict get $edge_lines $second]]
-}
-set tolerance [expr { 20 * $dbu }]
-if { [info exists ::env(CHECK_EDGE_TOLERANCE)] && [string trim $::env(CHECK_EDGE_TOLERANCE)] != "" } {
-  set tolerance [expr { round($::env(CHECK_EDGE_TOLERANCE) * $dbu) }]
-}
-foreach pair {0 1 2 3} {
-  if { ![dict exists $macros $pair a] || ![dict exists $macros $pair b] } {
-    report 0 macro_pair$pair "u_pair$pair has no macro for buffer A or B"
-    continue
+  set edge_lines [dict create west [lindex $core 0] south [lindex $core 1] east [lindex $core 2] north [lindex $core 3] \
+    notch_west $core_corner_x]
+  set pair_edges {0 west north 1 north notch_west 2 west south 3 east south}
+  if { [info exists ::env(CHECK_PAIR_EDGES)] && [string trim $::env(CHECK_PAIR_EDGES)] != "" } {
+    set pair_edges $::env(CHECK_PAIR_EDGES)
   }
-  set bank_a [dict get $macros $pair a]
-  set bank_b [dict get $macros $pair b]
-  set channel [expr { round([lindex $channels $pair] * $dbu) }]
-  set orient_a [$bank_a getOrient]
-  set orient_b [$bank_b getOrient]
-  set placed [expr { [$bank_a isPlaced] && [$bank_b isPlaced] }]
-  report [expr { $placed && $orient_a == "MX" && $orient_b == "R0" }] macro_orient$pair \
-    "A in [string map {MX FS R0 N MY FN R180 S} $orient_a], B in [string map {MX FS R0 N MY FN R180 S} $orient_b]"
-
-  lassign [box_of $bank_a] ax0 ay0 ax1 ay1
-  lassign [box_of $bank_b] bx0 by0 bx1 by1
-  set gap [expr { $by0 - $ay1 }]
-  set pair_box [list [expr { min($ax0, $bx0) }] [expr { min($ay0, $by0) }] [expr { max($ax1, $bx1) }] [expr { max($ay1, $by1) }]]
-  set distances {}
-  set near 1
-  foreach {edge line} [dict get $core_edges $pair] {
-    switch $edge {
-      west { set distance [expr { [lindex $pair_box 0] - $line }] }
-      south { set distance [expr { [lindex $pair_box 1] - $line }] }
-      east - notch_west { set distance [expr { $line - [lindex $pair_box 2] }] }
-      north { set distance [expr { $line - [lindex $pair_box 3] }] }
+  set core_edges [dict create]
+  foreach { pair first second } $pair_edges {
+    if { ![dict exists $edge_lines $first] || ![dict exists $edge_lines $second] } {
+      report 0 inputs "pair $pair stands against an unknown core edge ($first, $second)"
+      exit 2
     }
-    lappend distances "$edge [um $distance]"
-    if { $distance < 0 || $distance > $tolerance } {
-      set near 0
-    }
+    dict set core_edges $pair [list $first [dict get $edge_lines $first] $second [dict get $edge_lines $second]]
   }
-  set inside [expr { ![overlap $pair_box [list $core_corner_x $core_corner_y [lindex $core 2] [lindex $core 3]]] }]
-  report [expr { $near && $inside && $ax0 == $bx0 && abs($gap - $channel) <= $row_height }] macro_place$pair \
-    "u_pair$pair at [join [lmap value $pair_box { um $value }]] um, from the core edges [join $distances {, }] um, channel [um $gap] um"
-
-  # halo on the pin edges: rows above A and below B start within 10 um
-  # plus one row, and no blockage reaches further into the channel
-  set nearest_a $channel
-  set nearest_b $channel
-  foreach row $rows {
-    lassign [box_of $row] x0 y0 x1 y1
-    if { $x1 <= $ax0 || $x0 >= $ax1 } {
+  set tolerance [expr { 20 * $dbu }]
+  if { [info exists ::env(CHECK_EDGE_TOLERANCE)] && [string trim $::env(CHECK_EDGE_TOLERANCE)] != "" } {
+    set tolerance [expr { round($::env(CHECK_EDGE_TOLERANCE) * $dbu) }]
+  }
+  foreach pair {0 1 2 3} {
+    if { ![dict exists $macros $pair a] || ![dict exists $macros $pair b] } {
+      report 0 macro_pair$pair "u_pair$pair has no macro for buffer A or B"
       continue
     }
-    if { $y0 >= $ay1 && $y1 <= $by0 } {
-      set nearest_a [expr { min($nearest_a, $y0 - $ay1) }]
-      set nearest_b [expr { min($nearest_b, $by0 - $y1) }]
+    set bank_a [dict get $macros $pair a]
+    set bank_b [dict get $macros $pair b]
+    set channel [expr { round([lindex $channels $pair] * $dbu) }]
+    set orient_a [$bank_a getOrient]
+    set orient_b [$bank_b getOrient]
+    set placed [expr { [$bank_a isPlaced] && [$bank_b isPlaced] }]
+    report [expr { $placed && $orient_a == "MX" && $orient_b == "R0" }] macro_orient$pair \
+      "A in [string map {MX FS R0 N MY FN R180 S} $orient_a], B in [string map {MX FS R0 N MY FN R180 S} $orient_b]"
+
+    lassign [box_of $bank_a] ax0 ay0 ax1 ay1
+    lassign [box_of $bank_b] bx0 by0 bx1 by1
+    set gap [expr { $by0 - $ay1 }]
+    set pair_box [list [expr { min($ax0, $bx0) }] [expr { min($ay0, $by0) }] [expr { max($ax1, $bx1) }] [expr { max($ay1, $by1) }]]
+    set distances {}
+    set near 1
+    foreach {edge line} [dict get $core_edges $pair] {
+      switch $edge {
+        west { set distance [expr { [lindex $pair_box 0] - $line }] }
+        south { set distance [expr { [lindex $pair_box 1] - $line }] }
+        east - notch_west { set distance [expr { $line - [lindex $pair_box 2] }] }
+        north { set distance [expr { $line - [lindex $pair_box 3] }] }
+      }
+      lappend distances "$edge [um $distance]"
+      if { $distance < 0 || $distance > $tolerance } {
+        set near 0
+      }
     }
-  }
-  set blocked {}
-  foreach blockage [$block getBlockages] {
-    set box [box_of $blockage]
-    if { [overlap $box [list $ax0 [expr { $ay1 + 10 * $dbu }] $ax1 [expr { $by0 - 10 * $dbu }]]] } {
-      lappend blocked [join [lmap value $box { um $value }]]
+    set inside [expr { ![overlap $pair_box [list $core_corner_x $core_corner_y [lindex $core 2] [lindex $core 3]]] }]
+    report [expr { $near && $inside && $ax0 == $bx0 && abs($gap - $channel) <= $row_height }] macro_place$pair \
+      "u_pair$pair at [join [lmap value $pair_box { um $value }]] um, from the core edges [join $distances {, }] um, channel [um $gap] um"
+
+    # halo on the pin edges: rows above A and below B start within 10 um
+    # plus one row, and no blockage reaches further into the channel
+    set nearest_a $channel
+    set nearest_b $channel
+    foreach row $rows {
+      lassign [box_of $row] x0 y0 x1 y1
+      if { $x1 <= $ax0 || $x0 >= $ax1 } {
+        continue
+      }
+      if { $y0 >= $ay1 && $y1 <= $by0 } {
+        set nearest_a [expr { min($nearest_a, $y0 - $ay1) }]
+        set nearest_b [expr { min($nearest_b, $by0 - $y1) }]
+      }
     }
-  }
-  set halos {}
-  foreach inst [list $bank_a $bank_b] {
-    set halo [$inst getHalo]
-    if { $halo != "NULL" } {
-      lappend halos [expr { max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) }]
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+      set box [box_of $blockage]
+      if { [overlap $box [list $ax0 [expr { $ay1 + 10 * $dbu }] $ax1 [expr { $by0 - 10 * $dbu }]]] } {
+        lappend blocked [join [lmap value $box { um $value }]]
+      }
     }
+    set halos {}
+    foreach inst [list $bank_a $bank_b] {
+      set halo [$inst getHalo]
+      if { $halo != "NULL" } {
+        lappend halos [expr { max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) }]
+      }
+    }
+    set limit [expr { 10 * $dbu + $row_height }]
+    report [expr { $nearest_a <= $limit && $nearest_b <= $limit && [llength $blocked] == 0
+                   && [llength [lmap halo $halos { expr { $halo > 10 * $dbu ? $halo : [continue] } }]] == 0 }] macro_halo$pair \
+      "rows [um $nearest_a] um above A and [um $nearest_b] um below B, [llength $blocked] blockages in the channel, instance halos [expr { [llength $halos] ? "[join [lmap halo $halos { um $halo }]] um" : "none" }]"
   }
-  set limit [expr { 10 * $dbu + $row_height }]
-  report [expr { $nearest_a <= $limit && $nearest_b <= $limit && [llength $blocked] == 0
-                 && [llength [lmap halo $halos { expr { $halo > 10 * $dbu ? $halo : [continue] } }]] == 0 }] macro_halo$pair \
-    "rows [um $nearest_a] um above A and [um $nearest_b] um below B, [llength $blocked] blockages in the channel, instance halos [expr { [llength $halos] ? "[join [lmap halo $halos { um $halo }]] um" : "none" }]"
+} else {
+  set halo [expr { round([lindex $::env(CHECK_MACRO_PLACE_HALO) end] * $dbu) }]
+  set core_notch [list $core_corner_x $core_corner_y [lindex $core 2] [lindex $core 3]]
+  set named [dict create]
+  foreach { bank count } $bank_rows {
+    if { ![regexp {^[0-3][ab]$} $bank] || ![string is integer -strict $count] || $count <= 0 } {
+      report 0 inputs "FLOORPLAN_BANK_ROWS names bank '$bank' with '$count' rows"
+      exit 2
+    }
+    dict set named $bank $count
+  }
+  set stray [lsort [dict keys [dict filter $bank_macros script { bank - } { expr { ![dict exists $named $bank] } }]]]
+  report [expr { [dict size $named] == 8 && [llength $loose] == 0 && [llength $stray] == 0 }] banks \
+    "[dict size $bank_macros] banks with macros, [dict size $named] named in the settings, [llength $loose] macros outside a bank[expr { [llength $loose] ? " such as [lindex $loose 0]" : "" }][expr { [llength $stray] ? ", banks $stray not named" : "" }]"
+
+  dict for { bank count } $named {
+    set label [string toupper $bank]
+    if { ![dict exists $bank_macros $bank lower] || ![dict exists $bank_macros $bank upper] } {
+      report 0 bank$label "bank $label has no lower or no upper macro"
+      continue
+    }
+    set lower [dict get $bank_macros $bank lower]
+    set upper [dict get $bank_macros $bank upper]
+    set placed [expr { [$lower isPlaced] && [$upper isPlaced] }]
+    report [expr { $placed && [$lower getOrient] == "MX" && [$upper getOrient] == "R0" }] bank_orient$label \
+      "lower in [string map {MX FS R0 N MY FN R180 S} [$lower getOrient]], upper in [string map {MX FS R0 N MY FN R180 S} [$upper getOrient]]"
+
+    # channel rows: those over the lower macro's width between the two macros
+    lassign [box_of $lower] lx0 ly0 lx1 ly1
+    lassign [box_of $upper] ux0 uy0 ux1 uy1
+    set gap [expr { $uy0 - $ly1 }]
+    set levels {}
+    set nearest_lower $gap
+    set nearest_upper $gap
+    foreach row $rows {
+      lassign [box_of $row] x0 y0 x1 y1
+      if { $x1 <= $lx0 || $x0 >= $lx1 || $y0 < $ly1 || $y1 > $uy0 } {
+        continue
+      }
+      lappend levels $y0
+      set nearest_lower [expr { min($nearest_lower, $y0 - $ly1) }]
+      set nearest_upper [expr { min($nearest_upper, $uy0 - $y1) }]
+    }
+    set levels [lsort -unique -integer $levels]
+    set whole [expr { $gap == $count * $row_height + 2 * $halo }]
+    set bank_box [list $lx0 $ly0 [expr { max($lx1, $ux1) }] $uy1]
+    set inside [expr { [lindex $bank_box 0] >= [lindex $core 0] && [lindex $bank_box 1] >= [lindex $core 1]
+                       && [lindex $bank_box 2] <= [lindex $core 2] && [lindex $bank_box 3] <= [lindex $core 3]
+                       && ![overlap $bank_box $core_notch] }]
+    report [expr { $placed && $lx0 == $ux0 && $uy0 > $ly1 && $whole && [llength $levels] == $count && $inside }] bank_place$label \
+      "lower at [um $lx0] [um $ly0], upper at [um $ux0] [um $uy0] um, channel [um $gap] um with [llength $levels] rows, $count rows named ([um [expr { $count * $row_height + 2 * $halo }]] um)[expr { $inside ? "" : ", outside the core or in its notch" }]"
+
+    # halo on the pin edges: rows start within 10 um plus one row of both
+    # macros, and no blockage reaches further into the channel
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+      if { [overlap [box_of $blockage] [list $lx0 [expr { $ly1 + 10 * $dbu }] $lx1 [expr { $uy0 - 10 * $dbu }]]] } {
+        lappend blocked [join [lmap value [box_of $blockage] { um $value }]]
+      }
+    }
+    set halos {}
+    foreach inst [list $lower $upper] {
+      set instance_halo [$inst getHalo]
+      if { $instance_halo != "NULL" } {
+        lappend halos [expr { max([$instance_halo xMin], [$instance_halo yMin], [$instance_halo xMax], [$instance_halo yMax]) }]
+      }
+    }
+    set limit [expr { 10 * $dbu + $row_height }]
+    report [expr { [llength $levels] > 0 && $nearest_lower <= $limit && $nearest_upper <= $limit && [llength $blocked] == 0
+                   && [llength [lmap value $halos { expr { $value > 10 * $dbu ? $value : [continue] } }]] == 0 }] bank_halo$label \
+      "rows [um $nearest_lower] um above the lower and [um $nearest_upper] um below the upper, [llength $blocked] blockages in the channel, instance halos [expr { [llength $halos] ? "[join [lmap value $halos { um $value }]] um" : "none" }]"
+  }
 }
 set wide {}
 foreach value [concat $::env(CHECK_MACRO_PLACE_HALO) [expr { [info exists ::env(CHECK_MACRO_BLOCKAGE_HALO)] ? $::env(CHECK_MACRO_BLOCKAGE_HALO) : "" }]] {

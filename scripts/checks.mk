@@ -6,12 +6,14 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 xprop:
 	python3 scripts/xprop/run.py --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl
 
-# each layout's routed netlist, and with the release layout the synthesized
-# netlist that both layouts share
-XPROP_NETLISTS ?= $(if $(LAYOUT_SUFFIX),,$(SYNTH_DIR)/synth.v) $(BUILD_DIR)/final/$(LAYOUT).v
+# each layout's routed netlist, and the synthesized netlist with the layout
+# that owns it: the release layout for the one that it shares with the compact
+# derivative, the memory derivative for its own, which also runs its RTL list
+XPROP_NETLISTS ?= $(if $(LAYOUT_SUFFIX),$(if $(MEMORY),$(SYNTH_DIR)/synth.v),$(SYNTH_DIR)/synth.v) $(BUILD_DIR)/final/$(LAYOUT).v
 xprop-netlist: $(XPROP_NETLISTS)
 	$(foreach netlist,$(XPROP_NETLISTS),python3 scripts/xprop/run.py --netlist $(netlist) \
-	    --work $(CHECKS_DIR)/xprop/$(basename $(notdir $(netlist))) &&) true
+	    --work $(CHECKS_DIR)/xprop/$(basename $(notdir $(netlist))) &&) $(if $(MEMORY),python3 scripts/xprop/run.py \
+	    --rtl-list $(RTL_LIST) --work $(CHECKS_DIR)/xprop/rtl && )true
 
 # pslverr without its reset: the check must find it unknown
 XPROP_FAULT := $(CHECKS_DIR)/xprop/lost_reset
@@ -41,8 +43,9 @@ window-fault:
 	    scripts/latency/run_patched.sh tests/cases/window_stale_word/kept_address.patch $(CHECKS_DIR)/window
 
 # signal pins of an abstract against the layout's pin table: release 1.2's
-# places for the release outline, and the derivative's own table
-PINS_TABLE := $(dir $(FLOW_CONFIG))pins_frozen.tcl
+# places for the release outline and the memory derivative, and the compact
+# derivative's own table
+PINS_TABLE := $(if $(filter $(DESIGN)_compact,$(LAYOUT)),flow/compact/,flow/)pins_frozen.tcl
 PINS_LEF ?= $(BUILD_DIR)/handoff/$(LAYOUT).lef
 PINS_WORK := $(CHECKS_DIR)/pins
 pins_compare = python3 scripts/pin_table.py $(1) $(PINS_WORK)/$(2).tcl --source $(1) > /dev/null \
@@ -66,14 +69,17 @@ COMPACT_PIN_RULES := --die 3200.00 1600.04 --rule 'west:*:shift:-111.72:' --rule
 pins-table-compact:
 	python3 scripts/pin_map.py flow/pins_frozen.tcl flow/compact/pins_frozen.tcl $(COMPACT_PIN_RULES)
 
-# the committed abstract passes, and a copy with one pin moved by one track fails
+# The committed abstract passes, and a copy with one pin moved by one track
+# fails. The memory derivative's pins are the release layout's, so its own
+# abstract can stand in: make LAYOUT=... PINS_FAULT_LEF=... pins-check-fault
+PINS_FAULT_LEF ?= views/$(DESIGN).lef
 pins-check-fault: SHELL := /bin/bash
 pins-check-fault:
 	mkdir -p $(PINS_WORK)
-	$(call pins_compare,views/$(DESIGN).lef,committed) \
+	$(call pins_compare,$(PINS_FAULT_LEF),committed) \
 	    || { head -n 6 $(PINS_WORK)/committed.diff; echo "FAIL pins_fault   the committed abstract differs"; exit 1; }
 	sed -e '/^  PIN m_map_tdata\[0\]$$/,/^  END m_map_tdata\[0\]$$/s/RECT  1170.62 0 1170.82 0.72/RECT  1171.10 0 1171.30 0.72/' \
-	    views/$(DESIGN).lef > $(PINS_WORK)/moved.lef
+	    $(PINS_FAULT_LEF) > $(PINS_WORK)/moved.lef
 	if $(call pins_compare,$(PINS_WORK)/moved.lef,moved); then \
 	    echo "FAIL pins_fault   the moved pin passed"; exit 1; fi
 	grep -q 'm_map_tdata\[0\]' $(PINS_WORK)/moved.diff || { echo "FAIL pins_fault   no difference at m_map_tdata[0]"; exit 1; }

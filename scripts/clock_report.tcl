@@ -65,6 +65,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             lappend macros [$inst getName]
         }
     }
+    puts "macros $corner [llength $macros]"
 
     foreach clock $clocks {
         set arrivals {}
@@ -141,6 +142,7 @@ set judged_corner [lindex $corners 0]
 set slew_limit [setting CLOCK_MACRO_SLEW_LIMIT 0.35]
 set early_target [setting CLOCK_MACRO_EARLY 0.5]
 set early_tolerance [setting CLOCK_MACRO_EARLY_TOLERANCE 0.2]
+set fanout_limit [setting CLOCK_FANOUT_LIMIT 8]
 
 set failures 0
 set lines {}
@@ -149,7 +151,7 @@ foreach corner $corners {
     set status [catch {exec [info nameofexecutable] -no_init -threads 4 -exit [info script] 2>@1} output]
     unset ::env(CLOCK_CORNER)
     foreach line [split $output "\n"] {
-        if {[regexp {^(registers|macro|fanout|parasitics|FAIL) } $line]} {
+        if {[regexp {^(registers|macros|macro|fanout|parasitics|FAIL) } $line]} {
             lappend lines $line
         }
     }
@@ -162,12 +164,16 @@ foreach corner $corners {
     }
 }
 
+set placed {}
 foreach line $lines {
     set fields [split $line]
     switch [lindex $fields 0] {
         registers {
             lassign $fields kind corner clock count minimum mean maximum
             dict set registers $corner $clock [list $count $minimum $mean $maximum]
+        }
+        macros {
+            dict set placed [lindex $fields 1] [lindex $fields 2]
         }
         macro {
             lassign $fields kind corner clock pin arrival slew
@@ -211,14 +217,34 @@ puts ""
 puts "macro clock pins, ns"
 puts [format "%-6s %-32s %8s %8s %8s" corner pin arrival early slew]
 foreach corner $corners {
-    if {![dict exists $macros $corner] || [dict size [dict get $macros $corner]] != 8} {
-        puts "FAIL macros         [expr {[dict exists $macros $corner] ? [dict size [dict get $macros $corner]] : 0}] macro clock pins on clk at $corner, not 8"
+    set count [expr {[dict exists $placed $corner] ? [dict get $placed $corner] : 0}]
+    if {$count == 0 || ![dict exists $macros $corner] || [dict size [dict get $macros $corner]] != $count} {
+        puts "FAIL macros         [expr {[dict exists $macros $corner] ? [dict size [dict get $macros $corner]] : 0}] macro clock pins on clk at $corner, not $count"
         exit 2
     }
     set mean [lindex [dict get $registers $corner clk] 2]
     dict for {pin values} [dict get $macros $corner] {
         lassign $values clock arrival slew
         puts [format "%-6s %-32s %8.3f %8.3f %8.3f" $corner $pin $arrival [expr {$mean - $arrival}] $slew]
+    }
+}
+
+# A bank held in two macros has both on one leaf, so their early clocks are
+# given side by side.
+set banks {}
+dict for {pin values} [dict get $macros $judged_corner] {
+    dict lappend banks [join [lrange [split [lindex [split $pin /] 0] .] 0 end-1] .] $pin
+}
+if {[llength [lsearch -all -inline -not [lmap {bank pins} $banks { llength $pins }] 1]]} {
+    puts ""
+    puts "macro clock pins per bank at $judged_corner, ns ahead of the register mean"
+    puts [format "%-20s %6s %8s %8s %8s" bank macros min max spread]
+    set mean [lindex [dict get $registers $judged_corner clk] 2]
+    dict for {bank pins} $banks {
+        set earlies [lmap pin $pins { expr {$mean - [lindex [dict get $macros $judged_corner $pin] 1]} }]
+        set low [tcl::mathfunc::min {*}$earlies]
+        set high [tcl::mathfunc::max {*}$earlies]
+        puts [format "%-20s %6d %8.3f %8.3f %8.3f" $bank [llength $pins] $low $high [expr {$high - $low}]]
     }
 }
 lassign $fanout nets widest widest_net
@@ -246,6 +272,12 @@ dict for {pin values} [dict get $macros $judged_corner] {
     }
 }
 
-set items [expr {2 * [dict size [dict get $macros $judged_corner]]}]
+# the clock nets' fanout, named only when a net exceeds the limit
+if {$widest > $fanout_limit} {
+    puts "FAIL fanout        $widest_net drives $widest pins (limit $fanout_limit)"
+    incr failures
+}
+
+set items [expr {2 * [dict size [dict get $macros $judged_corner]] + ($widest > $fanout_limit)}]
 puts "clock report: [expr {$items - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]

@@ -106,9 +106,15 @@ def main():
         fail("PDK_ROOT is not set")
     kit = Path(pdk_root) / "ihp-sg13g2" / "libs.ref"
     liberty = kit / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
+    if not arguments.netlist.is_file():
+        fail(f"{arguments.netlist} not found")
+    # the SRAM models of the macros that the netlist instantiates
+    macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_1P_\w+_c2_bm_bist)\s", arguments.netlist.read_text(), re.M)))
+    if not macros:
+        fail(f"{arguments.netlist} instantiates no SRAM macro")
     sram = [kit / "sg13g2_sram" / "verilog" / name for name in (
-        "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_1024x64_c2_bm_bist.v")]
-    for path in [arguments.netlist, arguments.chains, liberty, *sram]:
+        "RM_IHPSG13_1P_core_behavioral_bm_bist.v", *(f"{macro}.v" for macro in macros))]
+    for path in [arguments.chains, liberty, *sram]:
         if not path.is_file():
             fail(f"{path} not found")
 

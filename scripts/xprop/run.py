@@ -54,17 +54,6 @@ def main():
         fail("PDK_ROOT is not set")
 
     # kit models: the clock gate cell is in the RTL too, and every cell in the netlist
-    kit = Path(pdk_root) / "ihp-sg13g2" / "libs.ref"
-    libraries = [
-        kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
-        kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
-        kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-    ]
-    for path in libraries:
-        if not path.is_file():
-            fail(f"{path} not found")
-
     if arguments.netlist:
         if not arguments.netlist.is_file():
             fail(f"{arguments.netlist} not found")
@@ -73,6 +62,25 @@ def main():
         if not arguments.rtl_list.is_file():
             fail(f"{arguments.rtl_list} not found")
         design_files = rtl_sources(arguments.rtl_list, arguments.root.resolve())
+
+    # the SRAM macros that the design instantiates, by their cell names
+    macros = set()
+    for path in design_files:
+        if not path.startswith("+"):
+            macros.update(re.findall(r"^\s*(RM_IHPSG13_1P_\w+_c2_bm_bist)\s", Path(path).read_text(), re.M))
+    if not macros:
+        fail("the design instantiates no SRAM macro")
+
+    kit = Path(pdk_root) / "ihp-sg13g2" / "libs.ref"
+    libraries = [
+        kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+        kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
+        kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        *(kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in sorted(macros)),
+    ]
+    for path in libraries:
+        if not path.is_file():
+            fail(f"{path} not found")
 
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
