@@ -9,6 +9,11 @@ SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export DIE_AREA = 0.00 0.00 3646.40 0.00 3646.40 908.30 2187.68 908.30 2187.68 1823.06 0.00 1823.06
 export CORE_AREA = 20.00 20.00 3626.40 20.00 3626.40 888.30 2167.68 888.30 2167.68 1803.06 20.00 1803.06
 export MACRO_PLACEMENT_TCL = $(M512_DIR)/macros.tcl
+
+# Stacked banks stand back to back with the rest of a row between them. With
+# a 10 um halo that rest is 1.78 um, under the 1.8 um of p-well that the kit
+# wants between two macros' n-wells, so the halo is 9.8 um and the gap 2.18 um.
+export MACRO_PLACE_HALO = 9.8 9.8
 export PDN_TCL = $(M512_DIR)/pdn.tcl
 
 # pins at release 1.2's places
@@ -29,3 +34,11 @@ $(HOOKED_RESULTS)/2_4_floorplan_pdn.odb: $(M512_DIR)/pdn.tcl
 $(HOOKED_RESULTS)/3_2_place_iop.odb: $(M512_DIR)/pins.tcl
 $(HOOKED_RESULTS)/3_3_place_gp.odb: $(M512_DIR)/capture.tcl
 $(HOOKED_RESULTS)/4_1_cts.odb: $(M512_DIR)/clock_detach.tcl $(M512_DIR)/post_cts.tcl $(M512_DIR)/clock_macros.tcl
+
+# what the floorplan check holds this outline to: its bounding box, a notch
+# no smaller than 0.4W x 0.5H, the rows of each bank's channel, and the
+# utilization band, set around the 59.4% of the first placed layout
+FLOORPLAN_DIE = 3646.40 1823.06
+FLOORPLAN_NOTCH = at_least
+FLOORPLAN_BANK_ROWS = 2a 16 2b 16 0a 16 3a 12 1b 10 1a 10 0b 10 3b 21
+FLOORPLAN_UTILIZATION = 58 61
