@@ -7,9 +7,12 @@ GLS_CORNERS ?= $(HANDOFF_SPEF_CORNERS)
 GLS_NETLIST ?= $(FINAL_DIR)/$(LAYOUT).v
 GLS_SDF_DIR ?= $(HANDOFF_DIR)
 GLS_CONFIG ?= $(SIGNOFF_CONFIG)
-GLS_CHAINS ?= $(VIEWS_DIR)/$(LAYOUT)_scan_chains.txt
+# a layout without committed views yet takes its hand-off's chain list
+GLS_CHAINS ?= $(firstword $(wildcard $(VIEWS_DIR)/$(LAYOUT)_scan_chains.txt) $(HANDOFF_DIR)/$(LAYOUT)_scan_chains.txt)
 GLS_INSERTION ?= $(HANDOFF_DIR)/$(SDC_VIEW)clock_insertion.rst
 GLS_LEFT_OUT := scripts/gls/left_out.txt
+# the bench and the macros of the layout's design file
+GLS_DESIGN := design$(if $(MEMORY),_$(MEMORY)).json
 # the runs that fit the time of a layout's set; the others are named with their
 # reason in GLS_LEFT_OUT, and GLS_RUNS=all takes every one
 GLS_RUNS ?= workload overlap early_tuser stalls reset_edges config_cdc registers
@@ -50,7 +53,7 @@ $(GLS_DIR)/reset_arrival_%.csv: $(GLS_SDF_DIR)/$(LAYOUT)_%.sdf $(GLS_NETLIST) fl
 	grep '^reset arrival:' $(GLS_DIR)/reset_arrival_$*.log
 
 # $(call gls_plan,DIR,SDF_DIR,RUNS)
-gls_plan = python3 scripts/gls/plan.py --layout $(LAYOUT) --netlist $(GLS_NETLIST) --rtl-list $(RTL_LIST) --design design.json \
+gls_plan = python3 scripts/gls/plan.py --layout $(LAYOUT) --netlist $(GLS_NETLIST) --rtl-list $(RTL_LIST) --design $(GLS_DESIGN) \
     --insertion $(GLS_INSERTION) --chains $(GLS_CHAINS) $(foreach grade,$(GLS_GRADES),--grade $(grade)=$(call grade_period,$(grade))) \
     $(foreach corner,$(GLS_CORNERS),--corner $(corner)=$(GLS_SIDE_$(corner)):$(2)/$(corner).sdf:$(2)/$(corner).json) \
     --runs "$(3)" --left-out $(GLS_LEFT_OUT) --rtl-work $(GLS_RTL_DIR) --work $(1) --out $(1)/plan.json $(GLS_PLAN_FLAGS)
@@ -60,7 +63,7 @@ gls_judge = python3 scripts/gls/judge.py --plan $(1)/plan.json --results $(1)/re
     $(foreach corner,$(GLS_CORNERS),--arrival $(corner)=$(1)/reset_arrival_$(corner).csv) --out $(3)
 
 gls-run: SHELL := /bin/bash
-gls-run: gls-sdf
+gls-run: gls-sdf $(GLS_CHAINS)
 	$(call gls_plan,$(GLS_DIR),$(GLS_DIR)/sdf,$(GLS_RUNS))
 	python3 tools/gls/run.py run --plan $(GLS_DIR)/plan.json --out $(GLS_DIR)/results --jobs $(GLS_JOBS) $(GLS_RUN_FLAGS) \
 	    | tee $(GLS_DIR)/run.log; exit $${PIPESTATUS[0]}

@@ -141,16 +141,17 @@ def adapt(arguments):
                 low, _, high = values[0]
                 for side, value in (("min", low if low is not None else high), ("max", high if high is not None else low)):
                     before = kind in ("SETUP", "RECOVERY")
-                    bus = re.match(r"(.+)\[\d+\]$", data)
-                    key = (bus[1], "both", reference) if bus else (data, data_edge, reference)
+                    key = (data, "both", reference) if re.search(r"\[\d+\]$", data) else (data, data_edge, reference)
                     window = limits[side][(cell, instance)][key]
                     window["before" if before else "after"].append(value)
 
     # A negative limit is met with a delayed copy of each port: a single pin
-    # gets a delay for each edge, and all bits of a bus share one delay for
-    # both edges. Where the setup of one bit or edge asks for more delay than
-    # the hold of another allows, the simulator narrows the negative limit.
-    # A conflict under half the precision is none.
+    # gets a delay for each edge, and each bit of a bus one delay for both
+    # edges. Where the setup of one edge asks for more delay than the hold of
+    # the other allows, the simulator narrows the negative limit. A conflict
+    # under half the precision is none. A delay shared by the whole bus
+    # predicted the 1024x64 macros' counts as well, but not the 512x64
+    # macros' at fast, where the simulator narrowed none.
     infeasible = {side: [] for side in limits}
     for side, by_instance in limits.items():
         for key, pins in by_instance.items():
