@@ -80,10 +80,20 @@ def main():
         fail("PDK_ROOT is not set")
     kit = Path(pdk_root) / "ihp-sg13g2" / "libs.ref"
     cells = [kit / "sg13g2_stdcell" / "verilog" / name for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
-    sram = [kit / "sg13g2_sram" / "verilog" / name for name in
-            ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_1024x64_c2_bm_bist.v")]
     liberty = kit / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
     design = json.loads(arguments.design.read_text())
+
+    # the SRAM models of the layout's own macro, which its netlist must instantiate
+    if not arguments.netlist.is_file():
+        fail(f"{arguments.netlist} not found")
+    macros = design.get("macros", [])
+    placed = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", arguments.netlist.read_text(), re.M)))
+    if not macros or placed != sorted(set(macros)):
+        fail(f"{arguments.design} names the macros {' '.join(macros) or 'none'}, the netlist instantiates "
+             f"{' '.join(placed) or 'none'}")
+    sram = [kit / "sg13g2_sram" / "verilog" / name for name in
+            ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", *[f"{macro}.v" for macro in macros]]]
+
     bench_files = [ROOT / name for name in design["bench"]["files"]]
     rtl_files = [ROOT / line.split("#")[0].strip() for line in arguments.rtl_list.read_text().splitlines()
                  if line.split("#")[0].strip() and not line.startswith("+")]
