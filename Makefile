@@ -74,15 +74,18 @@ FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Only a change in content restarts the flow: a netlist synthesized again
-# from unchanged RTL keeps every stage.
-FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc $(FLOW_SETTINGS)
+# from unchanged RTL keeps every stage. The memory derivative's layout reads
+# constraints of its own, which add to synthesis's.
+FLOW_SDC := $(if $(MEMORY),constraints/flow_$(MEMORY).sdc,$(SYNTH_SDC))
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(FLOW_SDC) $(if $(MEMORY),$(SYNTH_SDC)) constraints/grade.tcl constraints/interfaces.sdc \
+    $(FLOW_SETTINGS)
 $(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
 	mkdir -p $(BUILD_DIR)
 	cat $(FLOW_INPUTS) | sha1sum > $(BUILD_DIR)/flow_inputs.sha1
 	if ! cmp -s $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; then \
 	    rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS) && \
 	    cp -p $(SYNTH_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
-	    echo "source $(CURDIR)/$(SYNTH_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	    echo "source $(CURDIR)/$(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	    cp $(BUILD_DIR)/flow_inputs.sha1 $(FLOW_RESULTS)/inputs.sha1; \
 	fi
 	touch $@
@@ -123,7 +126,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
 ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
-ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc \
+ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(if $(MEMORY),$(SYNTH_SDC)) constraints/grade.tcl constraints/interfaces.sdc \
     constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
     flow/pre_grt.tcl flow/channels.tcl
 ECO_MODES := func shift

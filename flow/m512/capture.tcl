@@ -137,3 +137,139 @@ foreach lower [$block getInsts] {
     }
 }
 utl::info FLW 1024 "$placed capture registers held between the read ports of [expr {$placed / 32}] macros, $removed buffers on the ports taken out, $joined mux gates joined their channel."
+
+# The core reset's synchronizer and its scan bypass mux stand where rst_n
+# enters the logic column, at bank 3A's west mouth, on the way from the port
+# to the stream readies. From the middle of its loads, where placement put
+# them, an assertion took 4.7 ns to reach m_map_tvalid at the slow corner,
+# past the half period in which the testbench wants the readies and the
+# readout valid at 0 (constraints/flow_m512.sdc bounds both legs).
+set sync_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_reset_core\.u_sync_reset\.stage[12]_q} [$inst getName]]
+        && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend sync_flops $inst
+    }
+}
+if {[llength $sync_flops] != 2} {
+    utl::error FLW 1026 "The core reset synchronizer has [llength $sync_flops] flops, not two."
+}
+set stage2 [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sync_flops] end]
+set net [[$stage2 findITerm Q] getNet]
+set bypass ""
+while {$bypass eq ""} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^sg13g2_(mux2|buf)_} [[[$load getInst] getMaster] getName]]} {
+            lappend loads [$load getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        utl::error FLW 1027 "The core reset synchronizer's output reaches [llength $loads] muxes and buffers, not one bypass mux."
+    }
+    set cell [lindex $loads 0]
+    if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm X] getNet]
+    } else {
+        set bypass $cell
+    }
+}
+set column_east [expr {[[[$block findInst u_pair3.u_bank_a.u_macro_lower] getBBox] xMin] - [expr {round(50 * $microns)}]}]
+set port [$block findBTerm rst_n]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set channel_box [lindex [[[$block findGroup pair3a_channel] getRegion] getBoundaries] 0]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$channel_box yMin] || [$box yMax] > [$channel_box yMax]} continue
+    if {[$box xMin] > $column_east - round(60 * $microns) || [$box xMax] < $port_x} continue
+    lappend rows [list [$box yMin] $row]
+}
+set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+if {[llength $rows] < 4} {
+    utl::error FLW 1029 "Bank 3A's channel has no four rows from the logic column to the rst_n port."
+}
+set chain_row [lindex $rows 0]
+set rows [lrange $rows 1 3]
+foreach inst [concat $sync_flops [list $bypass]] row $rows {
+    set site [$row getSpacing]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + (($column_east - [[$inst getMaster] getWidth] - $origin) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 1028 "[$inst getName] held at [expr {double($x) / $microns}] [expr {double([[$row getBBox] yMin]) / $microns}]."
+}
+
+# rst_n reaches them on a chain of its own, from a buf_8 at the port north
+# into bank 3A's channel and west along its lowest row, a buf_8 every 400 um
+# at most, the synchronizer in the rows above the chain's end. The port's net
+# and the chain are dont_touch.
+# Repair had made the port's 0.9 mm a chain of 26 small buffers through the
+# kept-free south arm, 3.5 ns at the slow corner.
+set chain_y [[$chain_row getBBox] yMin]
+set end_x [[$stage2 getBBox] xMin]
+set port_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $port_x || [$box xMax] < $port_x} continue
+    if {$port_row eq "" || [$box yMin] < [[$port_row getBBox] yMin]} {
+        set port_row $row
+    }
+}
+set port_y [[$port_row getBBox] yMin]
+set length [expr {$chain_y - $port_y + $port_x - $end_x}]
+set count [expr {int(ceil(double($length) / (400 * $microns)))}]
+set net [$port getNet]
+set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set chain [list $net]
+for {set step 0} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / $count}]
+    if {$step == 0} {
+        set row $port_row
+        set x $port_x
+    } else {
+        set row $chain_row
+        set x [expr {$port_x - max(0, $along - ($chain_y - $port_y))}]
+    }
+    set site [$row getSpacing]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + (($x - [$master getWidth] / 2 - $origin) / $site) * $site}]
+    set y [[$row getBBox] yMin]
+    set buffer [odb::dbInst_create $block $master rst_n_chain_$step]
+    set output [odb::dbNet_create $block rst_n_chain_${step}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend chain $buffer $output
+    set net $output
+    utl::info FLW 1030 "rst_n_chain_$step held at [expr {double($x) / $microns}] [expr {double($y) / $microns}]."
+}
+foreach load $loads {
+    $load disconnect
+    $load connect $net
+}
+foreach object $chain {
+    $object setDoNotTouch 1
+}
+
+# The three registers that drive the stream readies and the readout valid
+# drive their own logic and the port, 0.2 pF for s_mask_tready, which took
+# almost 1 ns from reset to output at the slow corner with one unit of drive.
+foreach name {u_mask_input.s_mask_tready u_vector_buffer.s_vec_tready u_map_readout.m_map_tvalid} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match "${name}\$*" [$inst getName]] && [regexp {^sg13g2_sdfrbpq_1$} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+            incr found
+        }
+    }
+    if {$found != 1} {
+        utl::error FLW 1031 "$found scan flops for $name, not one."
+    }
+}
+utl::info FLW 1031 "The stream readies' and the readout valid's registers take twice the drive."

@@ -22,9 +22,17 @@ export PRE_IO_PLACEMENT_TCL = $(M512_DIR)/pins.tcl
 # capture registers and read muxes between each bank's two macros
 export PRE_GLOBAL_PLACE_TCL = $(M512_DIR)/capture.tcl
 
-# clock tree: sixteen macro clock pins on the branch
+# constraints: the release layouts' and the reset's assertion
+export SDC_FILE = $(FLOW_DIR)/../constraints/flow_m512.sdc
+
+# Clock tree: sixteen macro clock pins on the branch. The tree's leaves aim
+# at 0.15 ns at the registers instead of the libraries' 84 ps, which drove 633
+# of them with buf_8 and 148 buf_16 into the tree (6.58 mW of tree cells at
+# 120 MHz against the release layout's 5.08 mW); the registers' clock slew
+# stays inside the plan's bars.
 export PRE_CTS_TCL = $(M512_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(M512_DIR)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_slew 0.15
 
 # ECO stage: buffers and inverters that repair left without a load are removed
 export ECO_REMOVE_UNLOADED = 1
