@@ -562,3 +562,115 @@ or is left open with its reason. The minor ones changed the text.
      - make xprop-netlist reads each layout's routed netlist and the
        synthesized one.
      - make signoff
+
+
+Release 1.6
+===========
+
+The specification's Memory derivative section was reviewed by a reviewer who
+had no part in it, with the requirements and the section alone, hunting for
+what breaks when a bank is split into two macros. Of the 10 findings, 2 were
+rated serious. Each is answered below by a change, a check or a run that
+covers it, or is left open with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The requirements' starting utilization is 52%. In the release outline
+       the sixteen macros (13.7% more area than eight 1024x64) and the same
+       cells fill about 59% of the L, and the section did not compare the two.
+     - serious
+     - Stated as a miss, not relaxed: the derivative must stand in the
+       release outline, which fixes its core, so no floorplan can start at
+       52%. The floorplan check reports 59.4% on the placed layout and holds
+       it to a band of its own, and the README lists the miss.
+     - make check-floorplan; README, known limits
+   * - M2
+     - The macros are black boxes to scan and their BIST port is tied off,
+       so the wrapper's enable gates, select register output and read mux
+       have no production test. An upper macro's enable stuck at 0 would
+       pass scan test and lose half a bank.
+     - serious
+     - Listed as untested by scan. The workload run writes every word of
+       every bank in both buffers and reads each out again through the
+       block's ports (20,000 writes and 20,000 readout reads in its five
+       frames, both macros of every bank among them), so it can serve the
+       chip as a functional pattern; the integration notes say so. No
+       production pattern or BIST controller is part of the block.
+     - make access-counts (every word written and read); make gls (the
+       workload on the routed netlist with the macros' models); open for
+       production test
+   * - M3
+     - The 0.5 ns early macro clock costs the paths into the macros, which
+       pass two more gates in the derivative, and the skew and slew at
+       sixteen clock pins were not budgeted.
+     - minor
+     - Sign-off times every path into the macros at both grades and corners
+       with the branch as built. The clock report checks each of the
+       sixteen pins against the plan's bars.
+     - sign-off's slack check; make clock-report
+   * - M4
+     - The select register's clock and its hold against the gated capture
+       clock were not stated.
+     - minor
+     - read_upper_q is an enable flip-flop on the ungated core clock (no
+       clock gating is inferred in synthesis). Its paths into the capture
+       registers are timed for setup and hold by sign-off, and the
+       alternating reads run in the simulation with delays at the fast
+       corner.
+     - sign-off's slack check; make gls; the wrapper's unit testbench
+   * - M5
+     - Pair 3's word runs about 2 mm, partly unbuffered over a macro, with
+       no figure, no crosstalk analysis and no placement rule for its select.
+     - minor
+     - The select region is stated in the specification and built by
+       flow/m512/macros.tcl. Sign-off times the path at both grades.
+       Crosstalk is not analysed, as for the release layouts; no limit asks
+       for it.
+     - sign-off's slack check; crosstalk open
+   * - M6
+     - The channel budgets counted one bank's own nets; the traffic of the
+       south arm through 3A's and 1B's channels was not assigned.
+     - minor
+     - Judged by global route instead: the floorplans in the run record show
+       where the overflow stood and what moved it.
+     - run record Memory derivative (release 1.6)
+   * - M7
+     - The wrapper's verification might miss alternating reads across 511
+       and 512, a read right after a write to the other macro, read data held
+       across writes and idle cycles, word 999, and words 1,000 to 1,023.
+     - minor
+     - The unit testbench covers all but the last. A bank holds rows of 20
+       words of a 100 x 40 word map, so its addresses run from 0 to 999, and
+       the fetch's RTL assertion fails any fetch outside the map. No check
+       asserts the bound on writes and readout reads. Sign-off's draw
+       included a wrapper mutant, which the bench killed.
+     - make unit-m512 and unit-m512-fault; sign-off's mutant check
+   * - M8
+     - The power estimate left out the idle macro's pin energy, sixteen
+       macros' leakage, the added wiring and the new clock branch.
+     - minor
+     - Replaced by the routed layout's figures: sign-off's power check and
+       make power-per-access on it, beside the release layout's.
+     - make power-per-access; run record
+   * - M9
+     - The derivative's notch differs from the outline frozen with the RTL,
+       and the release layout's notch miss was only mentioned.
+     - minor
+     - The derivative's limits hold the release outline's bounding box as a
+       goal. The release layout's 0.55 um miss stays in the README's known
+       limits.
+     - sign-off's goals; README
+   * - M10
+     - Wording and arithmetic slips (the read path's gain on equal clock
+       terms, the height of two banks with their gap, the margin's width).
+     - minor
+     - Corrected in the section.
+     - none

@@ -20,6 +20,12 @@ Release 1.5 hands off the same two layouts with the same views, and adds
 each layout's routed netlist and SDF at two corners for the chip's
 simulation with the layout's delays (Release 1.5 below).
 
+Release 1.6 adds a third layout, the memory derivative, whose map banks each
+hold their 1,000 words in two 512x64 macros instead of one 1024x64, in the
+release outline with the notch one row lower. It saves about 45 pJ of macro
+energy a cycle on the workload, for a netlist and views of its own (Release
+1.6 below).
+
 The release layout of 1.4 is the layout of release 1.3, rebuilt DEF for DEF,
 with the same views (Release 1.3 below). Its outline, the 249 signal pins,
 the ports, the power grid and the port budgets are those of release 1.2.
@@ -585,6 +591,107 @@ scan can't reach, unless the fix also stitches it into a chain. The
 floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
 
+
+Release 1.6
+===========
+
+Release 1.6 hands off three layouts. The release layout and the compact
+derivative are those of release 1.5, rebuilt DEF for DEF with the same views.
+The memory derivative is new. Software sees all three alike: registers,
+ports, latency, port budgets and the workload's 4,021 update cycles (4,022 at
+8.333 ns) are those of release 1.3.
+
+Which layout suits which chip
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - item
+     - release layout
+     - compact derivative
+     - memory derivative
+   * - outline
+     - L of 3,646.40 x 1,823.06 um, notch 1,458.72 x 910.98 um (0.55 um
+       short of 0.5H)
+     - L of 3,200.00 x 1,600.04 um, notch 1,280.16 x 801.36 um
+     - the release layout's L with the notch's lower edge at 908.30 um,
+       notch 1,458.72 x 914.76 um
+   * - pins
+     - release 1.2's 249 places
+     - its own places, same edges and order
+     - release 1.2's 249 places
+   * - SRAMs
+     - eight RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - the same
+     - sixteen RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - power at 120 MHz, every macro access counted
+     - 40.89 mW
+     - 40.35 mW
+     - 35.78 mW
+   * - setup at 120 MHz, slow
+     - +0.123 ns
+     - +0.322 ns
+     - +0.388 ns
+   * - stream readies in the timing model, ideal clock at clk, 8.333 ns
+     - -0.131 ns (s_mask_tready)
+     - -0.391 ns (s_vec_tready)
+     - +0.150 ns (s_mask_tready)
+   * - views
+     - views/
+     - views/region_stabilizer_compact/
+     - views/region_stabilizer_m512/
+
+A chip that already holds the release layout can take the memory derivative
+in the same place: the outline differs only in the notch's lower edge, 3.78 um
+lower, which the sensor receiver's corner must leave to the block, and every
+pin stands where it was. A chip that budgets its supply for the block takes
+5.11 mW less at 120 MHz from the derivative (4.39 mW at
+103 MHz). The compact derivative suits a chip that cannot give the block the
+release outline.
+
+The memory derivative
+---------------------
+
+The derivative has its own netlist, since its SRAM wrapper differs, and its
+own views, each file named region_stabilizer_m512. The cell that they
+describe is region_stabilizer, as in the other two sets, so a chip loads one
+set only. The timing models have the same ports and arcs.
+
+.. list-table:: Power and energy of the memory derivative (typical corner, workload)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 103 MHz
+     - 120 MHz
+     - release layout, 103 and 120 MHz
+   * - sign-off's power check
+     - 20.89 mW, 202.8 pJ
+     - 24.29 mW, 202.4 pJ
+     - 22.10 mW, 214.5 pJ; 25.69 mW, 214.1 pJ
+   * - every macro access at its Liberty energy
+     - 30.75 mW, 298.5 pJ
+     - 35.78 mW, 298.1 pJ
+     - 35.14 mW, 341.1 pJ; 40.89 mW, 340.7 pJ
+
+The macros' BIST inputs are tied off, as in the other layouts, so neither the
+block nor its scan chains test the SRAM arrays, nor the derivative's macro
+enables, select registers and read muxes, whose faults only the macros would
+show. The workload run of the testbench writes every word of every bank in
+both buffers and reads each out through the block's ports, so the chip can
+use it, or a pattern like it, as a functional test of the arrays and the
+wrapper.
+
+The stream readies leave the block 3.483 ns after the clk pin at the slow
+corner (s_mask_tready), within the 3.633 ns that 8.333 ns less the setup
+uncertainty and the 4.4 ns budget leave, so the chip needs no late clock at
+the register that captures them. In the same wrapper check the scan outputs
+in the functional mode reach 5.24 ns (scan_out[6]), past the 40% budget from
+an ideal edge. Their chains end in the logic column, about 1 mm from the
+south edge, and sign-off meets their budget from the registers' mean clock
+arrival.
 
 Release 1.5
 ===========

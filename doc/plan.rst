@@ -1349,6 +1349,615 @@ the release layout's (4.4 ns on the streams), and sign-off's port check
 judges them on the extracted layout at both grades.
 
 
+Memory derivative
+=================
+
+The memory derivative is a third layout of the block, in which each map bank
+is held in two RM_IHPSG13_1P_512x64_c2_bm_bist macros instead of one
+1024x64, sixteen macros in all. It stands in the release layout's outline
+with the notch corrected. Its RTL differs from release 1.5's only in the IHP
+SRAM wrapper, which keeps the module name and ports of ``map_sram``, so
+function, latency, registers, cycles per update and port budgets are those
+of the release layouts, and the testbench and the constraints are theirs.
+The derivative has a synthesized netlist of its own, and everything from the
+floorplan on is its own. Sign-off judges it at both grades as the levels
+region_stabilizer_m512 and region_stabilizer_m512-120.
+
+Bank in two macros
+------------------
+
+Address bit 9 selects the macro. The lower macro holds words 0 to 511 at
+their own addresses and the upper macro words 512 to 999 at address - 512,
+which is address[8:0] in both cases. Upper macro addresses 488 to 511
+(24 words) are never used.
+
+.. list-table:: Words of a bank
+   :header-rows: 1
+   :widths: 22 24 24 30
+
+   * - words
+     - instance
+     - macro address
+     - unused
+   * - 0 to 511
+     - ``u_macro_lower``
+     - address[8:0]
+     - none
+   * - 512 to 999
+     - ``u_macro_upper``
+     - address[8:0], that is address - 512
+     - 488 to 511
+
+Only the addressed macro is enabled. The other one sees A_MEN, A_WEN and A_REN
+all low in that cycle, and both see them low while the bank is idle. Address
+and write data go to both macros.
+
+.. list-table:: Macro pins driven by the wrapper
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - ``u_macro_lower``
+     - ``u_macro_upper``
+   * - A_MEN
+     - enable & ~address[9]
+     - enable & address[9]
+   * - A_WEN
+     - write_enable & A_MEN
+     - write_enable & A_MEN
+   * - A_REN
+     - ~write_enable & A_MEN
+     - ~write_enable & A_MEN
+   * - A_ADDR
+     - address[8:0]
+     - address[8:0]
+   * - A_DIN
+     - write_data
+     - write_data
+   * - A_DOUT
+     - read_data while read_upper_q is 0
+     - read_data while read_upper_q is 1
+
+.. list-table:: Wrapper register
+   :header-rows: 1
+   :widths: 18 8 12 32 30
+
+   * - register
+     - bits
+     - reset
+     - loads
+     - value
+   * - ``read_upper_q``
+     - 1
+     - none
+     - at an edge with enable & ~write_enable (a read)
+     - address[9] of that read
+
+read_upper_q selects the read mux, which gives read_data from the macro that
+the last read addressed. It loads only at a read's edge, so a write to either
+macro and an idle cycle leave the last read's word on read_data, as the
+single macro does, which holds its last word until the next read. From a
+read's edge until the next read, the select names the macro whose output
+holds that read's word.
+
+The wrapper has no reset, and after power-up read_upper_q is unknown. The
+capture register behind the wrapper loads read_data only at the edge after a
+read (its clock gate is enabled by the capture flag, which the core reset
+clears and only a read sets), and that read has loaded read_upper_q at its own
+edge, so the unknown select never reaches a capture register. The
+mux output is unknown until the first read, and nothing takes it in that time.
+
+read_upper_q is a scan flip-flop on the chains like every other register,
+eight in the block, one per bank. In the shift mode the bank pair's access
+signals come from scan flip-flops that shift arbitrary data, so either
+macro can be enabled, read and written with any address and data at any shift
+edge. Nothing protects the arrays, as in the release layouts, where the
+single macro takes the same signals, and a scan test can overwrite any word
+of the map. The function does not depend on it. The block is reset after a
+scan test, the core reset empties both buffers, and a fetch or readout of an
+empty buffer returns zero words whatever the SRAM holds. The capture
+registers take scan data while shifting, not read data. At the capture edge
+(scan_en at 0, test_mode at 1) the paths are the functional ones. A capture
+register whose gate the scanned state opens takes the word of the macro that
+the scanned read_upper_q names, and read_upper_q takes address bit 9 if the
+scanned state presents a read. test_mode reaches nothing in the wrapper.
+
+A unit testbench checks the wrapper against a model of the bank's 1,000
+words, the first read after power-up from either macro and the idle macro's
+enables among its cases.
+
+Clock of the idle macro
+-----------------------
+
+The Liberty gives the clock pin's internal power for each state of A_MEN,
+A_WEN and A_REN at the rising edge, and none at the falling edge. With all
+three low the figure is 0, so the clock of the macro that is not addressed
+costs nothing, and neither macro of an idle bank costs anything at its clock.
+A clock gate would save nothing and would add its own cell and a skew between
+the two macros of a bank, so the macros' clocks are not gated.
+
+.. list-table:: A_CLK internal power per rising edge, typical corner (pJ)
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - A_MEN
+     - A_WEN
+     - A_REN
+     - 512x64
+     - 1024x64
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 0
+     - 1
+     - 0
+     - 0.554
+     - 0.496
+   * - 0
+     - 0
+     - 1
+     - 0.354
+     - 0.436
+   * - 0
+     - 1
+     - 1
+     - 2.127
+     - 2.110
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 1
+     - 68.897 (read)
+     - 91.827 (read)
+   * - 1
+     - 1
+     - 0
+     - 80.016 (write)
+     - 110.919 (write)
+   * - 1
+     - 1
+     - 1
+     - 91.423 (write-through)
+     - 118.110 (write-through)
+
+The idle states with A_MEN low and A_WEN or A_REN high would cost 0.35 to
+2.13 pJ an edge, which is why the wrapper drives A_WEN and A_REN of the idle
+macro low instead of passing write_enable to both. The idle macro's address and
+data pins do switch with the addressed macro's, at the Liberty's pin energies
+(an A_DIN pin 0.232 pJ rising and 0.098 pJ falling with A_MEN low), which a
+clock gate would not save either.
+
+Each A_CLK pin is 3.80 fF at typical (3.79 fF at slow, 3.89 fF at fast), as
+on the 1024x64, so the macros' branch drives sixteen pins, 60.8 fF, against
+eight, 30.4 fF, through eight leaves instead of four. The extra 30.4 fF take
+4.5 uW at 103 MHz and 1.2 V (5.3 uW at 120 MHz). The branch's wire and
+buffers count for more, and the layout decides them.
+
+Read path
+---------
+
+The 512x64 reads faster than the 1024x64. At the slow corner and the
+release layout's clock slew of 0.049 ns at A_CLK, its Liberty gives
+6.461 ns from A_CLK to A_DOUT at 12 fF, against 7.311 ns for the 1024x64 at
+the 5.85 fF that the release layout's worst read drives. The 12 fF are one
+gate input (2.5 fF) and 55 um of wire at the platform's 0.173 fF/um, from a
+pin to the middle of the widest channel. The two macros' tables differ by
+0.866 ns at equal slew and load.
+
+Synthesis builds the read mux of each bit from an and2 and an a21o. One macro
+enters through the and2 into the a21o's B1 input, the other directly at A1.
+With the stdcell slow Liberty the and2 takes 0.136 ns (A to X) and the a21o
+0.109 ns (B1 to X), 0.245 ns in all, and the path through A1 alone takes
+0.167 ns. The capture register (sg13g2_sdfrbpq_1) needs 0.326 ns of setup at
+the slews of this path. The delays of the mux were found by OpenSTA on those
+Liberty files with the loads above.
+
+The macros' branch launches the read and the capture register's gated clock
+takes it. The branch is timed to arrive 0.5 ns before the registers' mean
+(Floorplan, Clock tree). In the release layout's worst path the capture
+register's clock came 0.138 ns before the mean, and the 5% derates on the
+two clock paths (1.69 ns late, 1.96 ns early) took 0.183 ns. The estimate
+takes both terms from that path.
+
+.. list-table:: Read path at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - term
+     - memory derivative, estimate
+     - release layout, sign-off path (u_pair2.u_bank_a to capture_a_q[15])
+   * - clock period, 103 MHz and 120 MHz
+     - 9.708 and 8.333
+     - 9.708 and 8.333
+   * - setup uncertainty
+     - -0.300
+     - -0.300
+   * - macros' clock ahead of the registers' mean
+     - +0.500 (the branch's target)
+     - +0.413
+   * - capture register's clock ahead of the mean
+     - -0.138
+     - -0.138
+   * - 5% derates on the two clock paths
+     - -0.183
+     - -0.183
+   * - read, A_CLK to A_DOUT (Liberty)
+     - -6.461
+     - -7.311
+   * - read mux, and2 and a21o
+     - -0.245
+     - none
+   * - 5% late derate on the read and the mux
+     - -0.335
+     - -0.366
+   * - capture setup
+     - -0.326
+     - -0.326
+   * - slack at 103 MHz
+     - +2.220
+     - +1.497 (sign-off +1.498)
+   * - slack at 120 MHz
+     - +0.845
+     - +0.122 (sign-off +0.123)
+
+The release column is read from its sign-off path at both grades, with each
+term rounded to 1 ps. The derivative's read path gains 0.723 ns on the
+release's, of which 0.087 ns come from the branch's full 0.5 ns lead, so
+0.636 ns on equal clock terms. If its branch lands 0.413 ns ahead of the
+mean as the release's did at pair 2, the estimate is +2.133 and +0.758 ns. The
+release layout's reads ranged from +0.123 to +0.399 ns over its eight macros
+at 120 MHz, and its worst path that starts at no macro had +0.629 ns (a lane
+register), so in the derivative the reads need no longer be the worst paths
+at 120 MHz. The inputs' setup and hold limits of the 512x64 are the
+1024x64's (hold up to 1.38 ns on the address and 1.22 ns on the data), so
+the hold into the macros is treated as in the release layout.
+
+Tied pins
+---------
+
+Each macro has 348 signal pins, of which the wrapper connects 141 and ties
+207. The 1024x64 has one more address pin on each port, 350 pins, 142
+connected and 208 tied.
+
+.. list-table:: Tied pins per macro
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pins
+     - 512x64
+     - 1024x64
+     - tied to
+   * - A_BM[63:0]
+     - 64
+     - 64
+     - 1
+   * - A_DLY
+     - 1
+     - 1
+     - 1
+   * - A_BIST_DIN[63:0]
+     - 64
+     - 64
+     - 0
+   * - A_BIST_BM[63:0]
+     - 64
+     - 64
+     - 0
+   * - A_BIST_ADDR
+     - 9
+     - 10
+     - 0
+   * - A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+     - 5
+     - 5
+     - 0
+   * - per macro
+     - 207 (65 high, 142 low)
+     - 208 (65 high, 143 low)
+     -
+   * - in the block
+     - 3,312 on 16 macros (1,040 high, 2,272 low)
+     - 1,664 on 8 macros (520 high, 1,144 low)
+     -
+
+The macros' BIST inputs are tied off, with A_BIST_EN low selecting the
+functional port, so neither the block nor its scan chains test the SRAM
+arrays, as in the release layouts.
+
+Floorplan
+---------
+
+The outline is the release layout's L, 3,646.40 x 1,823.06 um, with the
+notch's lower edge at die y = 908.30 um instead of 912.08 um. The notch must
+be at least 0.4W x 0.5H, 1,458.56 x 911.53 um. The release layout rounded
+its inside corner to the nearest row and its notch is 910.98 um tall, 0.55 um
+short. The derivative rounds down, as the compact derivative does. The
+core's notch edge lies at 888.30 um, 229 rows of 3.78 um above the core's
+first row at 22.68 um, and the die's 20 um above it. The notch is then
+1,458.72 x 914.76 um.
+
+.. list-table:: Outline of the memory derivative
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - memory derivative
+     - release layout
+   * - die bounding box, W x H
+     - 3,646.40 x 1,823.06 um
+     - 3,646.40 x 1,823.06 um
+   * - notch, at least 0.4W x 0.5H
+     - 1,458.72 x 914.76 um
+     - 1,458.72 x 910.98 um
+   * - inside corner of the die
+     - (2,187.68, 908.30) um
+     - (2,187.68, 912.08) um
+   * - L-shaped die area
+     - 5,313,227 um2
+     - 5,318,741 um2
+   * - L-shaped core area
+     - 5,096,049 um2
+     - 5,101,563 um2
+   * - macros
+     - 16 x 784.48 x 191.34 um, 2,401,638 um2, 47.1% of the core
+     - 8 x 784.48 x 336.46 um, 2,111,569 um2, 41.4%
+
+With the release layout's 614,258 um2 of placed cells the core would be
+about 59% full.
+
+Every pin stands at release 1.2's place (flow/pins_frozen.tcl). No pin stands
+on the notch's edges or on the east edge, so the corrected notch moves none.
+
+.. list-table:: Pin groups that the floorplan must serve
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - edge
+     - pins
+     - places
+   * - west
+     - 78
+     - mask and vector streams, y 817.74 to 1,009.26 um, s_vec_tready at
+       984.90 um and s_mask_tready at 1,005.06 um
+   * - north
+     - 83
+     - APB, pclk and presetn, x 825.12 to 1,362.72 um
+   * - south
+     - 68
+     - readout, x 1,038.24 to 1,236.00 um
+   * - south
+     - 20
+     - clk at 2,168.16 um, then reset and scan, up to 2,820.96 um
+
+A bank is its two macros across a channel of whole rows. The lower macro
+stands below in MX with its pins up and the upper one above in R0 with its
+pins down, so bit i of both read ports stands at the same x, and each bit's
+read mux and capture register sit between them in the channel's two middle
+rows. The halo is 9.8 um on every macro edge. A bank with n rows of channel
+is 2 x 191.34 + 2 x 9.8 + 3.78 n um tall, and a bank stacked on another
+starts on the row grid just above it, 2.18 um above its top. That gap must be
+at least the 1.8 um of p-well that the kit wants between two n-wells of
+different nets, which the 1.78 um gap of a 10 um halo misses. The channel holds the
+bank's 64 capture registers, its clock gate, its select register, about 128
+mux gates and the tie cells of 414 tied pins, about 8,600 um2 with one tie
+cell a pin. A 10-row channel has 29,650 um2 of rows, 29% of it used.
+
+.. list-table:: Bank height by channel
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rows
+     - between the macros
+     - bank height
+   * - 10
+     - 57.40 um
+     - 440.08 um
+   * - 12
+     - 64.96 um
+     - 447.64 um
+   * - 16
+     - 80.08 um
+     - 462.76 um
+   * - 21
+     - 98.98 um
+     - 481.66 um
+
+The core is 1,783.06 um high. Below the notch line the rows reach from 22.68
+to 888.30 um (865.62 um), and beside the notch the west arm has 914.76 um
+more. Two banks with 16-row channels (927.70 um with the gap between them)
+fit in neither part, so the south arm under the notch holds one bank in its
+height, and a column
+through the whole core holds three such banks. The west column could hold
+four only with 10-row channels, and then macros would face every stream pin,
+whose tready flip-flops must stand beside their pins, so it holds three. The
+south arm's corner holds one. The other four must stand in the centre
+column, which has 42 rows of channel to share among them. 3A takes 12, since
+its channel also carries pair 3's select traffic east, and the others 10.
+
+.. list-table:: Bank placement of the memory derivative (die coordinates, um)
+   :header-rows: 1
+   :widths: 10 28 22 16 24
+
+   * - bank
+     - column
+     - y, lower macro to upper macro
+     - channel
+     - channel opens toward
+   * - 2A
+     - west, x 34.56 to 819.04
+     - 25.66 to 488.42
+     - 16 rows
+     - east, the logic column
+   * - 2B
+     - west
+     - 490.60 to 953.36
+     - 16 rows
+     - east, the logic column
+   * - 0A
+     - west, against the core's top
+     - 1,337.32 to 1,800.08
+     - 16 rows
+     - east, the logic column
+   * - 3A
+     - centre, x 1,373.28 to 2,157.76
+     - 25.66 to 473.30
+     - 12 rows
+     - west, and east to pair 3's select
+   * - 1B
+     - centre
+     - 475.48 to 915.56
+     - 10 rows
+     - west and east
+   * - 1A
+     - centre
+     - 917.74 to 1,357.82
+     - 10 rows
+     - west
+   * - 0B
+     - centre
+     - 1,360.00 to 1,800.08
+     - 10 rows
+     - west
+   * - 3B
+     - east, x 2,841.60 to 3,626.08, the south arm's corner
+     - 25.66 to 507.32
+     - 21 rows
+     - west, to pair 3's select
+
+The west column stacks 2A and 2B from the core's bottom and puts 0A against
+its top. The 384 um between 2B (top 953.36 um) and 0A (bottom 1,337.32 um)
+hold the stream ports' input logic, with both tready pins at least 31 um
+above the macro, so that their logic stands beside them and no tready wire
+crosses a macro. The column stands 14.4 um off the core's first site at x 20.16 um. The 43
+stream pins below 2B's top climb to the gap in that margin, 34.56 um with
+the core's, where the 20 um margin alone held too few vertical tracks for
+them. The logic column, x 819.04 to 1,373.28 um, lies under the APB pins
+and over the readout pins. The centre column stands one halo and a
+fraction of a site (9.92 um) off the notch's west edge, so that the clock
+port's wire at x 2,168.16 um keeps clear of its macros. The channels of 1A
+and 0B face the notch's edge and open only to the west.
+
+The south arm east of the centre column reaches the logic column only
+through the channels of 3A and 1B and over the centre macros on Metal5.
+Global placement keeps out of it (soft blockages), so that no logic there
+draws traffic through those channels. Only repair buffers, the south ports'
+wiring and pair 3's select stand in it.
+
+Each pair's A/B select reads both banks' capture registers and gives one
+word to the lanes and the readout. Its gates stand in a region where the
+pair's two channels open into the same logic.
+
+.. list-table:: Bank pairs of the memory derivative
+   :header-rows: 1
+   :widths: 10 16 16 58
+
+   * - pair
+     - bank A
+     - bank B
+     - select region (die coordinates, um)
+   * - 0
+     - 0A, west
+     - 0B, centre
+     - across the top of the logic column between the two mouths, x 828.84
+       to 1,363.48, y 1,488.66 to 1,648.74
+   * - 1
+     - 1A, centre
+     - 1B, centre
+     - beside both west mouths, x 1,243.48 to 1,363.48, y 666.82 to
+       1,166.48
+   * - 2
+     - 2A, west
+     - 2B, west
+     - beside both east mouths, x 828.84 to 948.84, y 217.00 to 762.02
+   * - 3
+     - 3A, centre
+     - 3B, east
+     - at 3A's east mouth, x 2,167.56 to 2,287.56, y 177.00 to 321.96, from
+       where the word goes west over the centre macros
+
+The narrow channels carry fewer nets than a pair's: the captured word (64),
+the write data (64), the address (10), the enables, the capture flag, scan
+and clocks, about 145. Scaled from the compact derivative's 80.48 um mouth,
+which kept 259 tracks on Metal3 and Metal5 after the global router's
+adjustments, a 57.40 um mouth keeps about 185.
+
+The power grid is the release layout's: Metal1 rails, TopMetal1 straps north
+to south at a pitch of 80.64 um for each net, and Metal5 straps east to west
+over each macro, 2 um wide for each net every 30 um, joined to the macros'
+Metal4 supply pins and to the TopMetal1 straps. Signals route on Metal2 to
+Metal5, Metal5 crossing the macros.
+
+The core reset's two-stage synchronizer and its scan bypass mux stand at
+bank 3A's west mouth, and rst_n reaches them on a chain of four buf_8 of its
+own from the port through 3A's channel (flow/m512/capture.tcl). The
+testbench asserts rst_n half a core period before an edge and expects the
+stream readies and the readout valid at 0 on that edge, also for the first
+reset after power-up, when every register is unknown, so the assertion must
+reach those three registers within 4.17 ns at 120 MHz. Placed by the
+placer, far from the port, the synchronizer took 7.7 ns at the slow corner.
+The derivative's flow reads constraints/flow_m512.sdc, which bounds rst_n to
+the synchronizer by 1.2 ns and the synchronizer to the three registers by
+1.7 ns, and the three registers start with twice the drive, since
+s_mask_tready drives 0.2 pF. Sign-off reads neither bound. The simulation
+with the layout's delays checks the assertion at the slow corner.
+
+The register tree's leaves aim at a slew of 0.15 ns at the registers
+(CTS_ARGS -max_slew) instead of the libraries' 84 ps, with which the tree
+of the first routed layout drove 633 of its leaves with buf_8 and held 148
+buf_16, 1.3 mW more than the release layout's tree at 120 MHz.
+
+The macros' clock pins hang on a branch of their own from the clk port
+(flow/m512/clock_macros.tcl). It runs north beside the centre column to the
+south banks' channels, west into 3A and east to 3B, on north to 1B, west
+through 1B's channel into the logic column, and along that column to the
+other banks. Each leaf stands midway between its two macros' clock pins, and
+the branch is timed to arrive 0.5 ns before the registers' mean, as in the
+release layout. The scan chains are stitched afresh by location after the
+first global placement, with the select registers on them.
+
+Floorplans judged
+~~~~~~~~~~~~~~~~~
+
+The first floorplan left most of the south arm east of the centre column to
+the placer, and the pair selects to it too. Its global route was 38,017
+tracks over at first and 10,436 after the router's iterations. Keeping
+placement out of that part of the arm, putting each pair's select where its
+channels meet and giving 3A two more rows brought the overflow down to a few
+single tracks. Moving the west column off the core edge cleared the stream
+ports' climb. The run record Memory derivative (release 1.6) keeps every
+floorplan tried, with its placed timing, global route and what it showed.
+
+
+Power estimate
+--------------
+
+The derivative's power before its layout is estimated by group in the run
+record Power of the memory derivative before its layout. The estimate takes
+the release layout's sign-off runs, the derivative's own access counts in the
+workload, every macro access at the 512x64's typical Liberty energy, and the
+cells that the wrapper adds. It gives 296.6 pJ per cycle at 103 MHz and
+296.2 pJ at 120 MHz, against 341.1 and 340.7 pJ for the release layout
+counted the same way. Nearly all of the difference lies in the macros' reads
+and writes (130.5 pJ per cycle against 176.0 pJ), and the idle macros' clock
+pins cost 0 pJ. The clock network, 97.2 and 96.8 pJ, is the release tree's
+with sixteen more sinks, and the derivative's own tree will set it afresh.
+The figures are estimates, not sign-off's.
+
+On the routed layout (run record Memory derivative (release 1.6)) the
+derivative takes 298.1 pJ a cycle at 120 MHz and 298.5 pJ at 103 MHz counted
+per access, and sign-off's power check gives 202.4 and 202.8 pJ. The first
+routed layout took 313.2 pJ, 17.5 pJ more than the release layout's tree and
+logic allow: its clock tree aimed at the libraries' 84 ps at the registers
+and drove most leaves with buf_8. With the leaves aiming at 0.15 ns the tree's
+cells take 4.6 mW at 120 MHz, less than the release layout's 5.1 mW.
+
+
 Verification
 ============
 

@@ -102,6 +102,85 @@ cell meets. The reference has no layout, so the limit is neither repaired nor
 checked, and every timing figure of the reference that involves a macro is an
 estimate.
 
+Map bank of the memory derivative
+---------------------------------
+
+The memory derivative holds each bank in two ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+macros, ``u_macro_lower`` for words 0 to 511 and ``u_macro_upper`` for words
+512 to 999, behind its own IHP wrapper ``rtl/ihp/map_sram_m512.sv``. The module
+name and ports are those of ``map_sram``, and its file list
+``rtl/region_stabilizer_ihp_m512.f`` differs from ``rtl/region_stabilizer_ihp.f``
+in that file alone. The wrapper splits the bank in depth as the sky130 one
+does, without the split in width. Its select register loads only at a read,
+where the sky130 one loads at every access, so a write leaves the last read's
+word on ``read_data`` as the single IHP macro does. The idle macro's A_MEN,
+A_WEN and A_REN are all low, the state in which its clock pin costs nothing by
+its Liberty (specification, Memory derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - item
+     - sky130 reference
+     - IHP SG13G2, release layouts
+     - IHP SG13G2, memory derivative
+   * - macro
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - macros a bank, in the block
+     - 4 (two wide, two deep), 32
+     - 1, 8
+     - 2 (two deep), 16
+   * - address bit 9
+     - selects the half
+     - macro address
+     - selects the macro
+   * - the macros not addressed
+     - ``csb0`` high
+     - none
+     - A_MEN, A_WEN and A_REN low
+   * - select register
+     - ``upper_read``, loads at every access
+     - none
+     - ``read_upper_q``, loads at a read
+   * - read mux
+     - two ways of 64 bits on ``dout0``
+     - none
+     - two ways of 64 bits on A_DOUT, an and2 and an a21o a bit after
+       synthesis
+   * - signal pins a macro
+     - 123
+     - 350
+     - 348
+   * - tied pins a macro
+     - 15 (``wmask0`` and ``csb1`` high, ``clk1`` and ``addr1`` low), and
+       ``dout1`` open
+     - 208 (65 high, 143 low)
+     - 207 (65 high, 142 low)
+   * - tied pins in the block
+     - 480
+     - 1,664
+     - 3,312
+   * - read and write energy of one access, typical Liberty
+     - not compared
+     - 91.83 and 110.92 pJ
+     - 68.90 and 80.02 pJ
+   * - leakage a bank, typical Liberty
+     - not compared
+     - 792 nW
+     - 2 x 396 nW
+   * - macro area a bank
+     - 1,138,154 um2
+     - 263,946 um2
+     - 300,205 um2
+
+A 512x64 access takes 25% less energy for a read and 28% less for a write than
+a 1024x64 access, and a bank leaks the same. The 512x64 reads 0.87 ns sooner
+from A_CLK at the slow corner, and the read mux gives back about 0.25 ns of it.
+Setup and hold limits of the inputs are those of the 1024x64.
+
 
 Rewritten constraints
 =====================

@@ -2,6 +2,58 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 adds a third layout, the memory derivative
+``region_stabilizer_m512``, beside the two layouts of release 1.5, which it
+leaves unchanged. Each of its eight map banks holds its 1,000 words in two
+RM_IHPSG13_1P_512x64_c2_bm_bist macros instead of one 1024x64, in the release
+outline with the notch's lower edge one row lower. Registers, ports, pins,
+latency, port budgets and update cycles are those of release 1.5.
+
+Changes since release 1.5
+-------------------------
+
+* A third SRAM wrapper, rtl/ihp/map_sram_m512.sv, chosen by the derivative's
+  file list and design files (design_m512.json, design_m512-120.json). Every
+  other RTL file is release 1.5's. Address bit 9 picks the macro, only the
+  addressed macro is enabled, and a select register loaded at each read
+  picks the read data. Its unit testbench checks it against a model of the
+  bank and fails on a wrong select bit, an unregistered select and both
+  macros enabled (``make unit-m512``, ``make unit-m512-fault``, in CI).
+* The derivative's layout (flow/m512/): sixteen macros as eight banks, each
+  bank's two macros across a channel with its capture registers and read mux
+  between them, in three columns; pair selects in regions where their two
+  channels meet; the south arm east of the centre column kept free of
+  placement; the core reset's synchronizer fed by a chain of its own and
+  bounded in the flow's constraints (constraints/flow_m512.sdc), so that the
+  first reset clears the stream readies within the testbench's half period;
+  the clock tree's leaves aiming at 0.15 ns. Every pin stands at release
+  1.2's place.
+* Sign-off levels region_stabilizer_m512 and region_stabilizer_m512-120 with
+  the specification's limits and the release outline's bounding box as a
+  goal, views in views/region_stabilizer_m512/, and every own check of make
+  signoff on the derivative: floorplan and bank check, pins, scan shift,
+  four-state reset, routed equivalence, clock report, TopMetal2, unloaded
+  outputs, hand-off views and their broken copies, and the simulation with
+  delays. ``make signoff`` builds and checks the three layouts side by side.
+* The access counter reads sixteen macros and fails when both macros of a
+  bank are enabled or an unselected macro is read or written, and the power
+  per access takes the macro cell and count from the sign-off run.
+* The specification's Memory derivative section, reviewed by a reviewer with
+  only the requirements and the section (design review, Release 1.6, M1 to
+  M10). The port note compares the three SRAM wrappers.
+* CI runs the wrapper's testbench, the derivative's access counts and its
+  flow through placement with the early checks (``ci-m512``).
+
+The derivative signs off at both grades (run ``record-m512-1.6``, DEF
+61622566): setup +0.388 ns at 120 MHz and +1.763 ns at 103 MHz,
+hold +0.109 ns, sign-off's energy 202.4 and 202.8 pJ a cycle, and
+counted per access 298.1 and 298.5 pJ against the release layout's
+340.7 and 341.1 pJ. The release run of 1.6 over all three layouts has not
+been made yet.
+
 Release 1.5
 ===========
 

@@ -12,8 +12,10 @@ extraction at sign-off). Area is standard-cell area without fill, over the
 adjusted capacity, and DRC counts the detailed router's markers.
 runs/signoff.csv holds the figures of the last whole sign-off run, by
 configuration name (region_stabilizer at 103 MHz and region_stabilizer-120 at
-120 MHz, and region_stabilizer_compact and region_stabilizer_compact-120 for
-the compact derivative), which the next run compares with. The rows of region_stabilizer-eco
+120 MHz, region_stabilizer_compact and region_stabilizer_compact-120 for
+the compact derivative, and region_stabilizer_m512 and
+region_stabilizer_m512-120 for the memory derivative), which the next run
+compares with. The rows of region_stabilizer-eco
 and region_stabilizer-eco-120 are those of the release 1.2 ECO, whose
 configuration is in the tag v1.2. From grade120-before on,
 the runs are at the 120 MHz grade.
@@ -552,3 +554,93 @@ the runs are at the 120 MHz grade.
      - 0
      - 614,258 and 615,080
      - release_1_5, gls_1_5
+   * - m512-A
+     - 7b37094
+     - global route
+     - -2.189 (placed)
+     - -40.095 (placed)
+     - not read
+     - 10,436
+     - not routed
+     - not read
+     - m512_1_6
+   * - m512-B
+     - 7b37094
+     - global route
+     - -0.956 (placed)
+     - -17.045 (placed)
+     - not read
+     - 1,852
+     - not routed
+     - not read
+     - m512_1_6
+   * - m512-C
+     - 06546f4
+     - global route
+     - +0.530 (placed), +0.69 after repair
+     - 0
+     - +0.10
+     - 140
+     - not routed
+     - not read
+     - m512_1_6
+   * - m512-D
+     - 06546f4
+     - routed, ECO, sign-off 120 MHz
+     - +0.752 (ECO, 120 MHz)
+     - 0
+     - +0.1106
+     - 14
+     - 0; sign-off DRC 1,040 NW.b1
+     - not read
+     - m512_1_6
+   * - m512-E
+     - 007aa0f
+     - sign-off at both grades
+     - +0.819 (120 MHz), +2.194 (103 MHz)
+     - 0
+     - +0.1014
+     - 128
+     - 0
+     - 664,252
+     - m512_1_6
+   * - m512-P1
+     - 007aa0f
+     - routed, ECO, sign-off's power check at 120 MHz
+     - +0.683 (ECO)
+     - 0
+     - +0.1105
+     - not read
+     - 0
+     - not read
+     - m512_1_6
+   * - m512-P2
+     - 007aa0f
+     - routed, ECO, sign-off's power check at 120 MHz
+     - +0.483 (ECO)
+     - 0
+     - +0.1106
+     - not read
+     - 0
+     - not read
+     - m512_1_6
+   * - m512-P3
+     - 007aa0f
+     - ECO stopped (DPL-0033)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - m512_1_6
+   * - record-m512-1.6
+     - 847c1fb
+     - memory derivative F to GDS, hand-off views, sign-off pass at both levels with --record
+     - +0.388 (120 MHz), +1.763 (103 MHz)
+     - 0
+     - +0.1086
+     - 72
+     - 0
+     - 648,459
+     - m512_1_6

@@ -87,3 +87,33 @@ region_stabilizer_compact-120,setup_slack_ns,0.322356
 region_stabilizer_compact-120,synth_cells,24229
 region_stabilizer_compact-120,timed_endpoints,26121
 region_stabilizer_compact-120,wire_length_um,2.54587e+06
+region_stabilizer_m512,bench_update_cycles,4021
+region_stabilizer_m512,cell_area_um2,648459
+region_stabilizer_m512,core_area_um2,6.42048e+06
+region_stabilizer_m512,die_area_um2,6.64761e+06
+region_stabilizer_m512,energy_per_cycle_pj,202.776
+region_stabilizer_m512,excepted_endpoints,3062
+region_stabilizer_m512,exceptions,12
+region_stabilizer_m512,hold_slack_ns,0.108618
+region_stabilizer_m512,max_delays_ns,69.708
+region_stabilizer_m512,period_ns,9.708
+region_stabilizer_m512,power_mw,20.8876
+region_stabilizer_m512,setup_slack_ns,1.76339
+region_stabilizer_m512,synth_cells,25677
+region_stabilizer_m512,timed_endpoints,27353
+region_stabilizer_m512,wire_length_um,3.03393e+06
+region_stabilizer_m512-120,bench_update_cycles,4022
+region_stabilizer_m512-120,cell_area_um2,648459
+region_stabilizer_m512-120,core_area_um2,6.42048e+06
+region_stabilizer_m512-120,die_area_um2,6.64761e+06
+region_stabilizer_m512-120,energy_per_cycle_pj,202.369
+region_stabilizer_m512-120,excepted_endpoints,3062
+region_stabilizer_m512-120,exceptions,12
+region_stabilizer_m512-120,hold_slack_ns,0.108618
+region_stabilizer_m512-120,max_delays_ns,68.333
+region_stabilizer_m512-120,period_ns,8.333
+region_stabilizer_m512-120,power_mw,24.2852
+region_stabilizer_m512-120,setup_slack_ns,0.388386
+region_stabilizer_m512-120,synth_cells,25677
+region_stabilizer_m512-120,timed_endpoints,27353
+region_stabilizer_m512-120,wire_length_um,3.03393e+06
