@@ -530,3 +530,41 @@ survivors in its count, because its own proof does not decide them. Mutants
 8, 13, 102 and 104 rest on reasoning at the block's ports, and 12 at
 9.708 ns on the input budget. Only the default seed was run, and the unit
 testbenches were run with seed 1 only.
+
+
+Release 1.6
+===========
+
+The memory derivative's RTL list differs from release 1.5's only in its SRAM
+wrapper, so sign-off's draw on it (default seed, runs ``record-m512-1.6``)
+takes one mutant in the wrapper, number 9 (the upper macro's enable stuck at
+0), and the numbers of the release draw's mutants 9 to 13 move up by one.
+Mutant 9 is caught by the early_tuser run. Every other mutant of the draw is
+the release draw's, with the same verdict:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - region_stabilizer_m512
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 8, 13, 14, 90, 102, 104, 105, 108
+   * - region_stabilizer_m512-120
+     - 28 of 30 (93.3%)
+     - 15 of 20 (75%)
+     - 8, 14, 90, 102, 104, 105, 108
+
+Survivors 13 and 14 are the release draw's 12 (slot 1's clock gate inverted)
+and 13 (the configuration request synchronizer's first stage without reset),
+and the others keep their numbers. They lie in files that the derivative
+shares with the release layouts, so the answers of Release 1.5 above hold for
+them unchanged: 13 is killed at the -120 level by the stalls run, 8, 14, 102,
+104 and 105 are caught by their unit testbenches, and 90 and 108 are proved
+by k-induction. The wrapper's own unit testbench fails on a wrong select
+bit, an unregistered select and both macros enabled (``make
+unit-m512-fault``), none of which the draw took.
