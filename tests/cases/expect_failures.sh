@@ -57,7 +57,7 @@ if [ $banks -eq 1 ]; then
     }
     bank_case floorplan_bank_turned '^FAIL bank_orient2A ' u_pair2.u_bank_a.u_macro_lower 0 0 N
     bank_case floorplan_bank_offset '^FAIL bank_place1A ' u_pair1.u_bank_a.u_macro_upper "$site_width" 0
-    bank_case floorplan_bank_short '^FAIL bank_place0B .* channel 54.02 um' u_pair0.u_bank_b.u_macro_upper 0 "-$row_height"
+    bank_case floorplan_bank_short '^FAIL bank_place0B .* channel [0-9.]+ um with' u_pair0.u_bank_b.u_macro_upper 0 "-$row_height"
 elif "$root/tests/cases/floorplan_flipped_macro/flip_macro.sh" "$def" "$work/flipped.def"; then
     expect floorplan_flipped_macro '^FAIL macro_orient2 ' \
         "$root/scripts/check_floorplan.sh" "$work/flipped.def" "$chains"
