@@ -5,12 +5,26 @@ labels, confidences and ages for the 1280 x 800 image in two SRAM buffers. In ea
 the stored map by the motion estimator's vectors, fuses it with the segmentation engine's new coarse mask in four
 fusion lanes, and writes the result to the other buffer, which the ISP then reads out. The block is ported from
 sky130 to IHP SG13G2 and implemented flat, with eight 1024 x 64 single-port SRAMs in an L-shaped outline. It comes
-in two speed grades of the core clock, 120 MHz and 103 MHz, and in two layouts of the same netlist: the release
-layout and a compact derivative in a smaller L. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
+in two speed grades of the core clock, 120 MHz and 103 MHz, and in three layouts: the release layout, a compact
+derivative of the same netlist in a smaller L, and a memory derivative in the release outline whose map banks each
+hold their words in two 512 x 64 SRAMs. The same RTL with sky130 wrappers is the sky130 reference at 80 MHz.
 
 ![Release layout](runs/region_stabilizer.png)
 
 ![Compact derivative](runs/region_stabilizer_compact.png)
+
+![Memory derivative](runs/region_stabilizer_m512.png)
+
+**Release 1.6** adds the memory derivative `region_stabilizer_m512` beside the two layouts of release 1.5, which
+it leaves unchanged. Its RTL differs only in the SRAM wrapper (`rtl/ihp/map_sram_m512.sv`): address bit 9 picks
+one of two RM_IHPSG13_1P_512x64_c2_bm_bist macros, only that one is enabled, and a select register taken with the
+read picks the read data (specification, Memory derivative). Sixteen macros stand as eight banks, each bank's two
+across a channel with its capture registers between them, in the release outline with the notch one row lower, so
+that it is at least 0.4W x 0.5H, and every pin at release 1.2's place (run record Memory derivative (release
+1.6)). It signs off at both grades (levels `region_stabilizer_m512` and `region_stabilizer_m512-120`, run
+`record-m512-1.6`) and saves about 45 pJ a cycle of macro energy on the workload; counted per access it takes
+298.1 pJ a cycle at 120 MHz against the release layout's 340.7 pJ. The release run of 1.6 over all three
+layouts has not been made yet (Closed and open).
 
 **Release 1.5** is commit 1bf8a8e (tag `v1.5`; the later commits add the release record and documents). It
 hands off the two layouts of release 1.4 unchanged, DEF for DEF, with the same views, and adds the verification that
@@ -52,38 +66,38 @@ Each figure comes from the run named in its row (run table and records in `runs/
 corner with 5% OCV and extracted parasitics. The release layout's figures are those of `record-1.3` (content of
 ec2303e, the same layout as 1.4's and 1.5's release layout), and the derivative's those of `record-compact-1.4`
 (content of 0f01115), except where a row names `record-1.5` or `release-1.5`, which signed off the same two layouts
-again.
+again. The memory derivative's figures are those of `record-m512-1.6` (DEF 61622566).
 
-| target | requirement | release layout | compact derivative |
-|---|---|---|---|
-| energy per cycle, 120 MHz | at most 270 pJ on the workload, sign-off's power check | 214.1 pJ, 25.69 mW | 209.6 pJ, 25.15 mW |
-| energy per cycle, 103 MHz | at most 270 pJ on the workload, sign-off's power check | 214.5 pJ, 22.10 mW | 210.0 pJ, 21.64 mW |
-| power with every macro access at its Liberty energy, 120 MHz | given to the chip beside sign-off's figure | 40.89 mW, 340.7 pJ (42.08 mW with the macros' other pins) | 40.35 mW, 336.2 pJ (41.54 mW) |
-| power with every macro access at its Liberty energy, 103 MHz | given to the chip beside sign-off's figure | 35.14 mW, 341.1 pJ (36.17 mW) | 34.68 mW, 336.6 pJ (35.70 mW) |
-| core clock, 120 MHz | 8.333 ns, setup uncertainty 0.3 ns | setup WNS +0.123 ns (slow, func), TNS 0 | +0.322 ns, TNS 0 |
-| core clock, 103 MHz | 9.708 ns, setup uncertainty 0.3 ns | setup WNS +1.498 ns, TNS 0 | +1.697 ns, TNS 0 |
-| hold, both grades | uncertainty 0.05 ns; at fast no worse than +0.0998 ns | +0.109 ns (fast, func and shift) | +0.108 ns (fast, func and shift) |
-| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met at both grades | met at both grades |
-| scan shift | 25 MHz on both clocks, full scan | setup +18.628 ns; 5,713 flops on 8 chains, every clock gate opened by scan_en; all chains shifted | setup +18.324 ns; the same chains stitched afresh, all shifted |
-| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met at both grades | met at both grades |
-| update time | at most 8,500 cycles, and at most 4,100 | 4,021 cycles | 4,021 cycles |
-| latency, beat to word | at most 12 cycles | 11, RTL assertion in every bench run | 11 |
-| pins | same edges and order along each edge | release 1.2's 249 places (`make pins-check`) | the derivative's own table, each edge's order kept (`make pins-check`) |
-| cells | about 31,000 placed | 32,102 placed without fill, 614,258 um2, 442 of them spare and tie cells | 32,502, 615,080 um2 |
-| outputs that drive nothing | only spares' | 312 spare outputs and rebuffer10626 | the 312 spare outputs (`make unloaded-check`) |
-| utilization on the L | 52% (release), 70% (derivative) | 52.9% placed, 53.4% routed | 69.2% placed, 69.8% routed |
-| outline | release: the frozen L; derivative: its own, frozen | 3,646.40 x 1,823.06 um, 6,647,606 um2 | 3,200.00 x 1,600.04 um, 5,120,128 um2 (bounding boxes) |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Metal2 to Metal5 used |
-| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, no TopMetal2 | the same |
-| static IR drop | within 3% per rail | 0.055% at 120 MHz, 0.047% at 103 MHz | 0.084% and 0.072% |
-| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns at the SRAM clock pins | 0.52 to 0.60 ns early, 0.049 to 0.051 ns |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules 0 markers (extra-drc-compact-14, 862 rules) |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench |
-| mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz (`record-1.5`); survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 each killed, proved or caught by a unit testbench | the same RTL and bench |
-| testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same |
-| gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.5`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs; 5,863 violations, all at synchronizer first stages or inside a reset's assertion; port budgets met, latest output change 1.49 ns after the edge | 60 of 60; 5,853 excused, none other; latest output change 1.90 ns |
-| ATPG | not asked by the requirements | not run: the machine has no ATPG tool | not run |
-| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent |
+| target | requirement | release layout | compact derivative | memory derivative |
+|---|---|---|---|---|
+| energy per cycle, 120 MHz | at most 270 pJ on the workload, sign-off's power check | 214.1 pJ, 25.69 mW | 209.6 pJ, 25.15 mW | 202.4 pJ, 24.29 mW |
+| energy per cycle, 103 MHz | at most 270 pJ on the workload, sign-off's power check | 214.5 pJ, 22.10 mW | 210.0 pJ, 21.64 mW | 202.8 pJ, 20.89 mW |
+| power with every macro access at its Liberty energy, 120 MHz | given to the chip beside sign-off's figure | 40.89 mW, 340.7 pJ (42.08 mW with the macros' other pins) | 40.35 mW, 336.2 pJ (41.54 mW) | 35.78 mW, 298.1 pJ (target at most 302 pJ) |
+| power with every macro access at its Liberty energy, 103 MHz | given to the chip beside sign-off's figure | 35.14 mW, 341.1 pJ (36.17 mW) | 34.68 mW, 336.6 pJ (35.70 mW) | 30.75 mW, 298.5 pJ (target at most 302 pJ) |
+| core clock, 120 MHz | 8.333 ns, setup uncertainty 0.3 ns | setup WNS +0.123 ns (slow, func), TNS 0 | +0.322 ns, TNS 0 | +0.388 ns, TNS 0 |
+| core clock, 103 MHz | 9.708 ns, setup uncertainty 0.3 ns | setup WNS +1.498 ns, TNS 0 | +1.697 ns, TNS 0 | +1.763 ns, TNS 0 |
+| hold, both grades | uncertainty 0.05 ns; at fast no worse than +0.0998 ns | +0.109 ns (fast, func and shift) | +0.108 ns (fast, func and shift) | +0.109 ns (fast, func and shift) |
+| APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met at both grades | met at both grades | met at both grades |
+| scan shift | 25 MHz on both clocks, full scan | setup +18.628 ns; 5,713 flops on 8 chains, every clock gate opened by scan_en; all chains shifted | setup +18.324 ns; the same chains stitched afresh, all shifted | setup +19.345 ns; 5,721 flops (the 8 select registers added) on 8 chains stitched afresh, all shifted |
+| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met at both grades | met at both grades | met at both grades; stream readies +0.150 ns in the timing model with an ideal clock at 8.333 ns |
+| update time | at most 8,500 cycles, and at most 4,100 | 4,021 cycles | 4,021 cycles | 4,021 cycles (4,022 at 8.333 ns) |
+| latency, beat to word | at most 12 cycles | 11, RTL assertion in every bench run | 11 | 11 |
+| pins | same edges and order along each edge | release 1.2's 249 places (`make pins-check`) | the derivative's own table, each edge's order kept (`make pins-check`) | release 1.2's 249 places (`make pins-check`); none moved by the notch |
+| cells | about 31,000 placed | 32,102 placed without fill, 614,258 um2, 442 of them spare and tie cells | 32,502, 615,080 um2 | 36,621 placed, 648,459 um2 |
+| outputs that drive nothing | only spares' | 312 spare outputs and rebuffer10626 | the 312 spare outputs (`make unloaded-check`) | the 312 spare outputs (`make unloaded-check`) |
+| utilization on the L | 52% (release), 70% (derivative) | 52.9% placed, 53.4% routed | 69.2% placed, 69.8% routed | 59.4% placed on the release L (52% not reachable, see known limits) |
+| outline | release: the frozen L; derivative: its own, frozen | 3,646.40 x 1,823.06 um, 6,647,606 um2 | 3,200.00 x 1,600.04 um, 5,120,128 um2 (bounding boxes) | the release layout's bounding box, notch 1,458.72 x 914.76 um |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Metal2 to Metal5 used | Metal2 to Metal5 used |
+| power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, no TopMetal2 | the same | the same, Metal5 over sixteen macros |
+| static IR drop | within 3% per rail | 0.055% at 120 MHz, 0.047% at 103 MHz | 0.084% and 0.072% | 0.104% at 120 MHz, 0.089% at 103 MHz |
+| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns at the SRAM clock pins | 0.52 to 0.60 ns early, 0.049 to 0.051 ns | 0.45 to 0.54 ns early, 0.046 to 0.050 ns at the SRAM clock pins |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules 0 markers (extra-drc-compact-14, 862 rules) | 0 markers, LVS clean; extra rules 0 markers outside the macros (862 rules) |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench | the same RTL but the wrapper: 100% lines, 99.5% branches |
+| mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz (`record-1.5`); survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 each killed, proved or caught by a unit testbench | the same RTL and bench | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz; the same survivors, one wrapper mutant drawn and killed |
+| testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same | 12 of 12 runs at each, 4,021 and 4,022 cycles |
+| gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.5`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs; 5,863 violations, all at synchronizer first stages or inside a reset's assertion; port budgets met, latest output change 1.49 ns after the edge | 60 of 60; 5,853 excused, none other; latest output change 1.90 ns | 60 of 60 runs passed at the RTL runs' cycles (`record-m512-1.6` layout); 6,005 violations, all excused by rule, none other; latest output change 0.957 ns |
+| ATPG | not asked by the requirements | not run: the machine has no ATPG tool | not run | not run |
+| sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent | not layout dependent |
 
 LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (run record Trial synthesis), and 4 lanes
 place at the cell count nearest 31,000. Sign-off reports utilization and core area over the core's bounding box, so
@@ -93,6 +107,29 @@ pair 3's channel; one row step smaller gives 70.0%, but pair 3's 15-row channel 
 route (run record Compact derivative (release 1.4)).
 
 ## Closed and open
+
+Closed for release 1.6 so far:
+
+- The memory derivative's wrapper, its unit testbench against a model of the bank with three broken copies that
+  fail it, in CI; its design files at both periods, with every other RTL file release 1.5's; equivalence of its
+  netlist with its RTL; the locked testbench's twelve runs at both periods with 4,021 and 4,022 update cycles;
+  coverage and mutants at sign-off's bars, with the same survivors as release 1.5 and the one wrapper mutant
+  drawn killed.
+- The specification's Memory derivative section, reviewed from the requirements and the section alone (design
+  review, Release 1.6: 10 findings, 2 serious, each answered or left open with its reason).
+- Its layout: floorplans A to E judged at placement and global route, three power variants and the reset steps to
+  the frozen layout F (run record Memory derivative (release 1.6)), closed at both grades with the ECO stage,
+  SIGNOFF PASS at both levels with `--record`, its views in `views/region_stabilizer_m512/` with [[rebuilt]]
+  entries, every own check of `make signoff` on it, the simulation with its delays (60 of 60 runs) and the kit's
+  extra DRC rules (0 markers).
+- The stream readies' model slack at 8.333 ns with an ideal clock at clk, +0.150 ns, and the power counted per
+  access, 298.1 pJ at 120 MHz and 298.5 pJ at 103 MHz, both under their targets at the first layout that met
+  timing with the clock tree's slew aim changed.
+
+Open for release 1.6: the release run, `make signoff SIGNOFF_RUN_FLAGS=--release` over all three layouts from a
+clean checkout of the release commit, with SIGNOFF PASS at the six levels and the two earlier layouts DEF for DEF
+(not made yet; it is to start at the beginning of a session), and the derivative's starting utilization of 59.4%
+against the requirements' 52% (known limits).
 
 Closed for release 1.5:
 
@@ -145,8 +182,10 @@ checks. It took 18 minutes on 8 cores at 1bf8a8e, with the release run beside it
 |---|---|
 | `make synth` | synthesized netlist at the layout's grade, `build/region_stabilizer/synth/` |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow by stage; each stage's database is kept |
-| `make signoff` | both layouts side by side from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades, the simulation with delays and the own checks on each |
+| `make signoff` | the three layouts side by side from a clean checkout to GDS with the ECO stage, the hand-off views, sign-off at both grades, the simulation with delays and the own checks on each |
 | `make ... LAYOUT=region_stabilizer_compact` | any layout target for the compact derivative, into `build/region_stabilizer_compact/` |
+| `make ... LAYOUT=region_stabilizer_m512` | any target for the memory derivative, from its own synthesis, into `build/region_stabilizer_m512/` |
+| `make unit-m512`, `make unit-m512-fault` | the memory derivative's SRAM wrapper against a model of the bank, and its three broken copies |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same with sign-off's release bars, compared with `runs/signoff.csv` |
 | `make signoff-grade SIGNOFF_GRADE=103\|120` | sign-off of the final layout at one grade, into `build/region_stabilizer/signoff` or `signoff-120` |
 | `make handoff` | the hand-off views and their checks, `build/region_stabilizer/handoff/` |
@@ -164,7 +203,7 @@ checks. It took 18 minutes on 8 cores at 1bf8a8e, with the release run beside it
 | `make gls` | the layout's routed netlist with its SDF at both grades, slow and fast, against the RTL runs, `build/LAYOUT/gls/verdict/` |
 | `make gls-fault` | the three broken inputs that the simulation with delays must fail on |
 | `make unit-mutants` | the unit testbenches of the surviving mutants, each on the RTL and on a copy with its mutant |
-| `make design-grades` | design-120.json written from design.json with clk at the grade's period (`make design-grades-check` compares) |
+| `make design-grades` | design-120.json, design_m512.json and design_m512-120.json written from design.json (`make design-grades-check` compares) |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
 OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, and the synthesis,
@@ -174,20 +213,34 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 
 | folder | contents |
 |---|---|
-| `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers |
+| `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers, `rtl/ihp/map_sram_m512.sv` the memory derivative's |
 | `model/` | untimed reference model |
 | `tb/` | self-checking top-level testbench (twelve runs), with clock arrivals, pclk phase and port-timing mode for runs with the layout's delays |
 | `tests/` | unit testbenches (the surviving mutants' among them), the SRAM access counter, mutant proofs, and the broken inputs that each own check must fail on |
-| `constraints/` | speed grades, SDC for the func and shift modes, the flow, the timing models and the sky130 reference |
-| `flow/` | flow settings and hooks: outline, macros, pins (with release 1.2's pin table), power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views; `flow/compact/` the derivative's settings, macros and pins |
+| `constraints/` | speed grades, SDC for the func and shift modes, the flow (with the memory derivative's additions), the timing models and the sky130 reference |
+| `flow/` | flow settings and hooks: outline, macros, pins (with release 1.2's pin table), power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views; `flow/compact/` the derivative's settings, macros and pins; `flow/m512/` the memory derivative's |
 | `scripts/` | own checks: floorplan and scan targets, scan shift and capture, four-state reset, clock trees, TopMetal2 spacing, pins, the plan and judge of the simulation with delays, the grade design files; setup by path class, worst paths, power breakdown |
 | `signoff/` | sign-off configuration of each layout, the specification's locked limits, the supply sources, and the configurations with the kit's extra DRC rules |
-| `views/` | committed hand-off views of the release layout (1.3 and 1.4): LEF, timing models, standalone constraints, scan chain order, clock insertion table, spare cell list; `views/region_stabilizer_compact/` the derivative's |
+| `views/` | committed hand-off views of the release layout (1.3 and 1.4): LEF, timing models, standalone constraints, scan chain order, clock insertion table, spare cell list; `views/region_stabilizer_compact/` and `views/region_stabilizer_m512/` the derivatives' |
 | `doc/` | specification, interface, design review, integration notes, port note, release notes |
 | `runs/` | run table and records, layout pictures |
 | `tools/` | tool commands and versions, synthesis script, log excerpts |
 
 ## Known limits
+
+- The memory derivative stands in the release outline, which fixes its core, and its sixteen macros take 13.7%
+  more area than eight 1024x64. Its placed cells and macros fill 59.4% of the L core (floorplan check), against
+  the requirements' starting utilization of 52%, which no floorplan in that outline can reach.
+- The macros' BIST inputs are tied off in every layout, so neither the block nor its scan chains test the SRAM
+  arrays. In the memory derivative scan also cannot test the macros' enables, the select registers' outputs or
+  the read muxes, whose faults only the macros would show. The workload run writes and reads every word of every
+  bank through the ports and can serve the chip as a functional test (integration notes, Release 1.6).
+- The memory derivative's flow bounds the core reset's assertion from rst_n to the stream readies' and the readout
+  valid's registers in its own constraints (constraints/flow_m512.sdc), which sign-off does not read; the
+  simulation with delays checks it at the slow corner. In the timing-model check with an ideal clock its scan
+  outputs reach 5.24 ns in the functional mode (scan_out[6]), whose chains end about 1 mm from the south edge.
+- Detailed routing of the memory derivative started with 72 single tracks over in global route, in the mouths of
+  the centre column's lower channels and the west column's corridor; the router left no violation.
 
 - Sign-off's power check computes the macros' power from the probabilities of A_MEN, A_WEN and A_REN as if they
   were independent, so it gives the macros 5.10 mW at 103 MHz where one Liberty energy for each access of the
