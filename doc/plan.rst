@@ -1964,9 +1964,12 @@ Verification
 The block is verified on its RTL against the reference model, on its
 netlists against the RTL, and on each layout by static timing and by
 simulation with the delays of its extracted parasitics. A check that reads
-only the RTL is the same for both layouts. A check of a netlist reads the
-one synthesized netlist or the routed netlist of each layout, the release
-layout and the compact derivative. A check that depends on the clock runs at
+only the RTL is the same for the release layout and the compact derivative.
+A check of a netlist reads the one synthesized netlist or the routed netlist
+of each layout, the release layout and the compact derivative. The memory
+derivative takes every check on its own RTL list, synthesized netlist and
+routed netlist, with the 512x64 macro's model, and its wrapper has a unit
+testbench of its own (Memory derivative). A check that depends on the clock runs at
 each grade, 103 MHz (clk at 9.708 ns) and 120 MHz (clk at 8.333 ns), with
 pclk at 20 ns in both, and sign-off judges each layout at each grade as a
 level of its own. The corners are slow (1.08 V, 125 C, maximum RC), typical

@@ -282,6 +282,22 @@ with an ideal clock at clk the model's slack at the chip's register is
 tracks over in global route, in the 3A and 1B channels' mouths and the west
 column's corridor, not none, and the router left no violation.
 
+From the sign-off run at 120 MHz (the 103 MHz run reads the same but for
+its figures):
+
+::
+
+   PASS  rebuilt      16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   record       15 figures were written
+   figures: bench_update_cycles=4022 ... power_mw=24.285 period_ns=8.333
+            setup_slack_ns=0.38839 hold_slack_ns=0.10862 energy_per_cycle_pj=202.37
+   SIGNOFF PASS region_stabilizer_m512-120: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS region_stabilizer_m512: 30 passed; not applicable: frozen, levels, faults, record
+
 Worst paths
 -----------
 
