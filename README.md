@@ -171,12 +171,13 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the bench again at the 120 MHz
-grade's period with the check of its design file, the fusion lane's, the fetch's and the surviving mutants' unit
-testbenches, the SRAM access counts of the workload, the four-state reset check, the flow through global and
-detailed placement with its constraint, floorplan and scan checks, the equivalence of the placed netlist with the
-RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade, then the
-compact derivative's flow through placement with its constraint, layout and floorplan checks and sign-off's early
-checks. It took 18 minutes on 8 cores at 1bf8a8e, with the release run beside it.
+grade's period with the check of its design file, the fusion lane's, the fetch's, the surviving mutants' and the
+memory derivative's wrapper's unit testbenches, the SRAM access counts of the workload for the release netlist and
+the memory derivative, the four-state reset check, the flow through global and detailed placement with its
+constraint, floorplan and scan checks, the equivalence of the placed netlist with the RTL, each own check on a
+broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade, then the compact derivative's and
+the memory derivative's flows through placement with their constraint, layout and floorplan checks and sign-off's
+early checks. It took 17 minutes on 8 cores at 07d9c26 (9 stages).
 
 | target | result |
 |---|---|
