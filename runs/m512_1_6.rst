@@ -443,6 +443,8 @@ Not checked here
 
 The release run over all three layouts (``make signoff
 SIGNOFF_RUN_FLAGS=--release`` from a clean checkout) has not been made for
-1.6. The per-access figures count the RTL's accesses in the simulator, and
+1.6. ``make final`` of the release layout and the compact derivative from a
+clean clone of 9ff89b8 rebuilt both DEF for DEF (8ca0ee90 and 90298142);
+their views and sign-off were not run again. The per-access figures count the RTL's accesses in the simulator, and
 the typical corner is not simulated with delays. Crosstalk is not analysed.
 The variants P1 to P3 were judged by sign-off's power check alone.
