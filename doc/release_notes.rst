@@ -51,8 +51,18 @@ The derivative signs off at both grades (run ``record-m512-1.6``, DEF
 61622566): setup +0.388 ns at 120 MHz and +1.763 ns at 103 MHz,
 hold +0.109 ns, sign-off's energy 202.4 and 202.8 pJ a cycle, and
 counted per access 298.1 and 298.5 pJ against the release layout's
-340.7 and 341.1 pJ. The release run of 1.6 over all three layouts has not
-been made yet.
+340.7 and 341.1 pJ.
+
+The release commit is 4803379 (tag ``v1.6``). ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of it (run
+``release-1.6``, 123 minutes) rebuilt the three layouts DEF for DEF
+(8ca0ee90, 90298142 and 61622566) with their views equal to those
+committed, gave SIGNOFF PASS at the six levels with 31 checks each and
+every figure equal to the record, and passed all 40 steps, each layout's
+simulation with delays among them (60 of 60 runs each). The record was
+written again at the six levels in runs of their own on that build
+(``record-1.6``), with sign-off's figures unchanged. Timing, power and area
+of the release and compact layouts are those of release 1.5.
 
 Release 1.5
 ===========

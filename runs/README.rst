@@ -644,3 +644,23 @@ the runs are at the 120 MHz grade.
      - 0
      - 648,459
      - m512_1_6
+   * - release-1.6
+     - 4803379
+     - the three layouts to GDS DEF for DEF, hand-off views with SDF, sign-off pass for the six levels with --release, the simulation with delays of each layout, every own check (40 steps), clean checkout, 123 minutes
+     - +0.123, +0.322 and +0.388 (120 MHz), +1.498, +1.697 and +1.763 (103 MHz)
+     - 0
+     - +0.109, +0.108 and +0.109
+     - 0, 0 and 72
+     - 0
+     - 614,258, 615,080 and 648,459
+     - release_1_6
+   * - record-1.6
+     - 4803379
+     - sign-off pass at the six levels with --record on the build of release-1.6, each level in a run of its own; runs/signoff.csv unchanged
+     - as release-1.6
+     - 0
+     - as release-1.6
+     - as release-1.6
+     - 0
+     - as release-1.6
+     - release_1_6

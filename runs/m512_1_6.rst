@@ -441,10 +441,9 @@ which are black boxes to the deck.
 Not checked here
 ================
 
-The release run over all three layouts (``make signoff
-SIGNOFF_RUN_FLAGS=--release`` from a clean checkout) has not been made for
-1.6. ``make final`` of the release layout and the compact derivative from a
-clean clone of 9ff89b8 rebuilt both DEF for DEF (8ca0ee90 and 90298142);
-their views and sign-off were not run again. The per-access figures count the RTL's accesses in the simulator, and
+The release run over all three layouts is recorded apart (run record
+Release 1.6, run ``release-1.6``): it rebuilt layout F DEF for DEF
+(61622566) from a clean checkout of 4803379 and signed it off again with
+the release bars. The per-access figures count the RTL's accesses in the simulator, and
 the typical corner is not simulated with delays. Crosstalk is not analysed.
 The variants P1 to P3 were judged by sign-off's power check alone.

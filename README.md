@@ -23,8 +23,13 @@ across a channel with its capture registers between them, in the release outline
 that it is at least 0.4W x 0.5H, and every pin at release 1.2's place (run record Memory derivative (release
 1.6)). It signs off at both grades (levels `region_stabilizer_m512` and `region_stabilizer_m512-120`, run
 `record-m512-1.6`) and saves about 45 pJ a cycle of macro energy on the workload; counted per access it takes
-298.1 pJ a cycle at 120 MHz against the release layout's 340.7 pJ. The release run of 1.6 over all three
-layouts has not been made yet (Closed and open).
+298.1 pJ a cycle at 120 MHz against the release layout's 340.7 pJ. Release 1.6 is commit 4803379 (tag `v1.6`;
+the later commits add the release record and documents). `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
+checkout of 4803379 (run `release-1.6`, `runs/release_1_6.rst`, 123 minutes) rebuilt all three layouts DEF for DEF
+(8ca0ee90, 90298142 and 61622566, with the committed views), gave SIGNOFF PASS at all six levels, 31 checks each
+with nothing open and every figure equal to runs/signoff.csv, and all 40 steps of make signoff passed, each
+layout's simulation with delays among them. Runs with `--record` on its build at the six levels (`record-1.6`)
+passed too and left runs/signoff.csv unchanged.
 
 **Release 1.5** is commit 1bf8a8e (tag `v1.5`; the later commits add the release record and documents). It
 hands off the two layouts of release 1.4 unchanged, DEF for DEF, with the same views, and adds the verification that
@@ -66,7 +71,8 @@ Each figure comes from the run named in its row (run table and records in `runs/
 corner with 5% OCV and extracted parasitics. The release layout's figures are those of `record-1.3` (content of
 ec2303e, the same layout as 1.4's and 1.5's release layout), and the derivative's those of `record-compact-1.4`
 (content of 0f01115), except where a row names `record-1.5` or `release-1.5`, which signed off the same two layouts
-again. The memory derivative's figures are those of `record-m512-1.6` (DEF 61622566).
+again. The memory derivative's figures are those of `record-m512-1.6` (DEF 61622566). `release-1.6` signed off
+all three layouts again with the same sign-off figures (`runs/release_1_6.rst`).
 
 | target | requirement | release layout | compact derivative | memory derivative |
 |---|---|---|---|---|
@@ -108,7 +114,7 @@ route (run record Compact derivative (release 1.4)).
 
 ## Closed and open
 
-Closed for release 1.6 so far:
+Closed for release 1.6:
 
 - The memory derivative's wrapper, its unit testbench against a model of the bank with three broken copies that
   fail it, in CI; its design files at both periods, with every other RTL file release 1.5's; equivalence of its
@@ -125,11 +131,15 @@ Closed for release 1.6 so far:
 - The stream readies' model slack at 8.333 ns with an ideal clock at clk, +0.150 ns, and the power counted per
   access, 298.1 pJ at 120 MHz and 298.5 pJ at 103 MHz, both under their targets at the first layout that met
   timing with the clock tree's slew aim changed.
+- The release run: `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of 4803379 (run
+  `release-1.6`, 123 minutes) rebuilt the three layouts DEF for DEF with their views equal to those committed,
+  SIGNOFF PASS at all six levels with nothing open, 40 of 40 steps; `--record` at the six levels on its build
+  (`record-1.6`, figures unchanged).
+- CI runs the wrapper's unit testbench and the derivative's flow through placement, 9 stages in 16 minutes.
 
-Open for release 1.6: the release run, `make signoff SIGNOFF_RUN_FLAGS=--release` over all three layouts from a
-clean checkout of the release commit, with SIGNOFF PASS at the six levels and the two earlier layouts DEF for DEF
-(not made yet; it is to start at the beginning of a session), and the derivative's starting utilization of 59.4%
-against the requirements' 52% (known limits).
+Open for release 1.6: the derivative's starting utilization of 59.4% against the requirements' 52%, detailed routing
+started with 72 single tracks over in global route (the router left none), and crosstalk, which no run analysed
+(known limits).
 
 Closed for release 1.5:
 
@@ -242,7 +252,8 @@ place-and-route, simulation and equivalence tools listed with their versions in 
   outputs reach 5.24 ns in the functional mode (scan_out[6]), whose chains end about 1 mm from the south edge.
 - Detailed routing of the memory derivative started with 72 single tracks over in global route, in the mouths of
   the centre column's lower channels and the west column's corridor; the router left no violation.
-
+- Crosstalk is not analysed in any layout: timing is judged on the extracted parasitics without a coupling delay or
+  noise analysis, which no run made. No limit of the specification asks for it.
 - Sign-off's power check computes the macros' power from the probabilities of A_MEN, A_WEN and A_REN as if they
   were independent, so it gives the macros 5.10 mW at 103 MHz where one Liberty energy for each access of the
   workload gives 18.14 mW (28%), and its macro figure falls with about the square of the read rate. The goal of
