@@ -25,7 +25,7 @@ that it is at least 0.4W x 0.5H, and every pin at release 1.2's place (run recor
 `record-m512-1.6`) and saves about 45 pJ a cycle of macro energy on the workload; counted per access it takes
 298.1 pJ a cycle at 120 MHz against the release layout's 340.7 pJ. Release 1.6 is commit 4803379 (tag `v1.6`;
 the later commits add the release record and documents). `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
-checkout of 4803379 (run `release-1.6`, `runs/release_1_6.rst`, 123 minutes) rebuilt all three layouts DEF for DEF
+checkout of 4803379 (run `release-1.6`, run record Release 1.6, 123 minutes) rebuilt all three layouts DEF for DEF
 (8ca0ee90, 90298142 and 61622566, with the committed views), gave SIGNOFF PASS at all six levels, 31 checks each
 with nothing open and every figure equal to runs/signoff.csv, and all 40 steps of make signoff passed, each
 layout's simulation with delays among them. Runs with `--record` on its build at the six levels (`record-1.6`)
@@ -72,7 +72,7 @@ corner with 5% OCV and extracted parasitics. The release layout's figures are th
 ec2303e, the same layout as 1.4's and 1.5's release layout), and the derivative's those of `record-compact-1.4`
 (content of 0f01115), except where a row names `record-1.5` or `release-1.5`, which signed off the same two layouts
 again. The memory derivative's figures are those of `record-m512-1.6` (DEF 61622566). `release-1.6` signed off
-all three layouts again with the same sign-off figures (`runs/release_1_6.rst`).
+all three layouts again with the same sign-off figures (run record Release 1.6).
 
 | target | requirement | release layout | compact derivative | memory derivative |
 |---|---|---|---|---|
