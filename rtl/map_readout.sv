@@ -12,7 +12,7 @@ module map_readout (
   output logic [1:0]   read_bank_q,
   output logic [9:0]   read_address_q,
   output logic         read_buffer_q,
-  output logic         active_q,
+  output logic         under_readout,
   output logic         buffer_q,
 
   output logic         m_map_tvalid,
@@ -27,6 +27,7 @@ module map_readout (
   localparam logic [6:0] LAST_ROW = 7'd99;
   localparam logic [5:0] LAST_WORD = 6'd39;
 
+  logic        active_q;
   logic        pending_q;
   logic        pending_buffer_q;
   logic [6:0]  row_q;
@@ -71,6 +72,9 @@ module map_readout (
 
   // one readout at a time, busy until its last word has left on m_map
   assign free_next = ~active_q | handed_final_q;
+
+  // the readout's buffer is under readout until the edge that transfers its last word
+  assign under_readout = active_q & ~handed_final_q;
   assign begin_pending = free_next & pending_q;
   assign begin_swap = free_next & ~pending_q & swap;
   assign queue_swap = swap & ~begin_swap;

@@ -59,6 +59,7 @@ module mask_input #(
   logic        framing_bad;
   logic        run_beat;
   logic        run_accept;
+  logic        start_accept;
   logic        mask_error;
   logic        discard;
   logic        events_pending;
@@ -89,12 +90,15 @@ module mask_input #(
 
   // beats inside a frame, discarded when a vector error acts at the same edge
   assign run_beat = handshake & running_q & ~vector_error;
-  assign mask_error = run_beat & framing_bad;
   assign run_accept = run_beat & ~framing_bad;
 
   // the first beat of a frame was examined while tready was low
+  // With tlast = 1 it starts its update and is a framing error: it is
+  // discarded and the error ends the update without a swap.
   assign start = handshake & boundary & armed_start_q & ~vector_error;
-  assign beat_accept = run_accept | start;
+  assign start_accept = start & ~s_mask_tlast;
+  assign mask_error = (run_beat & framing_bad) | (start & s_mask_tlast);
+  assign beat_accept = run_accept | start_accept;
   assign beat_last = run_accept & at_frame_end;
   assign beat_frees = beat_accept & (row_q[1:0] == 2'd3);
   assign discard = handshake & ~beat_accept;
@@ -103,7 +107,7 @@ module mask_input #(
   always_comb begin
     running_next = running_q;
     dropping_next = dropping_q;
-    if (start) begin
+    if (start_accept) begin
       running_next = 1'b1;
     end else if (discard) begin
       running_next = 1'b0;
@@ -182,7 +186,7 @@ module mask_input #(
     if (!rst_n) begin
       row_q <= '0;
       word_q <= '0;
-    end else if (start) begin
+    end else if (start_accept) begin
       row_q <= '0;
       word_q <= 6'd1;
     end else if (!running_q) begin
@@ -203,7 +207,7 @@ module mask_input #(
       beat_frees_q <= 1'b0;
     end else begin
       beat_valid_q <= beat_accept;
-      beat_first_q <= start;
+      beat_first_q <= start_accept;
       beat_last_q <= beat_last;
       beat_frees_q <= beat_frees;
     end

@@ -118,7 +118,7 @@ module region_stabilizer #(
   logic [1:0]          read_bank;
   logic [9:0]          read_address;
   logic                read_buffer;
-  logic                readout_active;
+  logic                under_readout;
   logic                readout_buffer;
   logic                target_under_readout;
 
@@ -429,7 +429,7 @@ module region_stabilizer #(
     .read_bank_q    (read_bank),
     .read_address_q (read_address),
     .read_buffer_q  (read_buffer),
-    .active_q       (readout_active),
+    .under_readout  (under_readout),
     .buffer_q       (readout_buffer),
     .m_map_tvalid   (m_map_tvalid),
     .m_map_tready   (m_map_tready),
@@ -439,7 +439,7 @@ module region_stabilizer #(
   );
 
   // the buffer that the next update writes: the back, or the front once a running update swaps
-  assign target_under_readout = readout_active & (readout_buffer == (update_active ? front : ~front));
+  assign target_under_readout = under_readout & (readout_buffer == (update_active ? front : ~front));
 
   // registers and crossings
   apb_registers u_apb_registers (

@@ -17,6 +17,8 @@ module status_transfer (
   logic [79:0] snapshot_q;
   logic        request_synced;
   logic        acknowledge_q;
+  logic        arrived;
+  logic [2:0]  released_q;
   logic        load;
   logic        shown_clk;
 
@@ -61,15 +63,22 @@ module status_transfer (
     .q     (request_synced)
   );
 
-  assign load = request_synced & ~acknowledge_q;
+  // presetn clears this side only. A request that the synchronizer shows at
+  // the second edge after the release was raised before it, and its snapshot
+  // can be older than the reset, so it is acknowledged without a load and the
+  // next request brings a snapshot taken after the release.
+  assign arrived = request_synced & ~acknowledge_q;
+  assign load = arrived & released_q[2];
 
   // the status reads 0 from presetn until the first set arrives
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       acknowledge_q <= 1'b0;
+      released_q <= '0;
       status_valid_q <= 1'b0;
     end else begin
-      acknowledge_q <= load | (acknowledge_q & request_synced);
+      acknowledge_q <= arrived | (acknowledge_q & request_synced);
+      released_q <= {released_q[1:0], 1'b1};
       status_valid_q <= status_valid_q | load;
     end
   end
