@@ -109,7 +109,9 @@ asynchronously and released through a two-stage synchronizer on its own
 clock, which test_mode bypasses. Their minimum lengths and what each does
 alone are given in the specification (Resets). After a core reset alone the
 block waits for a configuration transfer from the pclk side, so pclk must run
-and presetn must be released before the first frame is sent.
+and presetn must be released before the first frame is sent. pclk may stop
+while the core holds a configuration set. Configuration transfers and status
+loads then wait for it.
 
 
 Port timing

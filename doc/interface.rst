@@ -301,7 +301,8 @@ Mask input
      - tready is 1 and every beat is accepted and discarded. The drop ends
        with an accepted beat that has tlast = 1, and the input is then at a
        frame boundary. An input that is already at a frame boundary when a
-       drop begins stays there.
+       drop begins stays there. A discarded beat with tlast = 1, the error
+       beat included, leaves the input at a frame boundary.
 
 After a core reset s_mask_tready is 0 until the core has received a
 configuration set, and the input is then at a frame boundary. Because a frame
@@ -489,11 +490,12 @@ Status registers
 ================
 
 The status registers show the last status set that crossed from clk, so the
-five of them always hold counts from the same clk cycle. A read returns values
+five of them always hold counts from the same clk cycle. A counter counts its
+event at most one clk cycle after it. A read returns values
 that the counters held at most 9 pclk and 6 clk cycles before the edge that
 loads prdata (238 ns at 50 and 103 MHz), or 12 pclk and 8 clk cycles (318 ns)
 with metastable synchronizer stages. At those clocks a testbench that reads the
-status 16 pclk cycles after the last counted event sees the final counts.
+status 17 pclk cycles after the last counted event sees the final counts.
 
 The status registers read 0 from presetn until the first status set has been
 loaded on the pclk side. CONFIG_STATUS.STATUS_VALID tells the two cases apart:
@@ -558,7 +560,9 @@ Where requests meet
        within the staleness bound after rst_n is released.
    * - presetn during a status transfer
      - The status registers and STATUS_VALID read 0 until the first status
-       transfer after the release, which carries the current counters.
+       transfer after the release, which carries the current counters. A
+       request raised before the release is acknowledged without a load,
+       because its snapshot can be older than the reset.
    * - rst_n with a mask beat on offer
      - s_mask_tready falls at once and the beat is not accepted. Beats
        accepted before the reset are lost with the aborted update. After the

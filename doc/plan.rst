@@ -299,6 +299,15 @@ A framing error has these effects:
 * the vector buffer is flushed,
 * both inputs drop beats until their next frame.
 
+An update whose last mask beat has been accepted is complete and always
+swaps. The effects act from the clk edge after the one that accepts the error
+beat. For a vector framing error, s_vec_tready can therefore be 0 for one
+cycle before the vector input's drop shows. A mask first beat accepted at the
+error beat's edge starts an update that the error then aborts, and one
+accepted at the next edge is discarded. In both cases the mask input drops
+that frame, and FRAME_DROPS does not count it. A frame-number mismatch found
+in the cycle before the effects act is counted beside the vector error.
+
 After a core reset both inputs also drop beats until their next frame. The
 port-level behaviour of an input while it drops beats, and the counters that
 record errors and mismatches, are given in the interface description.
@@ -616,7 +625,11 @@ clk as the sender and a new transfer starting whenever the previous one has
 finished. Each of the four steps takes at most three cycles of the clock that
 acts (two synchronizer stages and the action), and one more if a first stage
 goes metastable. A whole transfer, from one start to the next, therefore takes
-at most 6 cycles of each clock, or 8 of each with metastability. The bounds
+at most 6 cycles of each clock, or 8 of each with metastability. presetn
+clears only the pclk side, so a request that the pclk side sees at the second
+pclk edge after the release was raised before it. That request is
+acknowledged without a load, and the first set loaded after presetn comes
+from a snapshot taken after the release. The bounds
 that software sees are given in the interface description.
 
 
