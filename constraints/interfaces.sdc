@@ -58,7 +58,10 @@ set_input_delay {*}$clk_edge -min 0.0 $test_controls
 
 # resets
 # rst_n is asserted asynchronously and released through its own two-stage
-# synchronizer, so it gets no input delay and only a bound of one clk period to every pin it reaches
+# synchronizer, so it gets no input delay. The bound of one clk period reaches
+# only the synchronizer's two flops. Every other register is cleared through
+# the second stage's clear arc, which timing leaves out, and a check of the
+# routed layout in its delays bounds that path to one period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # the synchronizer times the release of rst_n, so its removal at the port is not checked
 set_false_path -hold -from [get_ports rst_n]

@@ -52,7 +52,8 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # Each reset is asserted asynchronously and released through its own two-stage
-# synchronizer, so the port gets one period of its clock to every pin and no hold check.
+# synchronizer, so the port gets no hold check and one period of its clock to
+# the synchronizer's two flops. The clear through the second stage is left untimed.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 12.5
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 20.0
