@@ -9,3 +9,6 @@ UNIT_MUTANT_SIM := poppy sim --seed 1 -nospecify --timescale 1ns/1ps --threads 1
 
 # unit testbench of the memory derivative's SRAM wrapper, with the kit's SRAM model
 M512_SIM := poppy sim --top map_sram_m512_tb --seed 1 -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2
+
+# directed top-level testbench, with the kit's SRAM and cell models
+DIRECTED_SIM := poppy sim --top region_stabilizer_directed_tb --seed 1 -nospecify --threads 2 --build-threads 2
