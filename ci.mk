@@ -17,7 +17,8 @@ ci-function-120:
 
 unit:
 	$(UNIT_SIM) rtl/fusion_lane.sv tests/unit/fusion_lane_tb.sv
-	$(MAKE) --no-print-directory unit-fetch unit-fetch-fault unit-mutants unit-m512 unit-m512-fault
+	$(MAKE) --no-print-directory unit-fetch unit-fetch-fault unit-mutants unit-m512 unit-m512-fault unit-directed \
+	    unit-directed-fault
 
 # the workload's SRAM accesses, and the counter's failing cases
 access:

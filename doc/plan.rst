@@ -2019,6 +2019,20 @@ view is characterized at -55 C.
      - RTL
      - make unit in CI, where a copy that keeps a stale word must fail and
        each surviving mutant's copy must fail its testbench
+   * - directed testbench (tests/directed)
+     - At the ports, after both resets: WAIT_COUNT and the acceptance edge
+       of a first mask beat put on offer in the cycle of the edge that
+       transfers the last word of the readout of the buffer that it writes,
+       and in the cycle after it. A first mask beat with tlast = 1, after
+       which the next frame pair must update from the map before it. The
+       status registers and STATUS_VALID from the release of presetn, with
+       presetn asserted at 20 offsets covering every cycle of a status
+       transfer.
+     - Random traffic, other collisions, delays
+     - RTL, at each grade's period
+     - make unit-directed in CI, where three copies of the RTL, each with
+       one of these rules broken, must fail with their own messages (make
+       unit-directed-fault)
    * - RTL assertions
      - In each RTL bench run: each accepted beat written 10 + 4/LANES
        edges later to its own bank and address, every window word equal

@@ -104,3 +104,15 @@ unit-m512-fault:
 	        | sed -E 's/^map_sram_m512: ([a-z -]+):.* ([0-9]+ failed .*)/    \1: \2/'; \
 	done
 	echo "PASS unit_m512_fault   each of $(M512_CASES) fails the bench"
+
+# Directed top-level testbench on the RTL at both grades' periods, and its failing cases, each a copy of the
+# RTL with one fault put back that must fail the bench with its own message (tests/cases/wait_past_readout,
+# first_beat_tlast and status_after_presetn)
+DIRECTED_WORK := $(CURDIR)/build/checks/unit_directed
+
+.PHONY: unit-directed unit-directed-fault
+unit-directed:
+	DIRECTED_SIM="$(DIRECTED_SIM)" scripts/directed/run.sh bench $(DIRECTED_WORK)
+
+unit-directed-fault:
+	DIRECTED_SIM="$(DIRECTED_SIM)" scripts/directed/run.sh faults $(DIRECTED_WORK)

@@ -182,12 +182,13 @@ The test command, which CI runs, is
 
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the bench again at the 120 MHz
 grade's period with the check of its design file, the fusion lane's, the fetch's, the surviving mutants' and the
-memory derivative's wrapper's unit testbenches, the SRAM access counts of the workload for the release netlist and
-the memory derivative, the four-state reset check, the flow through global and detailed placement with its
-constraint, floorplan and scan checks, the equivalence of the placed netlist with the RTL, each own check on a
-broken input, and sign-off's early checks on the placed DEF at the 120 MHz grade, then the compact derivative's and
-the memory derivative's flows through placement with their constraint, layout and floorplan checks and sign-off's
-early checks. It took 17 minutes on 8 cores at 07d9c26 (9 stages).
+memory derivative's wrapper's unit testbenches, the directed top-level testbench with its three failing cases, the
+SRAM access counts of the workload for the release netlist and the memory derivative, the four-state reset check,
+the flow through global and detailed placement with its constraint, floorplan and scan checks, the equivalence of
+the placed netlist with the RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at
+the 120 MHz grade, then the compact derivative's and the memory derivative's flows through placement with their
+constraint, layout and floorplan checks and sign-off's early checks. It took 17 minutes on 8 cores at 07d9c26
+(9 stages).
 
 | target | result |
 |---|---|
@@ -214,6 +215,7 @@ early checks. It took 17 minutes on 8 cores at 07d9c26 (9 stages).
 | `make gls` | the layout's routed netlist with its SDF at both grades, slow and fast, against the RTL runs, `build/LAYOUT/gls/verdict/` |
 | `make gls-fault` | the three broken inputs that the simulation with delays must fail on |
 | `make unit-mutants` | the unit testbenches of the surviving mutants, each on the RTL and on a copy with its mutant |
+| `make unit-directed`, `make unit-directed-fault` | the directed top-level testbench at both grades' periods, and the three copies of the RTL that must fail it |
 | `make design-grades` | design-120.json, design_m512.json and design_m512-120.json written from design.json (`make design-grades-check` compares) |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
@@ -227,7 +229,7 @@ place-and-route, simulation and equivalence tools listed with their versions in 
 | `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM, clock gate and synchronizer wrappers, `rtl/ihp/map_sram_m512.sv` the memory derivative's |
 | `model/` | untimed reference model |
 | `tb/` | self-checking top-level testbench (twelve runs), with clock arrivals, pclk phase and port-timing mode for runs with the layout's delays |
-| `tests/` | unit testbenches (the surviving mutants' among them), the SRAM access counter, mutant proofs, and the broken inputs that each own check must fail on |
+| `tests/` | unit testbenches (the surviving mutants' among them), the directed top-level testbench, the SRAM access counter, mutant proofs, and the broken inputs that each own check must fail on |
 | `constraints/` | speed grades, SDC for the func and shift modes, the flow (with the memory derivative's additions), the timing models and the sky130 reference |
 | `flow/` | flow settings and hooks: outline, macros, pins (with release 1.2's pin table), power grid, scan, capture registers, spare cells, clock tree, routing, ECO, hand-off views; `flow/compact/` the derivative's settings, macros and pins; `flow/m512/` the memory derivative's |
 | `scripts/` | own checks: floorplan and scan targets, scan shift and capture, four-state reset, clock trees, TopMetal2 spacing, pins, the plan and judge of the simulation with delays, the grade design files; setup by path class, worst paths, power breakdown |
