@@ -498,7 +498,9 @@ with metastable synchronizer stages. At those clocks a testbench that reads the
 status 17 pclk cycles after the last counted event sees the final counts.
 
 The status registers read 0 from presetn until the first status set has been
-loaded on the pclk side. CONFIG_STATUS.STATUS_VALID tells the two cases apart:
+loaded on the pclk side, at most 11 pclk and 6 clk cycles after presetn is
+released (278 ns at 50 and 103 MHz), or 15 pclk and 8 clk cycles (378 ns) with
+metastable synchronizer stages. CONFIG_STATUS.STATUS_VALID tells the two cases apart:
 it is 0 from presetn until that first load and 1 from then until the next
 presetn, so a count of zero read with STATUS_VALID = 1 is a real count. A core
 reset alone does not clear STATUS_VALID, because the flag is kept on the pclk
