@@ -150,23 +150,27 @@ mutant-proofs:
 	tests/cases/mutant_proofs/run.sh $(CHECKS_DIR)/mutant_proofs
 
 # Outputs that drive nothing in the routed netlist, from the hand-off netlist
-# checks: only spare cells may, and on the release layout also the inverter
-# that its timing repair left (the README's known limits).
-UNLOADED_KNOWN := $(if $(LAYOUT_SUFFIX),,rebuffer10626)
+# checks: only spare cells may.
+UNLOADED_KNOWN :=
 UNLOADED_LOGS = $(wildcard $(HANDOFF_LOGS)/check_netlist_*.log)
 .PHONY: unloaded-check unloaded-check-fault
 unloaded-check:
 	test -n "$(UNLOADED_LOGS)" || { echo "FAIL unloaded      no netlist check log in $(HANDOFF_LOGS): run make handoff"; exit 1; }
 	python3 scripts/unloaded_outputs.py $(UNLOADED_LOGS) --known "$(UNLOADED_KNOWN)"
 
-# with nothing listed, the release layout's inverter must fail the check
+# a copy of a release layout's netlist check log that names one more output,
+# of a cell that is no spare, must fail the check
+UNLOADED_FAULT_LOG = $(firstword $(wildcard $(CURDIR)/build/$(DESIGN)/handoff_logs/check_netlist_*.log))
 unloaded-check-fault:
 	mkdir -p $(CHECKS_DIR)
-	if python3 scripts/unloaded_outputs.py $(wildcard $(CURDIR)/build/$(DESIGN)/handoff_logs/check_netlist_*.log) \
-	    > $(CHECKS_DIR)/unloaded_fault.log 2>&1; then cat $(CHECKS_DIR)/unloaded_fault.log; \
-	    echo "FAIL unloaded_fault  the release layout passed with nothing listed"; exit 1; fi
-	grep -q 'rebuffer10626/Y' $(CHECKS_DIR)/unloaded_fault.log || { cat $(CHECKS_DIR)/unloaded_fault.log; exit 1; }
-	echo "PASS unloaded_fault  the release layout's unloaded inverter fails the check when it is not listed"
+	test -n "$(UNLOADED_FAULT_LOG)" || { echo "FAIL unloaded_fault  no netlist check log of the release layout: run make handoff"; exit 1; }
+	sed -E 's/ ([0-9]+) outputs that drive nothing \(/ \1 outputs that drive nothing (unloaded_buffer\/X /' $(UNLOADED_FAULT_LOG) \
+	    | awk '/outputs that drive nothing/ { match($$0, / [0-9]+ outputs/); count = substr($$0, RSTART + 1, RLENGTH - 9); \
+	        sub(/ [0-9]+ outputs/, " " count + 1 " outputs") } { print }' > $(CHECKS_DIR)/unloaded_fault_input.log
+	if python3 scripts/unloaded_outputs.py $(CHECKS_DIR)/unloaded_fault_input.log > $(CHECKS_DIR)/unloaded_fault.log 2>&1; then \
+	    cat $(CHECKS_DIR)/unloaded_fault.log; echo "FAIL unloaded_fault  a log with an unloaded buffer passed"; exit 1; fi
+	grep -q 'unloaded_buffer/X' $(CHECKS_DIR)/unloaded_fault.log || { cat $(CHECKS_DIR)/unloaded_fault.log; exit 1; }
+	echo "PASS unloaded_fault  an output of a cell that is no spare fails the check: $$(cat $(CHECKS_DIR)/unloaded_fault.log)"
 
 # Design files of the other grades: design.json with clk at the grade's
 # period (written by scripts/design_grade.py), which the configurations name
