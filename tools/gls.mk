@@ -52,6 +52,19 @@ $(GLS_DIR)/reset_arrival_%.csv: $(GLS_SDF_DIR)/$(LAYOUT)_%.sdf $(GLS_NETLIST) fl
 	    > $(GLS_DIR)/reset_arrival_$*.log 2>&1 || { tail -n 20 $(GLS_DIR)/reset_arrival_$*.log; rm -f $@; exit 1; }
 	grep '^reset arrival:' $(GLS_DIR)/reset_arrival_$*.log
 
+# the assertion of each reset port at every register output and output port
+# that it reaches, for make reset-bound; a warning of the timing tool fails it
+.PHONY: reset-bound-arrivals
+reset-bound-arrivals: $(GLS_CORNERS:%=$(RESET_BOUND_DIR)/arrival_%.csv)
+
+$(RESET_BOUND_DIR)/arrival_%.csv: $(GLS_SDF_DIR)/$(LAYOUT)_%.sdf $(GLS_NETLIST) flow/reset_bound.tcl
+	mkdir -p $(dir $@)
+	env BOUND_LIBS="$(HANDOFF_LIBS_$*)" BOUND_NETLIST=$(GLS_NETLIST) BOUND_DESIGN=$(DESIGN) BOUND_SDF=$< \
+	    BOUND_PORTS="rst_n presetn" BOUND_FILE=$@ $(STA_EXE) -no_init -no_splash -exit flow/reset_bound.tcl \
+	    > $(RESET_BOUND_DIR)/arrival_$*.log 2>&1 || { tail -n 20 $(RESET_BOUND_DIR)/arrival_$*.log; rm -f $@; exit 1; }
+	if grep -E '^(Warning|Error|\[ERROR)' $(RESET_BOUND_DIR)/arrival_$*.log; then rm -f $@; exit 1; fi
+	grep '^reset bound:' $(RESET_BOUND_DIR)/arrival_$*.log
+
 # $(call gls_plan,DIR,SDF_DIR,RUNS)
 gls_plan = python3 scripts/gls/plan.py --layout $(LAYOUT) --netlist $(GLS_NETLIST) --rtl-list $(RTL_LIST) --design $(GLS_DESIGN) \
     --insertion $(GLS_INSERTION) --chains $(GLS_CHAINS) $(foreach grade,$(GLS_GRADES),--grade $(grade)=$(call grade_period,$(grade))) \
