@@ -59,6 +59,11 @@ foreach kind {cell net} {
     }
 }
 
+# Clear and preset arcs are left out of timing unless enabled, and the SDF
+# then gives each of them 0 ns, which clears a register at once in the
+# simulation with delays and hides a reset's assertion from its checks.
+set sta_preset_clear_arcs_enabled 1
+
 set draft $::env(SDF_FILE).draft
 captured [list write_sdf -digits 4 -no_timestamp $draft]
 
