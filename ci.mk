@@ -69,10 +69,10 @@ ci-m512-early: $(PLACED_DEF)
 # the release layout. The layouts run side by side once the synthesis that the
 # release and compact layouts share is built, each in a make of its own
 # without the jobserver. The memory derivative's own synthesis is built by its
-# final step. Every step runs even when one before it fails, and the target
-# fails if any did.
-SIGNOFF_STEPS := handoff unloaded-check pins-check signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 gls unloaded-check-fault mutant-proofs sky130-bench gls-fault
-SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench gls-fault
+# final step. Every step runs even when one before it fails, a step makes all
+# that it can past a failing part, and the target fails if any step did.
+SIGNOFF_STEPS := handoff unloaded-check pins-check reset-bound signoff-run handoff-faults scan-shift check-floorplan xprop-netlist equiv-final clock-report tm2 gls unloaded-check-fault mutant-proofs sky130-bench gls-fault reset-bound-fault
+SHARED_STEPS := unloaded-check-fault mutant-proofs sky130-bench gls-fault reset-bound-fault
 SIGNOFF_STATUS := $(CURDIR)/build/signoff-steps
 layout_steps = $(if $(filter $(DESIGN),$(1)),$(SIGNOFF_STEPS),$(filter-out $(SHARED_STEPS),$(SIGNOFF_STEPS)))
 .PHONY: signoff $(LAYOUTS:%=signoff-layout-%)
@@ -92,7 +92,7 @@ $(LAYOUTS:%=signoff-layout-%): signoff-layout-%:
 	if $(MAKE) -j 1 --no-print-directory LAYOUT=$* final; then \
 	    for step in $(call layout_steps,$*); do \
 	        count=$$((count + 1)); \
-	        $(MAKE) -j 1 --no-print-directory LAYOUT=$* $$step || failed="$$failed $*:$$step"; \
+	        $(MAKE) -j 1 -k --no-print-directory LAYOUT=$* $$step || failed="$$failed $*:$$step"; \
 	    done; \
 	else failed="$$failed $*:final"; fi; \
 	echo "$$count" > $(SIGNOFF_STATUS)/$*.count; \

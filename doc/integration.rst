@@ -161,10 +161,14 @@ driven by an sg13g2_buf_4 and every output drives 10 fF.
      - 40% of the period
      - 40% of the period
 
-The minimum delay is 0 on every port. rst_n and presetn carry no input delay.
-Each is bounded by one period of its clock to every pin that it reaches, and
-its release is timed by its synchronizer. In scan shift every budget is 40% of
-the 40 ns period.
+The minimum delay is 0 on every port. rst_n and presetn carry no input delay,
+and the release of each is timed by its synchronizer. The assertion of each
+clears every register that it resets and reaches every output port within one
+period of its clock. The constraints bound each port to its synchronizer,
+which is all that static timing sees of it, and the rest, through the
+synchronizer's clear arc, is checked on the hand-off SDF (specification,
+Verification, Reset assertion). In scan shift every budget is 40% of the
+40 ns period.
 
 .. list-table:: Pin placement (region_stabilizer.lef)
    :header-rows: 1

@@ -2135,6 +2135,16 @@ view is characterized at -55 C.
        pclk.
      - make gls for each layout and make gls-fault, in make signoff,
        outside CI for their time
+   * - reset assertion
+     - The assertion of rst_n and presetn at the output of every register
+       that it clears and at every output port that it reaches, against one
+       period of the port's clock, through the clear arcs
+     - The release, which the synchronizers and static timing's recovery
+       and removal checks cover. The shift mode.
+     - Each layout's routed netlist with its hand-off SDF, at each grade.
+       Slow and fast.
+     - make reset-bound for each layout and make reset-bound-fault, in
+       make signoff
 
 Simulation with delays
 ----------------------
@@ -2344,3 +2354,43 @@ The runs start from unknown registers instead of a random state, which
 sign-off's gate simulation covers without delays. The scan run shifts one
 pattern and captures once at speed, which is no test of the chains' fault
 coverage; the machine has no ATPG tool.
+
+Reset assertion
+---------------
+
+In the functional mode rst_n and presetn reach only the two stages of their
+own synchronizers. Every other register that they reset is cleared through the
+clear arc of the second stage, and static timing leaves such arcs out, so
+the constraints' bound of one period from each reset port ends at the
+synchronizer. The rest is checked on each layout's hand-off SDF at the slow
+and the fast corner, read at its maximum field, with test_mode and scan_en
+at 0 and the clear arcs taken into the arrivals. Only the falling edge of
+each port is timed, from 0 ns.
+
+.. list-table:: Reset assertion bound
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - port
+     - bound
+     - outputs that it must reach
+   * - rst_n
+     - one clk period (9.708 ns at 103 MHz, 8.333 ns at 120 MHz)
+     - s_mask_tready, s_vec_tready, m_map_tvalid
+   * - presetn
+     - 20 ns
+     - pready
+
+The latest arrival at the output of every register whose reset pin the port
+reaches, and at every output port that it reaches, must be within the bound.
+The check also fails where a port clears no register, misses one of its
+outputs above, reaches a register's reset pin and not its output, or reaches
+a register's output no later than its reset pin, which means that the SDF
+gives the clear arc no delay. An SDF that is missing, that does not read
+cleanly or that leaves an arc without a delay fails it too. make reset-bound
+prints each layout, corner, grade and port with the registers reached, the
+worst arrival and where it lies, the margin and the arrivals at the outputs
+above. make reset-bound-fault gives the wire into the reset pin of
+s_vec_tready's register one period of 103 MHz more at the slow corner of the
+release layout, and the check must name that register and s_vec_tready at
+each grade.

@@ -196,3 +196,41 @@ design-grades-fault:
 	if python3 scripts/design_grade.py --period $(call grade_period,120) --out $(CHECKS_DIR)/design_grade/stale.json --check; then \
 	    echo "FAIL design_grade_fault  a grade file at the base period passed"; exit 1; fi
 	echo "PASS design_grade_fault  a grade file at the base period fails the check"
+
+# Assertion of each reset port against one period of its clock, on the
+# hand-off SDF of each corner: every register that it clears, through its
+# synchronizer's clear arc, at the register's output, and every output port
+# that it reaches. pclk's period is the same in every grade.
+RESET_BOUND_DIR ?= $(CHECKS_DIR)/reset_bound
+RESET_BOUND_PORTS := rst_n=clk:s_mask_tready,s_vec_tready,m_map_tvalid presetn=pclk:pready
+pclk_period = $(shell sed -n 's/^create_clock -name pclk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+.PHONY: reset-bound reset-bound-fault
+reset-bound:
+	for file in $(GLS_NETLIST) $(GLS_CORNERS:%=$(GLS_SDF_DIR)/$(LAYOUT)_%.sdf); do \
+	    test -s $$file || { echo "FAIL reset_bound  no $$file"; exit 1; }; done
+	$(MAKE) --no-print-directory reset-bound-arrivals
+	python3 scripts/reset_bound.py --layout $(LAYOUT) \
+	    $(foreach corner,$(GLS_CORNERS),--arrivals $(corner)=$(RESET_BOUND_DIR)/arrival_$(corner).csv) \
+	    $(foreach grade,$(SIGNOFF_GRADES),--grade $(grade)=$(call grade_period,$(grade))) --period pclk=$(pclk_period) \
+	    $(RESET_BOUND_PORTS:%=--port %) --out $(RESET_BOUND_DIR)/bound.csv
+
+# the wire into the reset pin of s_vec_tready's register one core period
+# later at the slow corner: the check must name that register and the port
+RESET_BOUND_FAULT := $(RESET_BOUND_DIR)/late_clear
+RESET_BOUND_FAULT_REGISTER := u_vector_buffer.s_vec_tready
+reset-bound-fault:
+	rm -rf $(RESET_BOUND_FAULT)
+	mkdir -p $(RESET_BOUND_FAULT)
+	python3 tests/cases/reset_bound_late_clear/delay_clear.py --sdf $(GLS_SDF_DIR)/$(LAYOUT)_slow_1p08V_125C.sdf \
+	    --register $(RESET_BOUND_FAULT_REGISTER) --by $(call grade_period,103) \
+	    --output $(RESET_BOUND_FAULT)/$(LAYOUT)_slow_1p08V_125C.sdf
+	if $(MAKE) --no-print-directory reset-bound GLS_SDF_DIR=$(RESET_BOUND_FAULT) GLS_CORNERS=slow_1p08V_125C \
+	    RESET_BOUND_DIR=$(RESET_BOUND_FAULT) > $(RESET_BOUND_FAULT)/check.log 2>&1; then \
+	    cat $(RESET_BOUND_FAULT)/check.log; echo "FAIL reset_bound_fault the late clear passed"; exit 1; fi
+	grep -E '^FAIL reset_bound ' $(RESET_BOUND_FAULT)/check.log | grep -F -e '$(RESET_BOUND_FAULT_REGISTER)' -e 'port s_vec_tready'; true
+	for grade in $(SIGNOFF_GRADES); do \
+	    grep -qE "^FAIL reset_bound +$(LAYOUT) slow_1p08V_125C rst_n $$grade: $(RESET_BOUND_FAULT_REGISTER)\S*/Q at " $(RESET_BOUND_FAULT)/check.log \
+	        && grep -qE "^FAIL reset_bound +$(LAYOUT) slow_1p08V_125C rst_n $$grade: port s_vec_tready at " $(RESET_BOUND_FAULT)/check.log \
+	        || { echo "FAIL reset_bound_fault the late clear of $(RESET_BOUND_FAULT_REGISTER) was not found at grade $$grade"; exit 1; }; \
+	done
+	echo "PASS reset_bound_fault the late clear of $(RESET_BOUND_FAULT_REGISTER) and s_vec_tready fail the bound at every grade"

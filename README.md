@@ -214,6 +214,8 @@ constraint, layout and floorplan checks and sign-off's early checks. It took 17 
 | `make sky130-synth`, `make sky130-bench` | the sky130 reference and its testbench run on the netlist |
 | `make gls` | the layout's routed netlist with its SDF at both grades, slow and fast, against the RTL runs, `build/LAYOUT/gls/verdict/` |
 | `make gls-fault` | the three broken inputs that the simulation with delays must fail on |
+| `make reset-bound` | the assertion of rst_n and presetn at every register that it clears and every output port that it reaches, against one period of its clock, on the hand-off SDF at slow and fast and at each grade |
+| `make reset-bound-fault` | the late reset pin of s_vec_tready's register that the reset bound must fail on |
 | `make unit-mutants` | the unit testbenches of the surviving mutants, each on the RTL and on a copy with its mutant |
 | `make unit-directed`, `make unit-directed-fault` | the directed top-level testbench at both grades' periods, and the three copies of the RTL that must fail it |
 | `make design-grades` | design-120.json, design_m512.json and design_m512-120.json written from design.json (`make design-grades-check` compares) |
