@@ -30,8 +30,8 @@ set_load 0.010 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers at typ_1p20V_25C (ns),
 # which an input delay adds and an output delay subtracts.
-set clk_arrival 1.476
-set pclk_arrival 0.687
+set clk_arrival 1.487
+set pclk_arrival 0.733
 # the clock tree is built
 set_propagated_clock [all_clocks]
 set clk_period 40
@@ -81,7 +81,10 @@ set_input_delay -clock clk -min $clk_arrival $test_controls
 
 # resets
 # rst_n is asserted asynchronously and released through its own two-stage
-# synchronizer, so it gets no input delay and only a bound of one clk period to every pin it reaches
+# synchronizer, so it gets no input delay. The bound of one clk period reaches
+# only the synchronizer's two flops. Every other register is cleared through
+# the second stage's clear arc, which timing leaves out, and a check of the
+# routed layout in its delays bounds that path to one period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # the synchronizer times the release of rst_n, so its removal at the port is not checked
 set_false_path -hold -from [get_ports rst_n]
