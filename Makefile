@@ -74,10 +74,10 @@ FLOW := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Only a change in content restarts the flow: a netlist synthesized again
-# from unchanged RTL keeps every stage. The memory derivative's layout reads
-# constraints of its own, which add to synthesis's.
-FLOW_SDC := $(if $(MEMORY),constraints/flow_$(MEMORY).sdc,$(SYNTH_SDC))
-FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(FLOW_SDC) $(if $(MEMORY),$(SYNTH_SDC)) constraints/grade.tcl constraints/interfaces.sdc \
+# from unchanged RTL keeps every stage. Each layout reads constraints of its
+# own, which add the reset's assertion to synthesis's.
+FLOW_SDC := constraints/layout.sdc
+FLOW_INPUTS := $(SYNTH_DIR)/synth.v $(FLOW_SDC) $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc \
     $(FLOW_SETTINGS)
 $(FLOW_RESULTS)/inputs.stamp: $(FLOW_INPUTS)
 	mkdir -p $(BUILD_DIR)
@@ -126,7 +126,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
 ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
-ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(if $(MEMORY),$(SYNTH_SDC)) constraints/grade.tcl constraints/interfaces.sdc \
+ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(SYNTH_SDC) constraints/grade.tcl constraints/interfaces.sdc \
     constraints/func.sdc constraints/shift.sdc $(FLOW_SETTINGS) flow/eco.tcl flow/parasitics.tcl flow/eco_report.tcl \
     flow/pre_grt.tcl flow/channels.tcl
 ECO_MODES := func shift

@@ -164,11 +164,12 @@ driven by an sg13g2_buf_4 and every output drives 10 fF.
 The minimum delay is 0 on every port. rst_n and presetn carry no input delay,
 and the release of each is timed by its synchronizer. The assertion of each
 clears every register that it resets and reaches every output port within one
-period of its clock. The constraints bound each port to its synchronizer,
-which is all that static timing sees of it, and the rest, through the
-synchronizer's clear arc, is checked on the hand-off SDF (specification,
-Verification, Reset assertion). In scan shift every budget is 40% of the
-40 ns period.
+period of its clock, and takes s_mask_tready, s_vec_tready and m_map_tvalid
+(rst_n) or pready (presetn) to 0 within half of it. The constraints bound
+each port to its synchronizer, which is all that static timing sees of it,
+and the rest, through the synchronizer's clear arc, is checked on the
+hand-off SDF (specification, Verification, Reset assertion). In scan shift
+every budget is 40% of the 40 ns period.
 
 .. list-table:: Pin placement (region_stabilizer.lef)
    :header-rows: 1

@@ -1914,11 +1914,12 @@ stream readies and the readout valid at 0 on that edge, also for the first
 reset after power-up, when every register is unknown, so the assertion must
 reach those three registers within 4.17 ns at 120 MHz. Placed by the
 placer, far from the port, the synchronizer took 7.7 ns at the slow corner.
-The derivative's flow reads constraints/flow_m512.sdc, which bounds rst_n to
-the synchronizer by 1.2 ns and the synchronizer to the three registers by
-1.7 ns, and the three registers start with twice the drive, since
-s_mask_tready drives 0.2 pF. Sign-off reads neither bound. The simulation
-with the layout's delays checks the assertion at the slow corner.
+The layout's constraints (constraints/layout.sdc, which every layout reads)
+bound rst_n to the synchronizer by 1.2 ns and the synchronizer to the three
+registers by 1.7 ns, and the three registers start with twice the drive,
+since s_mask_tready drives 0.2 pF. Sign-off reads neither bound. make
+reset-bound and the simulation with the layout's delays check the assertion
+at the slow corner.
 
 The register tree's leaves aim at a slew of 0.15 ns at the registers
 (CTS_ARGS -max_slew) instead of the libraries' 84 ps, with which the tree
@@ -2373,7 +2374,7 @@ each port is timed, from 0 ns.
 
    * - port
      - bound
-     - outputs that it must reach
+     - outputs that it must reach within half the bound
    * - rst_n
      - one clk period (9.708 ns at 103 MHz, 8.333 ns at 120 MHz)
      - s_mask_tready, s_vec_tready, m_map_tvalid
@@ -2383,6 +2384,12 @@ each port is timed, from 0 ns.
 
 The latest arrival at the output of every register whose reset pin the port
 reaches, and at every output port that it reaches, must be within the bound.
+The outputs in the last column must fall within half of it, because the
+testbench asserts each reset at a falling edge of its clock and expects them
+at 0 at the next rising edge. Each layout's flow bounds rst_n to its
+synchronizer (1.2 ns) and the synchronizer's second stage to the three
+registers that drive those outputs (1.7 ns) for that, and gives the three
+registers twice the drive.
 The check also fails where a port clears no register, misses one of its
 outputs above, reaches a register's reset pin and not its output, or reaches
 a register's output no later than its reset pin, which means that the SDF

@@ -101,3 +101,21 @@ foreach macro [$block getInsts] {
     incr placed $bits
 }
 utl::info FLW 1024 "$placed capture registers held at the read-data pins of $macros macros, $removed buffers between them taken out."
+
+# The three registers that drive the stream readies and the readout valid
+# drive their own logic and the port. With one unit of drive, s_mask_tready's
+# took 1.6 ns from its reset pin to the port at the slow corner, past the half
+# period in which the testbench wants it at 0 after rst_n.
+foreach name {u_mask_input.s_mask_tready u_vector_buffer.s_vec_tready u_map_readout.m_map_tvalid} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match "${name}\$*" [$inst getName]] && [regexp {^sg13g2_sdfrbpq_1$} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+            incr found
+        }
+    }
+    if {$found != 1} {
+        utl::error FLW 1031 "$found scan flops for $name, not one."
+    }
+}
+utl::info FLW 1031 "The stream readies' and the readout valid's registers take twice the drive."

@@ -6,7 +6,7 @@ export NUM_CORES = 8
 
 # netlist and constraints, both written by the top-level Makefile
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(FLOW_DIR)/../constraints/flow.sdc
+export SDC_FILE = $(FLOW_DIR)/../constraints/layout.sdc
 
 # libraries, SRAM views at both corners
 SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist

@@ -200,7 +200,10 @@ design-grades-fault:
 # Assertion of each reset port against one period of its clock, on the
 # hand-off SDF of each corner: every register that it clears, through its
 # synchronizer's clear arc, at the register's output, and every output port
-# that it reaches. pclk's period is the same in every grade.
+# that it reaches. The stream readies, m_map_tvalid and pready must fall
+# within half a period, since the testbench asserts each reset at a falling
+# edge and reads them at the next rising one. pclk's period is the same in
+# every grade.
 RESET_BOUND_DIR ?= $(CHECKS_DIR)/reset_bound
 RESET_BOUND_PORTS := rst_n=clk:s_mask_tready,s_vec_tready,m_map_tvalid presetn=pclk:pready
 pclk_period = $(shell sed -n 's/^create_clock -name pclk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
@@ -212,7 +215,7 @@ reset-bound:
 	python3 scripts/reset_bound.py --layout $(LAYOUT) \
 	    $(foreach corner,$(GLS_CORNERS),--arrivals $(corner)=$(RESET_BOUND_DIR)/arrival_$(corner).csv) \
 	    $(foreach grade,$(SIGNOFF_GRADES),--grade $(grade)=$(call grade_period,$(grade))) --period pclk=$(pclk_period) \
-	    $(RESET_BOUND_PORTS:%=--port %) --out $(RESET_BOUND_DIR)/bound.csv
+	    $(RESET_BOUND_PORTS:%=--port %) --listed-fraction 0.5 --out $(RESET_BOUND_DIR)/bound.csv
 
 # the wire into the reset pin of s_vec_tready's register one core period
 # later at the slow corner: the check must name that register and the port

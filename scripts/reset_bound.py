@@ -70,14 +70,18 @@ def read_arrivals(path, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge the assertion of each reset port against one period of its clock.")
+    parser = argparse.ArgumentParser(description="Judge the assertion of each reset port against the period of its clock.")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--arrivals", action="append", required=True, help="CORNER=CSV of flow/reset_bound.tcl")
     parser.add_argument("--grade", action="append", required=True, help="GRADE=PERIOD of clk in ns")
     parser.add_argument("--period", action="append", default=[], help="CLOCK=PERIOD in ns of a clock that no grade changes")
     parser.add_argument("--port", action="append", required=True, help="PORT=CLOCK:OUTPUT,... with the outputs it must reach")
+    parser.add_argument("--listed-fraction", type=float, default=1.0,
+                        help="part of the period within which each listed output port must fall")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
+    if not 0.0 < arguments.listed_fraction <= 1.0:
+        fail(f"listed fraction {arguments.listed_fraction} is not in (0, 1]")
 
     grades = {}
     for text in arguments.grade:
@@ -137,6 +141,12 @@ def main():
                               len(outputs[port]), f"{worst:.3f}", worst_at, f"{bound - worst:.3f}",
                               " ".join(f"{name}={value:.3f}" for name, value in shown)])
                 late = sorted((value, at) for value, at in ends if value > bound)
+                # the listed outputs must fall before the clock edge after an assertion at the opposite edge
+                listed_bound = bound * arguments.listed_fraction
+                for name, value in shown:
+                    if value > listed_bound:
+                        failures.append(f"{where} {grade}: port {name} at {value:.3f} ns, {value - listed_bound:.3f} "
+                                        f"ns past {listed_bound:.3f} ns, {arguments.listed_fraction:g} of the period")
                 for value, at in late[::-1][:10]:
                     failures.append(f"{where} {grade}: {at} at {value:.3f} ns, {value - bound:.3f} ns past "
                                     f"the {bound:.3f} ns bound")
@@ -155,7 +165,8 @@ def main():
     if failures:
         fail(f"{arguments.layout}: {len(failures)} finding{'s' if len(failures) > 1 else ''} above, table in {arguments.out}")
     print(f"PASS {NAME:<12} {arguments.layout}: the assertion of {' and '.join(ports)} reaches every register output "
-          f"and output port within one period of its clock, at {len(arguments.arrivals)} corners and "
+          f"and output port within one period of its clock, and each listed output within "
+          f"{arguments.listed_fraction:g} of it, at {len(arguments.arrivals)} corners and "
           f"{len(grades)} grades, table in {arguments.out}")
 
 

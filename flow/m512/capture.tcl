@@ -143,7 +143,7 @@ utl::info FLW 1024 "$placed capture registers held between the read ports of [ex
 # to the stream readies. From the middle of its loads, where placement put
 # them, an assertion took 4.7 ns to reach m_map_tvalid at the slow corner,
 # past the half period in which the testbench wants the readies and the
-# readout valid at 0 (constraints/flow_m512.sdc bounds both legs).
+# readout valid at 0 (constraints/layout.sdc bounds both legs).
 set sync_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_reset_core\.u_sync_reset\.stage[12]_q} [$inst getName]]

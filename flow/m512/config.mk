@@ -22,9 +22,6 @@ export PRE_IO_PLACEMENT_TCL = $(M512_DIR)/pins.tcl
 # capture registers and read muxes between each bank's two macros
 export PRE_GLOBAL_PLACE_TCL = $(M512_DIR)/capture.tcl
 
-# constraints: the release layouts' and the reset's assertion
-export SDC_FILE = $(FLOW_DIR)/../constraints/flow_m512.sdc
-
 # Clock tree: sixteen macro clock pins on the branch. The tree's leaves aim
 # at 0.15 ns at the registers instead of the libraries' 84 ps, which drove 633
 # of them with buf_8 and 148 buf_16 into the tree (6.58 mW of tree cells at
