@@ -10,6 +10,7 @@ module status_transfer (
   output logic        status_valid_q
 );
 
+  logic        running_q;
   logic        request_q;
   logic        acknowledge_synced;
   logic        take;
@@ -25,8 +26,19 @@ module status_transfer (
   // clk side: a new snapshot as soon as the last one has crossed
 
   // The snapshot holds still while rst_n is asserted, because the pclk side
-  // can still load it on the request that the reset has just withdrawn.
-  assign take = rst_n & ~request_q & ~acknowledge_synced;
+  // can still load it on the request that the reset has just withdrawn. A
+  // register that the reset clears tells it, since the reset net feeds no
+  // logic: synthesis merged the scan bypass mux into such logic, and the port
+  // then reached a data pin around its synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
+  assign take = running_q & ~request_q & ~acknowledge_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
