@@ -5,8 +5,9 @@
 # and the scan flop that captures it are found from both pins, and the flop is
 # held FIRM in the two middle rows of the channel, centred on the pins, even
 # bits in the lower row and odd bits in the upper one. The mux gates join the
-# channel's group. Buffers that synthesis put on a read port are taken out and
-# the read port nets are dont_touch, so the read runs on about 30 um of wire.
+# channel's group. Buffers and inverter pairs that synthesis put on a read
+# port are taken out and the read port nets are dont_touch, so the read runs
+# on about 30 um of wire.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
@@ -21,27 +22,46 @@ proc remove_port_buffers {net} {
         }
         if {[llength $loads] != 1} break
         set buffer [[lindex $loads 0] getInst]
-        if {![regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} break
-        set output [[$buffer findITerm X] getNet]
+        set master [[$buffer getMaster] getName]
+        if {[regexp {^sg13g2_buf_\d+$} $master]} {
+            set cells [list $buffer]
+            set nets [list [[$buffer findITerm X] getNet]]
+        } elseif {[regexp {^sg13g2_inv_\d+$} $master]} {
+            # two inverters in a row are a buffer too
+            set middle [[$buffer findITerm Y] getNet]
+            set next [lmap load [$middle getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+            if {[llength $next] != 1 || [llength [$middle getBTerms]]
+                    || ![regexp {^sg13g2_inv_\d+$} [[[lindex $next 0] getMaster] getName]]} break
+            set cells [list $buffer [lindex $next 0]]
+            set nets [list $middle [[[lindex $next 0] findITerm Y] getNet]]
+        } else {
+            break
+        }
+        set output [lindex $nets end]
         foreach load [$output getITerms] {
-            if {[$load getInst] ne $buffer} {
+            if {[$load getInst] ni $cells} {
                 $load disconnect
                 $load connect $net
             }
         }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        incr removed
+        foreach cell $cells {
+            odb::dbInst_destroy $cell
+        }
+        foreach cell_net $nets {
+            odb::dbNet_destroy $cell_net
+        }
+        incr removed [llength $cells]
     }
     return $removed
 }
 
-# cells reached forward from a net through at most three gates, and the flops
+# cells reached forward from a net through at most four gates, and the flops
+# (synthesis has built a read mux bit of three gates behind an inverter)
 proc forward_cone {net} {
     set gates {}
     set flops {}
     set front [list $net]
-    for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
         set next {}
         foreach current $front {
             foreach load [$current getITerms] {
