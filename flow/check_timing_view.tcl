@@ -102,7 +102,8 @@ dict for {port sides} $model {
     lassign [dict get $block output $port] early late
     set gap [expr {max(abs([dict get $sides min] - $early), abs([dict get $sides max] - $late))}]
     set worst [expr {max($worst, $gap)}]
-    if {$gap > $tolerance} {
+    # both sides are read in whole picoseconds, so they are compared in them
+    if {round($gap * 1000) > round($tolerance * 1000)} {
         puts "FAIL $port: clock to output [dict get $sides min] to [dict get $sides max] ns on the model, $early to $late ns on the block"
         incr faults
     }
