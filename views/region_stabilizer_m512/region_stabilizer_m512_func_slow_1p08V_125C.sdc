@@ -30,8 +30,8 @@ set_load 0.010 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers at slow_1p08V_125C (ns),
 # which an input delay adds and an output delay subtracts.
-set clk_arrival 2.317
-set pclk_arrival 1.164
+set clk_arrival 2.337
+set pclk_arrival 1.128
 # the clock tree is built
 set_propagated_clock [all_clocks]
 set clk_period 8.333

@@ -30,8 +30,8 @@ set_load 0.010 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers at fast_1p32V_m40C (ns),
 # which an input delay adds and an output delay subtracts.
-set clk_arrival 1.003
-set pclk_arrival 0.484
+set clk_arrival 0.995
+set pclk_arrival 0.457
 # the clock tree is built
 set_propagated_clock [all_clocks]
 set clk_period 40

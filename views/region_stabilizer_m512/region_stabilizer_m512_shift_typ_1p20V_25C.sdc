@@ -30,8 +30,8 @@ set_load 0.010 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers at typ_1p20V_25C (ns),
 # which an input delay adds and an output delay subtracts.
-set clk_arrival 1.487
-set pclk_arrival 0.733
+set clk_arrival 1.488
+set pclk_arrival 0.703
 # the clock tree is built
 set_propagated_clock [all_clocks]
 set clk_period 40
