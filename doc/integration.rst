@@ -2,36 +2,35 @@
 Integration notes
 =================
 
-``region_stabilizer`` is delivered as one flat hard block on IHP SG13G2, in
-two speed grades of the core clock, 120 MHz and 103 MHz, that share one
-layout and one set of views. Its outline is an L of 3,646.40 x 1,823.06 um
-whose northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver
-and holds no shape of the block. Signals route on Metal1 to Metal5, the
-supply straps are on TopMetal1, and TopMetal2 is left entirely to the chip.
+``region_stabilizer`` is delivered as a flat hard block on IHP SG13G2, in two
+speed grades of the core clock, 120 MHz and 103 MHz, which share a layout and
+its views. Release 1.7 hands off three layouts of the block, all laid out on
+the RTL of release 1.7 (Release 1.7 below). A chip takes one of them with its
+own set of views.
 
-Release 1.4 adds a second layout of the same netlist, the compact derivative,
-in an L of 3,200.00 x 1,600.04 um for a chip that cannot give the block the
-release outline (Release 1.4 below). A chip takes one of the two layouts with
-its own set of views. Everything else in these notes holds for both, and the
-figures in them are those of the release layout unless the section for 1.4
-gives the derivative's.
+The release layout's outline is an L of 3,646.40 x 1,823.06 um whose
+northeast corner of 1,458.72 x 910.98 um belongs to the sensor receiver and
+holds no shape of the block. Signals route on Metal1 to Metal5, the supply
+straps are on TopMetal1, and TopMetal2 is left entirely to the chip. The
+outline, the 249 signal pins, the ports, the power grid and the port budgets
+of the release layout are those of release 1.2.
 
-Release 1.5 hands off the same two layouts with the same views, and adds
-each layout's routed netlist and SDF at two corners for the chip's
-simulation with the layout's delays (Release 1.5 below).
+The compact derivative places the same netlist in an L of 3,200.00 x
+1,600.04 um, with the pins in the same order on each edge, for a chip that
+cannot give the block the release outline (Release 1.4 below). The memory
+derivative holds each map bank's 1,000 words in two 512x64 macros instead of
+one 1024x64, in the release outline with the notch one row lower and the
+pins of the release layout, and has a netlist of its own (Release 1.6
+below). Each layout's routed netlist and SDF at two corners are handed off as
+well, for the chip's simulation with the layout's delays (Release 1.5 below).
+Everything else in these notes holds for all three layouts, and the figures
+in them are those of the release layout unless a release section gives a
+derivative's.
 
-Release 1.6 adds a third layout, the memory derivative, whose map banks each
-hold their 1,000 words in two 512x64 macros instead of one 1024x64, in the
-release outline with the notch one row lower. It saves about 45 pJ of macro
-energy a cycle on the workload, for a netlist and views of its own (Release
-1.6 below).
-
-The release layout of 1.4 is the layout of release 1.3, rebuilt DEF for DEF,
-with the same views (Release 1.3 below). Its outline, the 249 signal pins,
-the ports, the power grid and the port budgets are those of release 1.2.
-Sign-off figures come from its runs ``record-1.3`` at each grade, and the
-others from its views in views/ or from the checks of ``make handoff`` on
-them, as each table or sentence names.
+Sign-off figures come from the runs ``record-1.7`` at each grade, and the
+others from the views of release 1.7 in views/ or from the checks of ``make
+handoff`` on them, as each table or sentence names. A figure that belongs to
+an earlier release's layout names that release.
 
 Supply
 ======
@@ -65,9 +64,9 @@ is analysed with the chip's rails running east to west, one rail of each net
 every 150 um (VDD at y = 75 + 150 k um and VSS at y = 150 + 150 k um), and a
 source at every crossing of a rail with a strap of its own net. That gives
 426 VDD and 432 VSS sources. With these sources the drop must stay within the
-specification's 3% on each rail. The worst drop is 0.66 mV (0.055%) at the
-workload's 25.7 mW at the 120 MHz grade, and 0.57 mV (0.047%) at 22.1 mW at
-the 103 MHz grade, both on VDD (run ``record-1.3``). The 3% is the block's
+specification's 3% on each rail. The worst drop is 0.786 mV (0.0655%) at the
+workload's 25.93 mW at the 120 MHz grade, and 0.675 mV (0.0562%) at 22.31 mW
+at the 103 MHz grade, both on VDD (run ``record-1.7``). The 3% is the block's
 share only, and the drop in the chip's grid adds to it. A coarser rail pitch
 than 150 um must be analysed again.
 
@@ -98,8 +97,8 @@ Clocks and resets
      - APB registers and the pclk side of the crossings
 
 clk and pclk are asynchronous. In scan shift both run at 25 MHz. The mean
-clock arrival at the registers, at the slow corner, is 2.11 ns on clk and
-1.03 ns on pclk (0.90 ns and 0.45 ns at the fast corner, clock_insertion.rst).
+clock arrival at the registers, at the slow corner, is 2.10 ns on clk and
+1.03 ns on pclk (0.89 ns and 0.45 ns at the fast corner, clock_insertion.rst).
 The port budgets below count from that mean, so the chip must balance its own
 registers at a port to the block's registers, not to the clock pin. The
 insertion delays are given under Clock insertion delay.
@@ -252,9 +251,8 @@ which must fail.
        a missing object, and no SDC sources another file or a helper or keeps
        a grade variable
 
-The netlist check lists the outputs that drive nothing. On release 1.3 it
-lists 313 of them: the 312 outputs of the unused spare cells and the output
-of rebuffer10626, an inverter of the timing repair that has no load.
+The netlist check lists the outputs that drive nothing. In each layout of
+release 1.7 it lists the 312 outputs of the unused spare cells and no other.
 
 The abstract draws its obstructions on every layer up to TopMetal1 over the L
 alone, as two rectangles, and leaves the notch and TopMetal2 free. OVERLAP
@@ -329,10 +327,10 @@ and crossing bounds use. A chip that runs the block at 103 MHz sets both to
 9.708 ns, and nothing else in the files depends on the grade. The shift files
 run both clocks at 40 ns at either grade. The check of ``make handoff`` times
 the routed netlist with each func file and the SPEF of its corner, and gives
-the slacks below. Sign-off on its own extraction gives +0.123 ns of setup
-at the slow corner at 120 MHz (run ``record-1.3``).
+the slacks below. Sign-off on its own extraction gives +0.329 ns of setup
+at the slow corner at 120 MHz (run ``record-1.7``).
 
-.. list-table:: Routed netlist with the standalone func constraints at 8.333 ns and the SPEF, release 1.3 (ns)
+.. list-table:: Routed netlist with the standalone func constraints at 8.333 ns and the SPEF, release 1.7 (ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -340,20 +338,20 @@ at the slow corner at 120 MHz (run ``record-1.3``).
      - setup slack
      - hold slack
    * - slow_1p08V_125C
-     - +0.119
-     - +0.286
+     - +0.272
+     - +0.284
    * - typ_1p20V_25C
-     - +1.866
-     - +0.177
+     - +1.819
+     - +0.179
    * - fast_1p32V_m40C
-     - +2.520
+     - +2.482
      - +0.110
 
 The typical figures are on a typical SPEF that the check extracts for itself
 and that the hand-off leaves out.
 
 The timing models hold no period of the constraints, so one set serves both
-grades. The check of ``make handoff`` found each model within 0.002 ns of the
+grades. The check of ``make handoff`` found each model within 0.003 ns of the
 block's own timing on the routed netlist on every port.
 
 The timing models carry the block's 5% derates in their arcs, so the chip
@@ -368,13 +366,15 @@ carry no derates, while the insertion delays below do.
 The check of each model also times it in a wrapper, with an ideal clock at
 the block's clk and pclk pins and the port budgets counted from that edge. It
 prints the slack and does not judge it. At the slow corner in the func mode
-the slack is -0.131 ns, on s_mask_tready, whose clock to output of 3.764 ns
-exceeds the 8.333 - 0.3 - 4.4 = 3.633 ns that the budget leaves. The budgets
-count from the mean clock arrival at the block's registers (2.110 ns), where
-sign-off meets them. At the chip, the register that captures s_mask_tready
-must therefore be clocked at least 0.131 ns after the block's clk pin at the
-slow corner, which a chip that balances its port registers to the block's
-mean arrival does with about 2 ns to spare.
+the stream readies leave the model 3.342 ns (s_vec_tready) and 3.317 ns
+(s_mask_tready) after the clk pin, inside the 8.333 - 0.3 - 4.4 = 3.633 ns
+that the budget leaves. The register that captures them at the chip
+therefore needs no clock later than the block's clk pin. The worst slack of
+the check is -0.011 ns, on scan_out[6], whose clock to output of 4.711 ns
+exceeds the 8.333 - 0.3 - 3.333 = 4.700 ns that its budget of 40% of the
+period leaves. A scan output has no function in the func mode, and sign-off
+meets its budget from the mean clock arrival at the block's registers
+(2.103 ns), from which every budget counts.
 
 
 Clock insertion delay
@@ -388,7 +388,7 @@ of its corner as the clock pins' attributes clock_insertion_delay_min and
 clock_insertion_delay_max, and ``make handoff`` writes them to
 clock_insertion.rst. Both modes give the same figures.
 
-.. list-table:: Clock insertion delay and mean arrival at the registers, release 1.3 (clock_insertion.rst, ns)
+.. list-table:: Clock insertion delay and mean arrival at the registers, release 1.7 (clock_insertion.rst, ns)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -400,39 +400,39 @@ clock_insertion.rst. Both modes give the same figures.
      - port budgets count from
    * - slow_1p08V_125C
      - clk
-     - 1.4136
-     - 2.3571
-     - 2.110
+     - 1.3808
+     - 2.2826
+     - 2.103
      - mean arrival
    * - slow_1p08V_125C
      - pclk
-     - 0.8865
-     - 1.0480
-     - 1.028
+     - 0.8988
+     - 1.0442
+     - 1.026
      - mean arrival
    * - typ_1p20V_25C
      - clk
-     - 0.8761
-     - 1.5005
-     - 1.336
+     - 0.8557
+     - 1.4438
+     - 1.331
      - mean arrival
    * - typ_1p20V_25C
      - pclk
-     - 0.5707
-     - 0.6703
-     - 0.658
+     - 0.5652
+     - 0.6679
+     - 0.656
      - mean arrival
    * - fast_1p32V_m40C
      - clk
-     - 0.5812
-     - 1.0186
-     - 0.899
+     - 0.5695
+     - 0.9724
+     - 0.894
      - mean arrival
    * - fast_1p32V_m40C
      - pclk
-     - 0.3977
-     - 0.4604
-     - 0.447
+     - 0.3823
+     - 0.4588
+     - 0.446
      - mean arrival
 
 The chip balances its registers at the block's ports to the mean arrival,
@@ -444,31 +444,35 @@ Clock to output
 
 The timing models give each output's clock to output from the clock port,
 the insertion delay included. At the slow corner in the func mode they range
-from 1.417 to 4.035 ns, at the typical corner from 0.894 to 2.503 ns and at
-the fast corner from 0.606 to 1.643 ns (checks of ``make handoff``).
+from 1.429 to 4.711 ns, at the typical corner from 0.895 to 2.874 ns and at
+the fast corner from 0.598 to 1.838 ns (checks of ``make handoff``).
 
-.. list-table:: Clock to output at slow_1p08V_125C, func mode, release 1.3 (region_stabilizer_func_slow_1p08V_125C.lib)
+.. list-table:: Clock to output at slow_1p08V_125C, func mode, release 1.7 (routed netlist, make handoff)
    :header-rows: 1
    :widths: 50 25 25
 
    * - output
      - clock
      - clock to output (ns)
-   * - scan_out[5], the largest
+   * - scan_out[6], the largest
      - clk
-     - 4.035
-   * - s_mask_tready
-     - clk
-     - 3.764
+     - 4.711
    * - s_vec_tready
      - clk
-     - 3.293
-   * - m_map_tdata
+     - 3.341
+   * - s_mask_tready
      - clk
-     - 3.200
-   * - prdata
+     - 3.317
+   * - m_map_tdata, the largest bit (m_map_tdata[59])
+     - clk
+     - 3.090
+   * - prdata, the largest bit (prdata[31])
      - pclk
-     - 2.213
+     - 2.086
+
+These are the block's own figures on the routed netlist and SPEF, against
+which the check compares the model. The model gives each within 0.003 ns, for
+example 3.342 ns on s_vec_tready.
 
 
 Antenna figures
@@ -480,20 +484,20 @@ and the SRAM's LEF. Outputs carry ANTENNADIFFAREA, the diffusion area of their
 driver, and the inputs that end on an antenna diode carry its diffusion area
 too. The diode cell sg13g2_antennanp counts as diffusion only.
 
-.. list-table:: Antenna figures of the abstract, release 1.3 (region_stabilizer.lef)
+.. list-table:: Antenna figures of the abstract, release 1.7 (region_stabilizer.lef)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
-   * - largest gate area on an input (pclk)
-     - 1.4508 um2
+   * - largest gate area on an input (scan_en)
+     - 1.9344 um2
    * - gate area over all inputs
-     - 26.98 um2
+     - 27.10 um2
    * - diffusion area of each output
      - 0.7086 um2
    * - inputs that end on an antenna diode
-     - 35, with 2.0154 um2 each
+     - 21, with 2.0154 um2 each
    * - inputs that reach no gate (paddr[1:0], pwdata[31:16])
      - ANTENNAGATEAREA 0
 
@@ -511,7 +515,7 @@ the rising edge of its clock with scan_en at 1 and test_mode at 1.
 region_stabilizer_scan_chains.txt lists each chain's flip-flops in shift
 order, from scan_in to scan_out.
 
-.. list-table:: Scan chains, release 1.3 (region_stabilizer_scan_chains.txt)
+.. list-table:: Scan chains, release 1.7 (region_stabilizer_scan_chains.txt)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -519,20 +523,20 @@ order, from scan_in to scan_out.
      - clock
      - flip-flops
      - ports
-   * - 0 and 1
+   * - 0 to 2
      - clk
      - 689 each
-     - scan_in[0:1], scan_out[0:1]
-   * - 2 to 6
+     - scan_in[0:2], scan_out[0:2]
+   * - 3 to 6
      - clk
      - 688 each
-     - scan_in[2:6], scan_out[2:6]
+     - scan_in[3:6], scan_out[3:6]
    * - 7
      - pclk
-     - 895
+     - 898
      - scan_in[7], scan_out[7]
 
-That is 5,713 flip-flops in all. Shift runs at 25 MHz on both clocks, with
+That is 5,717 flip-flops in all. Shift runs at 25 MHz on both clocks, with
 the port budgets of 40% of the 40 ns period given under Port timing. No chain
 ends on a synchronizer's first stage.
 
@@ -571,8 +575,8 @@ packer.
      - 1
      - 26
 
-That is 286 gates and 26 flops (312 spares, 1.0% of the 32,102 placed cells
-of run ``record-1.3``) and 130 tie cells. They take 5,000 um2, of which the
+That is 286 gates and 26 flops (312 spares, 1.0% of the 32,190 placed cells
+of run ``record-1.7``) and 130 tie cells. They take 5,000 um2, of which the
 gates take 2,406 um2, the flops 1,651 um2 and the tie cells 943 um2. Every
 input of a spare is tied, through tie-low cells of at most eight loads each
 and a tie-high cell on the flop's reset, on the nets spare_NN_lowK and
@@ -583,8 +587,8 @@ views/region_stabilizer_spares.csv lists every spare and tie cell with its
 role (gate, flop or tie), cell, place (lower left, um), orientation and
 state. ``make spare-list`` writes it from the final layout and fails on a
 spare that drives anything that SPARE_USED does not name, on a named spare
-that drives nothing, or on a cluster that lost a cell. Release 1.3 uses no
-spare, and all 312 are listed as unused.
+that drives nothing, or on a cluster that lost a cell. Release 1.7 uses no
+spare in any layout, and all 312 are listed as unused.
 
 A metal-only fix may use the spare gates and flops of the list. It frees the
 inputs that it needs from their tie net and joins them and the output to the
@@ -599,6 +603,240 @@ floorplan check counts such a flop as a scan flop on no chain and fails, as
 its case tests/cases/floorplan_used_spare shows.
 
 
+Release 1.7
+===========
+
+Release 1.7 hands off the three layouts of release 1.6 laid out again on
+mended RTL, in the same outlines and with the same flow settings except for
+the reset's assertion. Registers, ports, latency (11 cycles), port budgets
+and the workload's 4,021 update cycles (4,022 at 8.333 ns) are those of
+release 1.6. The pins stand where they stood, at release 1.2's 249 places in
+the release layout and the memory derivative and at the compact derivative's
+own places. The final DEFs are 17940244 (release layout), 043054df (compact
+derivative) and 5271493b (memory derivative). Each layout signs off at both
+grades with all 30 checks passed (run ``record-1.7``).
+
+What software sees
+------------------
+
+Three faults of the RTL against the specification and the interface are
+mended. Each of them shows at the block's ports.
+
+.. list-table:: Behaviour changed in release 1.7
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - case
+     - release 1.6
+     - release 1.7
+   * - a first mask beat offered in the cycle after the last word of its
+       buffer's readout is transferred
+     - counted in WAIT_COUNT and held back, because the buffer stayed under
+       readout until the edge after that transfer
+     - neither counted nor held back, because the buffer stops being under
+       readout in the cycle in which the last word is transferred
+       (specification, Buffers and readout)
+   * - a first mask beat with tlast = 1
+     - taken as the start of a good frame, which was fused, swapped and read
+       out
+     - a mask framing error with all its effects (specification, Framing
+       errors)
+   * - a status request raised before presetn is released
+     - loaded, so the first status set after presetn could carry counts from
+       before it
+     - acknowledged without a load, so the first status set after presetn
+       carries current counts, within the bound given in the interface
+       (Status registers)
+
+The take of the status snapshot is now held low in a core reset by a
+register that the reset clears (running_q), instead of by the reset net read
+as logic, so the first snapshot after a core reset is taken one clk cycle
+later than in release 1.6. No register or field changed.
+
+Layouts and views
+-----------------
+
+Every layout is placed and routed afresh, so each is a new mask set on every
+layer. Every layout's flow now reads constraints/layout.sdc, which aims rst_n
+at its synchronizer (1.2 ns) and the synchronizer's second stage at the
+registers of s_mask_tready, s_vec_tready and m_map_tvalid (1.7 ns). The
+release layout and the compact derivative start those three registers with
+twice the drive, as the memory derivative already did.
+
+All views are new, in views/, views/region_stabilizer_compact/ and
+views/region_stabilizer_m512/. A chip must take the whole new set of the
+layout that it uses, and time and simulate the block again with it. The
+outline, pin shapes, supply straps and obstructions of each abstract are
+those of release 1.6, so the chip's wiring to the block stays as it is.
+
+The hand-off SDF of each layout (Release 1.5) now carries every register's
+clear arc (RESET_B to Q). Earlier SDFs wrote these arcs as 0 ns, so a chip
+that simulated the block with one of them saw its registers clear at once
+when a reset was asserted. The routed netlists beside the SDFs leave out 23
+antenna diodes in the release layout, 82 in the compact derivative and 26 in
+the memory derivative.
+
+Reset assertion
+---------------
+
+``make reset-bound`` checks the bounds on the assertion of rst_n and presetn
+that Port timing gives, on each layout's hand-off SDF at the slow and the
+fast corner (specification, Verification, Reset assertion). ``make signoff``
+runs it on every layout. Half of the clk period at 120 MHz is 4.167 ns, and
+half of the pclk period is 10 ns.
+
+.. list-table:: Arrival after the reset port's falling edge at slow_1p08V_125C (make reset-bound, ns)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - output
+     - release layout
+     - compact derivative
+     - memory derivative
+   * - s_mask_tready, after rst_n
+     - 3.124
+     - 2.662
+     - 3.355
+   * - s_vec_tready, after rst_n
+     - 3.132
+     - 2.572
+     - 3.188
+   * - m_map_tvalid, after rst_n
+     - 3.264
+     - 2.200
+     - 2.579
+   * - pready, after presetn
+     - 2.881
+     - 3.419
+     - 2.694
+   * - latest register or output, after rst_n
+     - 5.741
+     - 4.184
+     - 4.289
+   * - latest register or output, after presetn
+     - 4.189
+     - 4.890
+     - 4.475
+
+Which layout suits which chip
+-----------------------------
+
+.. list-table:: The three layouts of release 1.7
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - item
+     - release layout
+     - compact derivative
+     - memory derivative
+   * - outline
+     - L of 3,646.40 x 1,823.06 um, notch 1,458.72 x 910.98 um
+     - L of 3,200.00 x 1,600.04 um, notch 1,280.16 x 801.36 um
+     - the release layout's L with the notch's lower edge at 908.30 um,
+       notch 1,458.72 x 914.76 um
+   * - pins
+     - release 1.2's 249 places
+     - its own places, same edges and order
+     - release 1.2's 249 places
+   * - SRAMs
+     - eight RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - the same
+     - sixteen RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - placed cells
+     - 32,190 (617,876 um2)
+     - 32,282 (615,328 um2)
+     - 36,067 (646,111 um2)
+   * - setup at 120 MHz and 103 MHz, slow
+     - +0.329 and +1.704 ns
+     - +0.278 and +1.653 ns
+     - +0.657 and +2.032 ns
+   * - worst setup path at 120 MHz, slow
+     - SRAM read of pair 0 (A_DOUT) to its capture register
+     - lane datapath
+     - stream input s_vec_tuser to a vector slot's clock gate
+   * - hold at fast
+     - +0.108 ns
+     - +0.106 ns
+     - +0.105 ns
+   * - clk mean arrival at the registers, slow
+     - 2.103 ns
+     - 1.959 ns
+     - 2.337 ns
+   * - later stream ready in the timing model, ideal clock at clk, slow
+     - 3.342 ns (s_vec_tready)
+     - 3.152 ns (s_vec_tready)
+     - 3.589 ns (s_mask_tready)
+   * - timing models against the block, every port
+     - within 0.003 ns
+     - within 0.002 ns
+     - within 0.005 ns
+   * - static IR drop on VDD at 120 MHz and 103 MHz
+     - 0.0655% and 0.0562%
+     - 0.0531% and 0.0456%
+     - 0.0600% and 0.0515%
+   * - views
+     - views/
+     - views/region_stabilizer_compact/
+     - views/region_stabilizer_m512/
+
+The stream readies leave every layout's timing model inside the 3.633 ns
+that 8.333 ns less the setup uncertainty and the 4.4 ns budget leave, so the
+chip's register that captures them needs no clock later than the block's clk
+pin. In release 1.6 that register had to be clocked at least 0.131 ns after
+the pin in the release layout and 0.391 ns after it in the compact
+derivative. The memory
+derivative's models are within the check's 5 ps on every port, with
+scan_out[2] in the shift mode at the slow corner at exactly 5 ps, read to the
+check's 1 ps.
+
+A chip that holds the release layout can still take the memory derivative in
+the same place (Release 1.6). Counted per access, the derivative takes
+5.55 mW less at 120 MHz and 4.77 mW less at 103 MHz.
+
+Power of the three layouts
+--------------------------
+
+.. list-table:: Power on the workload at the typical corner, release 1.7 (mW, and pJ per core clock cycle)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - layout and grade
+     - sign-off (judges the limit)
+     - every access at its Liberty energy
+     - the same with the macros' other pins
+   * - release layout, 120 MHz
+     - 25.93 (216.1)
+     - 41.13 (342.7)
+     - 42.32 (352.7)
+   * - release layout, 103 MHz
+     - 22.31 (216.6)
+     - 35.35 (343.2)
+     - 36.38 (353.1)
+   * - compact derivative, 120 MHz
+     - 25.42 (211.8)
+     - 40.61 (338.4)
+     - 41.81 (348.4)
+   * - compact derivative, 103 MHz
+     - 21.87 (212.3)
+     - 34.90 (338.8)
+     - 35.93 (348.8)
+   * - memory derivative, 120 MHz
+     - 24.08 (200.7)
+     - 35.58 (296.5)
+     - 37.90 (315.8)
+   * - memory derivative, 103 MHz
+     - 20.72 (201.1)
+     - 30.58 (296.8)
+     - 32.57 (316.2)
+
+The two per-access columns are those of ``make power-per-access`` on the
+runs ``record-1.7``. At 103 MHz the release layout's macros take 18.142 mW
+counted per access, against the 5.104 mW that sign-off's power check gives
+them, and the memory derivative's take 13.450 mW against 3.589 mW. A chip
+budgets its supply with the per-access figures, as Release 1.4 (Power of both
+layouts) explains.
+
+
 Release 1.6
 ===========
 
@@ -611,7 +849,7 @@ ports, latency, port budgets and the workload's 4,021 update cycles (4,022 at
 Which layout suits which chip
 -----------------------------
 
-.. list-table::
+.. list-table:: The three layouts of release 1.6
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -721,8 +959,8 @@ with its layout's delays. They are built, not committed:
      - content
    * - LAYOUT.v
      - routed netlist, flat, with the kit's cells and the eight SRAMs; the
-       antenna diodes (36 in the release layout, 79 in the derivative) and
-       the fill cells are left out
+       antenna diodes (36 in the release layout and 79 in the derivative of
+       release 1.5) and the fill cells are left out
    * - LAYOUT_slow_1p08V_125C.sdf
      - delays at 1.08 V, 125 C and maximum RC, every cell and net delay
        multiplied by the constraints' late derate of 1.05; read at its
@@ -840,8 +1078,9 @@ stream budgets of 4.4 ns, which sign-off judged at both grades from the
 registers' mean clock arrival. The timing model check, with an ideal clock at
 the block's clk pin, prints -0.391 ns on s_vec_tready at 8.333 ns and the
 slow corner, where the release layout prints -0.131 ns on s_mask_tready, so
-a chip's register at s_vec_tready must be clocked at least 0.391 ns after the
-block's clk pin (Timing the block at the chip).
+a chip's register at s_vec_tready had to be clocked at least 0.391 ns after
+the block's clk pin. The layouts of release 1.7 need no such late clock
+(Release 1.7).
 
 The supply pins are TopMetal1 straps as in the release layout, 2.8 um wide,
 VSS at x = 40.32 + 80.64 k um and VDD at x = 80.64 + 80.64 k um, running from

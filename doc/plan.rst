@@ -999,6 +999,15 @@ listed below.
        pipeline and the status counters are on gated clocks. Outline, pins
        and latency kept.
      - Power, to bring the workload's energy per cycle to 270 pJ or less.
+   * - 1.7
+     - A buffer is no longer under readout in the cycle after its last word's
+       transfer, a first mask beat with tlast = 1 is a mask framing error,
+       and a status request raised before presetn's release is acknowledged
+       without a load. Every layout is laid out again with the reset's
+       assertion bounded in its flow. Outlines, pins and latency kept.
+     - WAIT_COUNT counted a wait that did not happen, a first beat with
+       tlast = 1 was fused as a good frame, and the first status set after
+       presetn could carry counts from before it.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -1915,7 +1924,7 @@ reset after power-up, when every register is unknown, so the assertion must
 reach those three registers within 4.17 ns at 120 MHz. Placed by the
 placer, far from the port, the synchronizer took 7.7 ns at the slow corner.
 The layout's constraints (constraints/layout.sdc, which every layout reads)
-bound rst_n to the synchronizer by 1.2 ns and the synchronizer to the three
+aim rst_n at the synchronizer by 1.2 ns and the synchronizer at the three
 registers by 1.7 ns, and the three registers start with twice the drive,
 since s_mask_tready drives 0.2 pF. Sign-off reads neither bound. make
 reset-bound and the simulation with the layout's delays check the assertion
@@ -2386,10 +2395,11 @@ The latest arrival at the output of every register whose reset pin the port
 reaches, and at every output port that it reaches, must be within the bound.
 The outputs in the last column must fall within half of it, because the
 testbench asserts each reset at a falling edge of its clock and expects them
-at 0 at the next rising edge. Each layout's flow bounds rst_n to its
-synchronizer (1.2 ns) and the synchronizer's second stage to the three
-registers that drive those outputs (1.7 ns) for that, and gives the three
-registers twice the drive.
+at 0 at the next rising edge. Each layout's flow aims rst_n at its
+synchronizer (1.2 ns) and the synchronizer's second stage at the three
+registers that drive those outputs (1.7 ns) for that, and starts the three
+registers with twice the drive. These aims are the flow's alone, and only
+this check judges the result.
 The check also fails where a port clears no register, misses one of its
 outputs above, reaches a register's reset pin and not its output, or reaches
 a register's output no later than its reset pin, which means that the SDF

@@ -2,6 +2,97 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 mends three faults of the RTL against the specification and the
+interface and lays out the release layout, the compact derivative and the
+memory derivative again, with the same outlines, pins, registers, latency,
+port budgets and update cycles. Every layout has new views and a new mask
+set.
+
+Changes since release 1.6
+-------------------------
+
+* A buffer is under readout until the cycle in which its readout's last word
+  has been transferred on m_map, no longer one edge beyond it. A first mask
+  beat put on offer in the cycle after that transfer is no longer counted in
+  WAIT_COUNT and is accepted two edges after it goes on offer, as at any
+  frame boundary.
+* A first mask beat with tlast = 1 is a mask framing error: its update
+  starts and is aborted without a swap, MASK_ERRORS counts it, the vector
+  buffer is flushed and both inputs drop until their next frame. Release 1.6
+  fused such a frame as a good one.
+* A status request raised before presetn's release is acknowledged without a
+  load, so the first status set after presetn carries the counts of a
+  snapshot taken after the release, at most 11 pclk and 6 clk cycles after
+  it. Release 1.6 could show counts from before presetn with STATUS_VALID 1.
+* The status snapshot's take is held low in a core reset by a register that
+  the reset clears instead of by the reset net, so the first snapshot after a
+  core reset comes one clk cycle later, and the rst_n port reaches no logic
+  around its synchronizer in any netlist.
+* A directed testbench checks the three mended faults at the ports at both
+  grades' periods and fails on each fault put back (``make unit-directed``,
+  ``make unit-directed-fault``, in CI).
+* ``make reset-bound`` checks the assertion of rst_n and presetn on each
+  layout's hand-off SDF at slow and fast: every register that it clears
+  within one period of its clock, and s_mask_tready, s_vec_tready,
+  m_map_tvalid and pready within half of it, as the testbench needs. It runs
+  in make signoff on every layout, with a failing case. The hand-off SDF now
+  carries each register's clear arc, which it gave 0 ns before.
+* Every layout's flow reads constraints/layout.sdc, which aims the reset's
+  assertion at the three registers behind the stream readies and the readout
+  valid, and the release and compact layouts start those registers with
+  twice the drive. The memory derivative's capture script takes inverter
+  pairs on the read ports out and follows each read mux bit through four
+  gates.
+* The specification, the interface and the integration notes state five
+  points that they left open: a discarded beat with tlast = 1 ends a drop,
+  an update whose last mask beat has been accepted always swaps, framing
+  errors act from the next clk edge, a counter counts within one clk cycle of
+  its event (a status read 17 pclk cycles after the last event sees it), and
+  pclk may stop while the core holds a configuration set.
+
+The layouts sign off at both grades (run ``record-1.7``; DEFs 17940244,
+043054df and 5271493b):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - release layout
+     - compact derivative
+     - memory derivative
+   * - setup at 120 MHz and 103 MHz, slow
+     - +0.329 and +1.704 ns
+     - +0.278 and +1.653 ns
+     - +0.657 and +2.032 ns
+   * - hold at fast
+     - +0.108 ns
+     - +0.106 ns
+     - +0.105 ns
+   * - energy per cycle at 120 MHz, sign-off's check
+     - 216.1 pJ
+     - 211.8 pJ
+     - 200.7 pJ
+   * - energy per cycle at 120 MHz, every macro access counted
+     - 342.7 pJ
+     - 338.4 pJ
+     - 296.5 pJ
+   * - stream readies and m_map_tvalid after rst_n, slow
+     - 3.26 ns at most
+     - 2.66 ns at most
+     - 3.36 ns at most
+
+The release commit is da18cd4. ``make signoff SIGNOFF_RUN_FLAGS=--release``
+from a clean checkout of it (run ``release-1.7``, 108 minutes) rebuilt the
+three layouts DEF for DEF with their views equal to those committed, gave
+SIGNOFF PASS at the six levels with 31 checks each and every figure equal to
+the record, and passed all 44 steps, among them each layout's simulation
+with delays on the SDF with the clear arcs (60 of 60 runs each) and its
+reset bound. The kit's extra DRC rules were not run on the new layouts.
+
 Release 1.6
 ===========
 
