@@ -664,3 +664,73 @@ the runs are at the 120 MHz grade.
      - 0
      - as release-1.6
      - release_1_6
+   * - relayout-1.7a
+     - 2dcc07c
+     - the three layouts to GDS on the mended RTL, hand-off views; the reset bound of the release layout missed half a period once the SDF had its clear arcs, and the memory derivative's timing model missed the block by 7 ps
+     - +0.255, +0.325 and +0.108 (ECO stage)
+     - 0
+     - +0.110, +0.111 and +0.111
+     - not kept
+     - 0
+     - not kept
+     - release_1_7
+   * - m512-wire-1.7
+     - 2dcc07c
+     - memory derivative with repair_design -max_wire_length 800 before timing repair, to GDS; the timing model still missed by 7 ps, not kept
+     - +0.373 (ECO stage)
+     - 0
+     - +0.110
+     - not kept
+     - 0
+     - not kept
+     - release_1_7
+   * - relayout-1.7b
+     - 2dcc07c
+     - the three layouts with constraints/layout.sdc and the readies' registers at twice the drive; reset bound met, sign-off's crossing check failed the memory derivative
+     - +0.279, +0.332 and +0.108 (ECO stage)
+     - 0
+     - +0.111, +0.110 and +0.111
+     - not kept
+     - 0
+     - not kept
+     - release_1_7
+   * - keep-1.7
+     - 2dcc07c with a keep on the reset bypass mux
+     - release and compact layouts to GDS; setup missed, the reset tree strung into 15 buf_16, not kept
+     - -0.032 and -0.089 (ECO stage)
+     - not kept
+     - +0.110 and +0.111
+     - not kept
+     - 0
+     - not kept
+     - release_1_7
+   * - relayout-1.7
+     - bd85751 (the memory derivative with c3a28ed)
+     - the three layouts of release 1.7 to GDS, hand-off views, reset bound met
+     - +0.271, +0.196 and +0.588 (ECO stage)
+     - 0
+     - +0.110, +0.111 and +0.111
+     - 1, 1 and 116
+     - 0
+     - 617,876, 615,328 and 646,111
+     - release_1_7
+   * - record-1.7
+     - 79cf7a1
+     - sign-off pass at the six levels with --record, each level in a clone of its own sharing one build
+     - +0.329, +0.278 and +0.657 (120 MHz), +1.704, +1.653 and +2.032 (103 MHz)
+     - 0
+     - +0.108, +0.106 and +0.105
+     - as relayout-1.7
+     - 0
+     - 617,876, 615,328 and 646,111
+     - release_1_7
+   * - release-1.7
+     - da18cd4
+     - the three layouts to GDS DEF for DEF, hand-off views with SDF, sign-off pass for the six levels with --release, reset bound, the simulation with delays of each layout, every own check (44 steps), clean checkout, 108 minutes
+     - as record-1.7
+     - 0
+     - as record-1.7
+     - as relayout-1.7
+     - 0
+     - as record-1.7
+     - release_1_7
