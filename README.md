@@ -15,7 +15,22 @@ hold their words in two 512 x 64 SRAMs. The same RTL with sky130 wrappers is the
 
 ![Memory derivative](runs/region_stabilizer_m512.png)
 
-**Release 1.6** adds the memory derivative `region_stabilizer_m512` beside the two layouts of release 1.5, which
+**Release 1.7** mends three faults of the RTL against the specification and lays out all three layouts again,
+with the same outlines, pins, registers and latency (run record Release 1.7). A buffer is no longer under readout in
+the cycle after its last word's transfer, so a first mask beat put on offer then is neither counted in WAIT_COUNT
+nor held back. A first mask beat with tlast = 1 is a mask framing error with all its effects. A status request
+raised before presetn's release is acknowledged without a load, so the first status set after presetn carries the
+current counts. A directed testbench checks the three at the ports, and fails on each fault put back, in CI. The
+reset ports' assertion, which static timing leaves out past each synchronizer, is now checked on every layout's
+hand-off SDF at slow and fast (`make reset-bound`): every cleared register within one period of its clock, and the
+stream readies, m_map_tvalid and pready within half of it, as the testbench needs. The SDF now carries the clear
+arcs that it had written as 0 ns. Every layout's flow aims the reset's assertion at those registers
+(constraints/layout.sdc). All six levels sign off with `--record` (run `record-1.7`), and `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean checkout of da18cd4 (run `release-1.7`, 108 minutes) rebuilt the three
+layouts DEF for DEF with the committed views, passed sign-off at the six levels with the record's figures, and
+passed all 44 steps. Release 1.7 is commit da18cd4 (the later commits add the release record and documents).
+
+Release 1.6 adds the memory derivative `region_stabilizer_m512` beside the two layouts of release 1.5, which
 it leaves unchanged. Its RTL differs only in the SRAM wrapper (`rtl/ihp/map_sram_m512.sv`): address bit 9 picks
 one of two RM_IHPSG13_1P_512x64_c2_bm_bist macros, only that one is enabled, and a select register taken with the
 read picks the read data (specification, Memory derivative). Sixteen macros stand as eight banks, each bank's two
@@ -31,7 +46,7 @@ with nothing open and every figure equal to runs/signoff.csv, and all 40 steps o
 layout's simulation with delays among them. Runs with `--record` on its build at the six levels (`record-1.6`)
 passed too and left runs/signoff.csv unchanged.
 
-**Release 1.5** is commit 1bf8a8e (tag `v1.5`; the later commits add the release record and documents). It
+Release 1.5 is commit 1bf8a8e (tag `v1.5`; the later commits add the release record and documents). It
 hands off the two layouts of release 1.4 unchanged, DEF for DEF, with the same views, and adds the verification that
 a chip team expects before it takes the block: each layout's routed netlist simulated with its layout's delays
 (SDF from the extracted parasitics at slow and fast) at both grades, the testbench at each grade's own period, and
@@ -68,51 +83,77 @@ was run for it.
 ## Targets and results
 
 Each figure comes from the run named in its row (run table and records in `runs/`). Timing is sign-off's at every
-corner with 5% OCV and extracted parasitics. The release layout's figures are those of `record-1.3` (content of
-ec2303e, the same layout as 1.4's and 1.5's release layout), and the derivative's those of `record-compact-1.4`
-(content of 0f01115), except where a row names `record-1.5` or `release-1.5`, which signed off the same two layouts
-again. The memory derivative's figures are those of `record-m512-1.6` (DEF 61622566). `release-1.6` signed off
-all three layouts again with the same sign-off figures (run record Release 1.6).
+corner with 5% OCV and extracted parasitics. Sign-off's figures are those of `record-1.7` (content of 79cf7a1; DEFs
+17940244, 043054df and 5271493b), which `release-1.7` reproduced from a clean checkout (run record Release 1.7).
 
 | target | requirement | release layout | compact derivative | memory derivative |
 |---|---|---|---|---|
-| energy per cycle, 120 MHz | at most 270 pJ on the workload, sign-off's power check | 214.1 pJ, 25.69 mW | 209.6 pJ, 25.15 mW | 202.4 pJ, 24.29 mW |
-| energy per cycle, 103 MHz | at most 270 pJ on the workload, sign-off's power check | 214.5 pJ, 22.10 mW | 210.0 pJ, 21.64 mW | 202.8 pJ, 20.89 mW |
-| power with every macro access at its Liberty energy, 120 MHz | given to the chip beside sign-off's figure | 40.89 mW, 340.7 pJ (42.08 mW with the macros' other pins) | 40.35 mW, 336.2 pJ (41.54 mW) | 35.78 mW, 298.1 pJ (target at most 302 pJ) |
-| power with every macro access at its Liberty energy, 103 MHz | given to the chip beside sign-off's figure | 35.14 mW, 341.1 pJ (36.17 mW) | 34.68 mW, 336.6 pJ (35.70 mW) | 30.75 mW, 298.5 pJ (target at most 302 pJ) |
-| core clock, 120 MHz | 8.333 ns, setup uncertainty 0.3 ns | setup WNS +0.123 ns (slow, func), TNS 0 | +0.322 ns, TNS 0 | +0.388 ns, TNS 0 |
-| core clock, 103 MHz | 9.708 ns, setup uncertainty 0.3 ns | setup WNS +1.498 ns, TNS 0 | +1.697 ns, TNS 0 | +1.763 ns, TNS 0 |
-| hold, both grades | uncertainty 0.05 ns; at fast no worse than +0.0998 ns | +0.109 ns (fast, func and shift) | +0.108 ns (fast, func and shift) | +0.109 ns (fast, func and shift) |
+| energy per cycle, 120 MHz | at most 270 pJ on the workload, sign-off's power check | 216.1 pJ, 25.93 mW | 211.8 pJ, 25.42 mW | 200.7 pJ, 24.08 mW |
+| energy per cycle, 103 MHz | at most 270 pJ on the workload, sign-off's power check | 216.6 pJ, 22.31 mW | 212.3 pJ, 21.87 mW | 201.1 pJ, 20.72 mW |
+| power with every macro access at its Liberty energy, 120 MHz | given to the chip beside sign-off's figure | 41.13 mW, 342.7 pJ (42.32 mW with the macros' other pins) | 40.61 mW, 338.4 pJ (41.81 mW) | 35.58 mW, 296.5 pJ (target at most 302 pJ) |
+| power with every macro access at its Liberty energy, 103 MHz | given to the chip beside sign-off's figure | 35.35 mW, 343.2 pJ (36.38 mW) | 34.90 mW, 338.8 pJ (35.93 mW) | 30.58 mW, 296.8 pJ (target at most 302 pJ) |
+| core clock, 120 MHz | 8.333 ns, setup uncertainty 0.3 ns | setup WNS +0.329 ns (slow, func), TNS 0 | +0.278 ns, TNS 0 | +0.657 ns, TNS 0 |
+| core clock, 103 MHz | 9.708 ns, setup uncertainty 0.3 ns | setup WNS +1.704 ns, TNS 0 | +1.653 ns, TNS 0 | +2.032 ns, TNS 0 |
+| hold, both grades | uncertainty 0.05 ns; at fast no worse than +0.0998 ns | +0.108 ns (fast, func and shift) | +0.106 ns (fast, func and shift) | +0.105 ns (fast, func and shift) |
 | APB clock | 50 MHz, asynchronous, uncertainty 0.6 ns | met at both grades | met at both grades | met at both grades |
-| scan shift | 25 MHz on both clocks, full scan | setup +18.628 ns; 5,713 flops on 8 chains, every clock gate opened by scan_en; all chains shifted | setup +18.324 ns; the same chains stitched afresh, all shifted | setup +19.345 ns; 5,721 flops (the 8 select registers added) on 8 chains stitched afresh, all shifted |
-| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met at both grades | met at both grades | met at both grades; stream readies +0.150 ns in the timing model with an ideal clock at 8.333 ns |
-| update time | at most 8,500 cycles, and at most 4,100 | 4,021 cycles | 4,021 cycles | 4,021 cycles (4,022 at 8.333 ns) |
+| scan shift | 25 MHz on both clocks, full scan | setup +19.253 ns; 5,717 flops on 8 chains (689 x 3, 688 x 4, 898 on pclk), every clock gate opened by scan_en; all chains shifted (`release-1.7`) | setup +18.984 ns; the same chain lengths, stitched afresh, all shifted | setup +18.526 ns; 5,725 flops on 8 chains (690 x 4, 689 x 3, 898), all shifted |
+| port budgets | 4.4 ns streams, 3.9 ns readout, 9 ns APB | met at both grades | met at both grades | met at both grades |
+| reset assertion | no port accepts a transfer in reset; the testbench wants the stream readies and m_map_tvalid at 0 half a clk period after rst_n | 3.26 ns at slow (`make reset-bound`), every cleared register within 4.17 ns | 2.66 ns | 3.36 ns |
+| update time | at most 8,500 cycles, and at most 4,100 | 4,021 cycles (4,022 at 8.333 ns) | 4,021 cycles | 4,021 cycles (4,022 at 8.333 ns) |
 | latency, beat to word | at most 12 cycles | 11, RTL assertion in every bench run | 11 | 11 |
 | pins | same edges and order along each edge | release 1.2's 249 places (`make pins-check`) | the derivative's own table, each edge's order kept (`make pins-check`) | release 1.2's 249 places (`make pins-check`); none moved by the notch |
-| cells | about 31,000 placed | 32,102 placed without fill, 614,258 um2, 442 of them spare and tie cells | 32,502, 615,080 um2 | 36,621 placed, 648,459 um2 |
-| outputs that drive nothing | only spares' | 312 spare outputs and rebuffer10626 | the 312 spare outputs (`make unloaded-check`) | the 312 spare outputs (`make unloaded-check`) |
-| utilization on the L | 52% (release), 70% (derivative) | 52.9% placed, 53.4% routed | 69.2% placed, 69.8% routed | 59.4% placed on the release L (52% not reachable, see known limits) |
+| cells | about 31,000 placed | 32,190 placed without fill, 617,876 um2 | 32,282, 615,328 um2 | 36,067 placed, 646,111 um2 |
+| outputs that drive nothing | only spares' | the 312 spare outputs (`make unloaded-check`) | the 312 spare outputs | the 312 spare outputs |
+| utilization on the L | 52% (release), 70% (derivative) | 52.9% placed, 53.5% routed | 69.2% placed, 69.9% routed | 59.4% placed, 59.8% routed on the release L (52% not reachable, see known limits) |
 | outline | release: the frozen L; derivative: its own, frozen | 3,646.40 x 1,823.06 um, 6,647,606 um2 | 3,200.00 x 1,600.04 um, 5,120,128 um2 (bounding boxes) | the release layout's bounding box, notch 1,458.72 x 914.76 um |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Metal2 to Metal5 used | Metal2 to Metal5 used |
 | power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, no TopMetal2 | the same | the same, Metal5 over sixteen macros |
-| static IR drop | within 3% per rail | 0.055% at 120 MHz, 0.047% at 103 MHz | 0.084% and 0.072% | 0.104% at 120 MHz, 0.089% at 103 MHz |
-| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.41 to 0.55 ns early, 0.051 ns at the SRAM clock pins | 0.52 to 0.60 ns early, 0.049 to 0.051 ns | 0.45 to 0.54 ns early, 0.046 to 0.050 ns at the SRAM clock pins |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; extra rules 0 markers (extra-drc-13) | 0 markers, LVS clean; extra rules 0 markers (extra-drc-compact-14, 862 rules) | 0 markers, LVS clean; extra rules 0 markers outside the macros (862 rules) |
+| static IR drop | within 3% per rail | 0.066% at 120 MHz, 0.056% at 103 MHz | 0.053% and 0.046% | 0.060% at 120 MHz, 0.052% at 103 MHz |
+| clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.50 to 0.55 ns early, 0.050 to 0.051 ns at the SRAM clock pins (`make clock-report`) | 0.50 to 0.60 ns early, 0.049 to 0.051 ns | 0.45 to 0.54 ns early, 0.046 to 0.051 ns at the sixteen SRAM clock pins |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; the kit's extra rules not run on this layout | the same | the same |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench | the same RTL but the wrapper: 100% lines, 99.5% branches |
-| mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz (`record-1.5`); survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 each killed, proved or caught by a unit testbench | the same RTL and bench | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz; the same survivors, one wrapper mutant drawn and killed |
+| mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz; survivors 8, 11 (103 MHz only), 12, 90, 102, 104, 105 and 108, each killed, proved or caught by a unit testbench (11 and 12 were 12 and 13 in earlier draws) | the same RTL and bench | the same figures; survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 |
 | testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same | 12 of 12 runs at each, 4,021 and 4,022 cycles |
-| gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.5`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs; 5,863 violations, all at synchronizer first stages or inside a reset's assertion; port budgets met, latest output change 1.49 ns after the edge | 60 of 60; 5,853 excused, none other; latest output change 1.90 ns | 60 of 60 runs passed at the RTL runs' cycles (`record-m512-1.6` layout); 6,005 violations, all excused by rule, none other; latest output change 0.957 ns |
+| directed testbench | the three mended faults at the ports | 23 sections at each period, each fault put back fails it (`make unit-directed`, `make unit-directed-fault`) | the same RTL | the same but the wrapper, not run on it |
+| gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.7`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs, on the SDF with the clear arcs; 6,573 violations, all excused by rule, none other; port budgets met, latest output change 1.085 ns after the edge | 60 of 60; 6,237 excused, none other; latest output change 1.494 ns | 60 of 60; 6,216 excused, none other; latest output change 1.083 ns |
 | ATPG | not asked by the requirements | not run: the machine has no ATPG tool | not run | not run |
 | sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent | not layout dependent |
 
 LANES is 4. Trial synthesis gave 23,987 cells at 4 lanes and 17,125 at 2 (run record Trial synthesis), and 4 lanes
 place at the cell count nearest 31,000. Sign-off reports utilization and core area over the core's bounding box, so
-its figures are lower than those on the L, which `scripts/check_floorplan.sh` measures. The derivative's 69.2% is
+its figures are lower than those on the L, which `scripts/check_floorplan.sh` measures on the placed layout; the
+routed figure is sign-off's cell area of `record-1.7` with the macros over the same L core. The derivative's 69.2% is
 the nearest outline to 70% on the row and site grids that keeps the notch at least 0.4W x 0.5H and 16 rows in
 pair 3's channel; one row step smaller gives 70.0%, but pair 3's 15-row channel then left a gcell edge over in global
 route (run record Compact derivative (release 1.4)).
 
 ## Closed and open
+
+Closed for release 1.7:
+
+- Three RTL faults mended (specification, Changes after the freeze): the end of "under readout" at the cycle in
+  which the readout's last word has been transferred, a first mask beat with tlast = 1 as a mask framing error, and
+  the first status set after presetn from a snapshot taken after its release. The status snapshot's take no longer
+  reads the core reset as logic, which the memory derivative's synthesis had merged with the scan bypass mux past
+  the synchronizer. The directed testbench checks each fault at the ports and fails on each put back, in CI.
+- The reset ports' assertion checked on every layout at slow and fast (`make reset-bound`, with its failing case),
+  the hand-off SDF written with the clear arcs, and every layout's flow aimed at the three registers that the
+  testbench reads half a period after rst_n.
+- The three layouts laid out again on the mended RTL with the same outlines, pins and flow, their views renewed,
+  SIGNOFF PASS at all six levels with `--record` (`record-1.7`), and the release run: `make signoff
+  SIGNOFF_RUN_FLAGS=--release` from a clean checkout of da18cd4 (run `release-1.7`, 108 minutes) rebuilt the three
+  layouts DEF for DEF (17940244, 043054df, 5271493b) with their views equal to those committed, gave SIGNOFF PASS
+  at the six levels with 31 checks each and every figure equal to the record, and passed all 44 steps, each
+  layout's simulation with delays (60 of 60 runs) and reset bound among them.
+- The specification, interface and integration notes state the five points that a reader had to guess: a discarded
+  beat with tlast = 1 ends a drop, an update whose last mask beat is accepted always swaps, framing errors act from
+  the next clk edge, counters count within one clk cycle of their event, and pclk may stop while the core holds a
+  configuration set.
+
+Open for release 1.7: the known limits below, among them the memory derivative's utilization, the flow's aims on
+the reset's assertion that the layouts miss while the check on the SDF passes, the derivative's timing model at the
+check's 5 ps limit on a scan output, the tracks over capacity at the start of detailed routing, and crosstalk. The
+kit's extra DRC rules were not run on the new layouts.
 
 Closed for release 1.6:
 
@@ -187,8 +228,8 @@ SRAM access counts of the workload for the release netlist and the memory deriva
 the flow through global and detailed placement with its constraint, floorplan and scan checks, the equivalence of
 the placed netlist with the RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at
 the 120 MHz grade, then the compact derivative's and the memory derivative's flows through placement with their
-constraint, layout and floorplan checks and sign-off's early checks. It took 17 minutes on 8 cores at 07d9c26
-(9 stages).
+constraint, layout and floorplan checks and sign-off's early checks. It passed at da18cd4 (9 stages) in 42
+minutes, while the release run shared the machine. Alone it took 17 minutes on 8 cores at 07d9c26.
 
 | target | result |
 |---|---|
@@ -250,47 +291,58 @@ place-and-route, simulation and equivalence tools listed with their versions in 
   arrays. In the memory derivative scan also cannot test the macros' enables, the select registers' outputs or
   the read muxes, whose faults only the macros would show. The workload run writes and reads every word of every
   bank through the ports and can serve the chip as a functional test (integration notes, Release 1.6).
-- The memory derivative's flow bounds the core reset's assertion from rst_n to the stream readies' and the readout
-  valid's registers in its own constraints (constraints/flow_m512.sdc), which sign-off does not read; the
-  simulation with delays checks it at the slow corner. In the timing-model check with an ideal clock its scan
-  outputs reach 5.24 ns in the functional mode (scan_out[6]), whose chains end about 1 mm from the south edge.
-- Detailed routing of the memory derivative started with 72 single tracks over in global route, in the mouths of
-  the centre column's lower channels and the west column's corridor; the router left no violation.
+- Every layout's flow aims the core reset's assertion at the synchronizer (1.2 ns from rst_n) and on to the stream
+  readies' and the readout valid's registers (1.7 ns from the synchronizer's second stage) in its own constraints
+  (constraints/layout.sdc), which sign-off does not read. These are aims: the release layout misses the second by
+  up to 0.77 ns, the compact derivative by 0.21 ns and the memory derivative by 0.38 ns, in the flow's static
+  timing without the clear arcs. `make reset-bound` judges the result on each layout's hand-off SDF with the clear arcs, where the three
+  ports fall within 3.36 ns of rst_n at the slow corner in every layout, against the 4.17 ns half period at
+  120 MHz. Sign-off itself times no clear arc.
+- The memory derivative's timing models put the clock to output of the long scan outputs within 5 ps of the
+  block's own timing at the slow corner (scan_out[2] in the shift mode: 4.573 ns on the model, 4.568 ns on the
+  block), the check's limit at its 1 ps resolution. Its two earlier layouts on the same floorplan missed it by
+  2 ps on scan_out[4] and scan_out[5], so a later layout may miss it again; the model is then late on those
+  outputs, on the safe side for setup.
+- Detailed routing started with tracks over the global router's adjusted capacity, all within the raw capacity:
+  1 in the release layout, 1 in the compact derivative and 116 on 91 gcell edges in the memory derivative, most
+  of them along the west edge below the stream pins and the rest in the centre column. The router left no
+  violation in any of them.
 - Crosstalk is not analysed in any layout: timing is judged on the extracted parasitics without a coupling delay or
   noise analysis, which no run made. No limit of the specification asks for it.
 - Sign-off's power check computes the macros' power from the probabilities of A_MEN, A_WEN and A_REN as if they
   were independent, so it gives the macros 5.10 mW at 103 MHz where one Liberty energy for each access of the
   workload gives 18.14 mW (28%), and its macro figure falls with about the square of the read rate. The goal of
-  270 pJ is judged on sign-off's figure, which both layouts meet; counted per access, they take about 336 to
-  341 pJ per cycle. The integration notes give both figures and say that a chip budgets with the per-access one.
+  270 pJ is judged on sign-off's figure, which every layout meets; counted per access, the release and compact
+  layouts take 338 to 343 pJ per cycle and the memory derivative 297 pJ. The integration notes give both figures and say that a chip budgets with the per-access one.
 - The per-access power counts the RTL's accesses in the simulator's workload run, while sign-off's other groups
   come from its gate-level run, 3.5 clock edges shorter; the counts do not depend on the layout or the grade.
-- Sign-off still counts eight survivors at 103 MHz and seven at 120 MHz, since no port shows them: 8, 13, 102,
-  104 and 105 are caught by unit testbenches (and 105 by the RTL assertion), 90 and 108 are proved by k-induction
-  under the specification's input rules, which sign-off's own proof does not take, and 12 is killed at 8.333 ns
-  only, because at 9.708 ns the stream inputs settle before the falling edge at which the mutant's slot loads (run
-  record Surviving mutants, Release 1.5).
-- The release layout's netlist has one inverter that timing repair left without a load (rebuffer10626), beside
-  the 312 spare outputs. It serves no function, and the layout is kept DEF for DEF. The derivative's ECO stage
-  removes such cells, and `make unloaded-check` fails on any but the listed one.
+- Sign-off still counts eight survivors at 103 MHz and seven at 120 MHz, since no port shows them. In the release
+  and compact layouts' draw of release 1.7 they are 8, 11 (103 MHz only), 12, 90, 102, 104, 105 and 108, and in the
+  memory derivative's 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108, the same mutants as in release 1.6.
+  The capture flag without reset (8), the configuration synchronizer's first stage without reset (12, 13 in the
+  derivative's draw), 102, 104 and 105 are caught by unit testbenches (and 105 by the RTL assertion), 90 and 108
+  are proved by k-induction under the specification's input rules, which sign-off's own proof does not take, and
+  the inverted slot clock (11, 12 in the derivative's draw) is killed at 8.333 ns only, because at 9.708 ns the
+  stream inputs settle before the falling edge at which the mutant's slot loads (run record Surviving mutants,
+  Release 1.5).
 - The release layout's notch is 910.98 um tall, 0.55 um short of 0.5H (911.53 um), because its inside corner was
   rounded to the nearest row when the outline was frozen; the derivative rounds outward. The integration notes
   tell the chip.
 - The ECO stage keeps hold 10 ps above the flow's margin of 0.1 ns, since its extraction read hold 2.4 ps above
-  sign-off's; sign-off's hold at the fast corner is +0.109 ns.
+  sign-off's; sign-off's hold at the fast corner is +0.105 to +0.108 ns.
 - The ECO stage repairs setup only up to 0 ns of slack, since a wider setup repair on the routed layout did not
   converge (run record ECO on the routed layout).
-- At 120 MHz the release layout's SRAM reads lie within 0.15 ns (+0.123 ns, with pair 2's macros clocked 0.414 ns
-  ahead of the registers' mean), and the lane datapath and the stream ports within 0.5 ns; in the derivative the
-  lane datapath (+0.322 ns) and the reads (+0.374 ns) lie within 0.4 ns. A
-  faster grade would take the reads' time from the macros' clock lead, and below about 8.07 ns (124 MHz) it needs the lane's vote-and-fuse stage split in the RTL, which adds a cycle of
-  latency (run record The 120 MHz grade (release 1.1), What limits a next grade).
+- At 120 MHz the release layout's worst path is an SRAM read into pair 0's capture registers (+0.329 ns), the
+  compact derivative's the lane datapath (+0.278 ns) and the memory derivative's a stream input into a vector
+  slot's clock gate (+0.657 ns). A faster grade would take the reads' time from the macros' clock lead, and below
+  about 8.07 ns (124 MHz) it needs the lane's vote-and-fuse stage split in the RTL, which adds a cycle of latency
+  (run record The 120 MHz grade (release 1.1), What limits a next grade).
 - The timing-model check times each model in a wrapper with an ideal clock at the block's clk pin and prints
-  the slack without judging it. At the slow corner in the func mode it prints -0.131 ns on s_mask_tready at
-  8.333 ns for the release layout, and -0.391 ns on s_vec_tready for the derivative, whose tready wires run about
-  785 um over a macro. The port budgets count from the block's mean clock arrival, where sign-off
-  meets them, and the chip meets this one when its register at the tready port is clocked at least 0.131 ns
-  (release layout) or 0.391 ns (derivative) after the block's clk pin (integration notes, Timing the block at the chip).
+  the slack without judging it. At the slow corner in the func mode and 8.333 ns the stream readies leave the
+  model 3.342 ns (release layout, s_vec_tready), 3.152 ns (compact derivative, s_vec_tready) and 3.589 ns (memory
+  derivative, s_mask_tready) after the clk pin, within the 3.633 ns that the period less the setup uncertainty and
+  the 4.4 ns budget leave. The check's worst slack in the release layout is -0.011 ns on scan_out[6], a scan output
+  that carries no function in the func mode.
 - The 26 spare flip-flops are on no scan chain. A fix that uses one leaves a flop that scan can't reach unless
   it is stitched in, and the floorplan check fails on such a flop.
 - The kit has no OAI22. Each cluster's o21ai_1 stands in, and an OAI22 takes it together with a nor2_1 and an
