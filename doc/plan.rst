@@ -1003,8 +1003,9 @@ listed below.
      - A buffer is no longer under readout in the cycle after its last word's
        transfer, a first mask beat with tlast = 1 is a mask framing error,
        and a status request raised before presetn's release is acknowledged
-       without a load. Every layout is laid out again with the reset's
-       assertion bounded in its flow. Outlines, pins and latency kept.
+       without a load. Every layout is laid out again, its flow aimed at the
+       reset's assertion and its SDF checked for it. Outlines, pins and
+       latency kept.
      - WAIT_COUNT counted a wait that did not happen, a first beat with
        tlast = 1 was fused as a good frame, and the first status set after
        presetn could carry counts from before it.
