@@ -302,11 +302,15 @@ A framing error has these effects:
 An update whose last mask beat has been accepted is complete and always
 swaps. The effects act from the clk edge after the one that accepts the error
 beat. For a vector framing error, s_vec_tready can therefore be 0 for one
-cycle before the vector input's drop shows. A mask first beat accepted at the
-error beat's edge starts an update that the error then aborts, and one
-accepted at the next edge is discarded. In both cases the mask input drops
-that frame, and FRAME_DROPS does not count it. A frame-number mismatch found
-in the cycle before the effects act is counted beside the vector error.
+cycle before the vector input's drop shows. A mask first beat of the
+vectors' frame that is accepted at the error beat's edge starts an update
+that the error then aborts, and one accepted at the next edge is discarded.
+In both cases the mask input drops that frame, and FRAME_DROPS does not count
+it. A first beat whose frame was found older than the vectors' before the
+effects act starts no update: it is discarded, the mask input drops its
+frame, and FRAME_DROPS counts the mismatch as at any other time. A mismatch
+with the vectors older found in the cycle before the effects act is counted
+beside the vector error as well.
 
 After a core reset both inputs also drop beats until their next frame. The
 port-level behaviour of an input while it drops beats, and the counters that
