@@ -91,7 +91,9 @@ three layouts DEF for DEF with their views equal to those committed, gave
 SIGNOFF PASS at the six levels with 31 checks each and every figure equal to
 the record, and passed all 44 steps, among them each layout's simulation
 with delays on the SDF with the clear arcs (60 of 60 runs each) and its
-reset bound. The kit's extra DRC rules were not run on the new layouts.
+reset bound. The kit's extra DRC rules, which make signoff leaves out, ran
+on the three rebuilt layouts after that run and found 0 markers in each
+(run record Extra DRC rules, run ``extra-drc-17``).
 
 Release 1.6
 ===========

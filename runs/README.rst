@@ -734,3 +734,13 @@ the runs are at the 120 MHz grade.
      - 0
      - as record-1.7
      - release_1_7
+   * - extra-drc-17
+     - f7255b9
+     - the kit's extra DRC rules on each release-1.7 layout (release, compact and memory derivative), 862 rules, three runs side by side
+     -
+     -
+     -
+     -
+     - 0, 0 and 0
+     -
+     - extra_drc

@@ -379,5 +379,6 @@ simulators, 4,019 update cycles at 12.5 ns), the simulation with delays on
 its three broken inputs, and the reset bound on a late clear of
 s_vec_tready's register, each failing as it must.
 
-Not run: the kit's extra DRC rules on the new layouts (release 1.6 ran them
-once per layout, 0 markers). Crosstalk is not analysed in any layout.
+Not run in this run: the kit's extra DRC rules, which make signoff leaves
+out. They ran afterwards on the same three layouts and found 0 markers in
+each (run record Extra DRC rules, run ``extra-drc-17``). Crosstalk is not analysed in any layout.

@@ -110,7 +110,7 @@ corner with 5% OCV and extracted parasitics. Sign-off's figures are those of `re
 | power grid | Metal5 and TopMetal1, TopMetal2 left to the chip | TopMetal1 straps, Metal5 over the macros, no TopMetal2 | the same | the same, Metal5 over sixteen macros |
 | static IR drop | within 3% per rail | 0.066% at 120 MHz, 0.056% at 103 MHz | 0.053% and 0.046% | 0.060% at 120 MHz, 0.052% at 103 MHz |
 | clock tree | macros about 0.5 ns early, slew at most 0.35 ns, fanout at most 8 | 0.50 to 0.55 ns early, 0.050 to 0.051 ns at the SRAM clock pins (`make clock-report`) | 0.50 to 0.60 ns early, 0.049 to 0.051 ns | 0.45 to 0.54 ns early, 0.046 to 0.051 ns at the sixteen SRAM clock pins |
-| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; the kit's extra rules not run on this layout | the same | the same |
+| DRC, LVS | kit's rules, clean | 0 markers, LVS clean; the kit's extra rules 0 markers (`extra-drc-17`) | the same | the same |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench | the same RTL but the wrapper: 100% lines, 99.5% branches |
 | mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz; survivors 8, 11 (103 MHz only), 12, 90, 102, 104, 105 and 108, each killed, proved or caught by a unit testbench (11 and 12 were 12 and 13 in earlier draws) | the same RTL and bench | the same figures; survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 |
 | testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same | 12 of 12 runs at each, 4,021 and 4,022 cycles |
@@ -152,8 +152,9 @@ Closed for release 1.7:
 
 Open for release 1.7: the known limits below, among them the memory derivative's utilization, the flow's aims on
 the reset's assertion that the layouts miss while the check on the SDF passes, the derivative's timing model at the
-check's 5 ps limit on a scan output, the tracks over capacity at the start of detailed routing, and crosstalk. The
-kit's extra DRC rules were not run on the new layouts.
+check's 5 ps limit on a scan output, the tracks over capacity at the start of detailed routing, and crosstalk. After
+the release, the kit's extra DRC rules ran on the three layouts that `release-1.7` rebuilt and found 0 markers (run
+`extra-drc-17`, run record Extra DRC rules).
 
 Closed for release 1.6:
 
