@@ -2042,10 +2042,14 @@ view is characterized at -55 C.
        which the next frame pair must update from the map before it. The
        status registers and STATUS_VALID from the release of presetn, with
        presetn asserted at 20 offsets covering every cycle of a status
-       transfer.
+       transfer. A vector framing error that acts while the mask input is
+       in a frame and accepts no beat at that edge, with the mask's next
+       beat on offer and with none, after which the mask input must take
+       the rest of its frame with no vector offered and the next frame pair
+       must update from the map before it.
      - Random traffic, other collisions, delays
      - RTL, at each grade's period
-     - make unit-directed in CI, where three copies of the RTL, each with
+     - make unit-directed in CI, where four copies of the RTL, each with
        one of these rules broken, must fail with their own messages (make
        unit-directed-fault)
    * - RTL assertions

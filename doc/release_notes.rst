@@ -95,6 +95,13 @@ reset bound. The kit's extra DRC rules, which make signoff leaves out, ran
 on the three rebuilt layouts after that run and found 0 markers in each
 (run record Extra DRC rules, run ``extra-drc-17``).
 
+After the release, the directed testbench also checks a vector framing error
+that acts while the mask input is in a frame and accepts no beat at that
+edge: the mask input must drop the rest of its frame with no vector offered,
+and the next frame pair must update from the map before it. A copy of the
+RTL whose mask input stays in its frame at that error must fail it (``make
+unit-directed-fault``, in CI). The RTL and the layouts are unchanged.
+
 Release 1.6
 ===========
 

@@ -568,3 +568,72 @@ them unchanged: 13 is killed at the -120 level by the stalls run, 8, 14, 102,
 by k-induction. The wrapper's own unit testbench fails on a wrong select
 bit, an unregistered select and both macros enabled (``make
 unit-m512-fault``), none of which the draw took.
+
+
+A mask input fault outside the draw
+===================================
+
+This one-line fault of the mask input is not in sign-off's draw at any
+level, and it passed every test in CI up to the change that this section
+records:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - module
+     - line
+     - change
+   * - mask_input
+     - 118
+     - ``running_next = 1'b0`` becomes ``1'b1`` in the branch for a vector
+       framing error that acts while the input is in a frame and accepts no
+       beat at that edge
+
+The specification (Framing errors) has both inputs drop beats until their
+next frame. With the fault the mask input stays in its frame: it takes at
+most one more beat, then waits with tready at 0 for vectors that the flushed
+vector buffer does not hold, and in the directed run below the next frame
+pair's map then comes out wrong. When the error acts at an
+edge that accepts a mask beat, the beat is discarded and the discard branch
+ends the frame, so the fault changes nothing there.
+
+A probe copy of the RTL, not committed, printed each edge at which a vector
+framing error acted while the mask input was in a frame, for the locked
+testbench's twelve runs at 9.708 ns with seed 1: three such edges, all in
+the framing run, and each accepted a mask beat. No run therefore took the
+faulty branch, which is why the fault survived.
+
+The directed testbench (tests/directed) now has a ``vector_error`` run with
+two sections. In each, after a good frame 0 and its readout, vector (0, 10)
+of frame 1 carries tuser[0] = 1. In ``vector_error mask waiting``, mask beat
+(0, 10) is on offer and waits for its vector when the error acts; in
+``vector_error mask idle``, the mask source has offered beats up to (0, 4)
+and offers the rest from the third edge after the error beat's. The bench
+stops if a mask beat is accepted at the error beat's edge or the next one,
+so each section is seen to reach the faulty branch. No vector is offered
+after frame 1's, and the mask input must take all of frame 1's beats left
+within their number plus 300 edges; no map may be read out for frame 1, the
+counters must read WAIT_COUNT 0, MASK_ERRORS 0, VECTOR_ERRORS 1,
+FRAME_DROPS 0 and UPDATES 1, and frame 2 must then update from frame 0's map.
+A second run of the probe copy with the directed testbench printed the two
+edges, each with no mask beat accepted.
+
+``make unit-directed`` and ``make unit-directed-fault`` on the RTL of release
+1.7 with this testbench:
+
+.. code-block:: text
+
+   PASS unit_directed  clk at 9.708 ns: 25 sections passed
+       directed: vector_error mask waiting: vector framing error at edge 81236, frame 1's 3990 mask beats left taken in 4087 edges
+       directed: vector_error mask idle: vector framing error at edge 106036, frame 1's 3995 mask beats left taken in 4095 edges
+   PASS unit_directed  clk at 8.333 ns: 25 sections passed
+   PASS vector_error_running  running_kept.patch fails +test=vector_error: exit 1
+       directed: vector_error mask waiting: frame 1's mask input took 1 of its 3990 beats left in the 4290 edges after the vector framing error at edge 8156, so it did not drop them
+       directed: vector_error mask waiting: map of frame 2, word (0, 0): 56403aa04e300000 tuser 1 tlast 0, expected 2e1056c113705c10
+       directed: vector_error mask idle: frame 1's mask input took 0 of its 3995 beats left in the 4295 edges after the vector framing error at edge 32956, so it did not drop them
+
+The fault's copy is tests/cases/vector_error_running. The locked testbench
+and sign-off's draw are unchanged, so sign-off's mutant scores stay those of
+the sections above. Not checked: the run uses one seed and one error
+position in row 0; an error in a later row, or at 2 lanes, is not run.

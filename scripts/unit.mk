@@ -106,8 +106,8 @@ unit-m512-fault:
 	echo "PASS unit_m512_fault   each of $(M512_CASES) fails the bench"
 
 # Directed top-level testbench on the RTL at both grades' periods, and its failing cases, each a copy of the
-# RTL with one fault put back that must fail the bench with its own message (tests/cases/wait_past_readout,
-# first_beat_tlast and status_after_presetn)
+# RTL with one fault that must fail the bench with its own message (tests/cases/wait_past_readout,
+# first_beat_tlast, status_after_presetn and vector_error_running)
 DIRECTED_WORK := $(CURDIR)/build/checks/unit_directed
 
 .PHONY: unit-directed unit-directed-fault

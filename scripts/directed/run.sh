@@ -10,15 +10,16 @@ bench=(model/region_model.sv tests/directed/region_stabilizer_directed_tb.sv)
 read -r -a periods <<< "${DIRECTED_PERIODS:-9.708 8.333}"
 
 # each failing case: the bench run that must fail, and the first failure that it must report
-cases=(wait_past_readout first_beat_tlast status_after_presetn)
+cases=(wait_past_readout first_beat_tlast status_after_presetn vector_error_running)
 declare -A case_patch=([wait_past_readout]=readout_active.patch [first_beat_tlast]=first_beat_unchecked.patch
-                       [status_after_presetn]=first_request_loaded.patch)
+                       [status_after_presetn]=first_request_loaded.patch [vector_error_running]=running_kept.patch)
 declare -A case_test=([wait_past_readout]=wait_boundary [first_beat_tlast]=first_beat_tlast
-                      [status_after_presetn]=status_presetn)
+                      [status_after_presetn]=status_presetn [vector_error_running]=vector_error)
 declare -A case_message=(
     [wait_past_readout]='directed: wait_boundary after the last word: WAIT_COUNT reads 1, expected 0'
     [first_beat_tlast]='directed: first_beat_tlast: MASK_ERRORS reads 0, expected 1'
-    [status_after_presetn]='directed: status_presetn offset 0: VECTOR_ERRORS reads 5 after presetn')
+    [status_after_presetn]='directed: status_presetn offset 0: VECTOR_ERRORS reads 5 after presetn'
+    [vector_error_running]='directed: vector_error mask waiting: frame 1'"'"'s mask input took 1 of its 3990 beats left')
 
 cannot() {
     echo "FAIL unit_directed  $*"
@@ -72,7 +73,7 @@ if [ "$mode" = bench ]; then
         sections=$(grep -cE '^directed: .*: passed$' "$dir/$log")
         if [ $status -eq 0 ] && grep -qx 'DIRECTED PASS' "$dir/$log"; then
             echo "PASS unit_directed  clk at $period ns: $sections sections passed"
-            grep -E '^directed: (wait_boundary|first_beat_tlast).*(edge|edges) ' "$dir/$log" | sed 's/^/    /'
+            grep -E '^directed: (wait_boundary|first_beat_tlast|vector_error).*(edge|edges) ' "$dir/$log" | sed 's/^/    /'
             grep -m 1 -E '^directed: status_presetn .* ns after the release$' "$dir/$log" | sed 's/^/    /'
         else
             echo "FAIL unit_directed  clk at $period ns: exit $status, $sections sections passed"

@@ -224,15 +224,19 @@ module region_stabilizer_directed_tb;
     bit [15:0] data;
     bit [3:0] user;
     bit last;
+    bit marked;
   } vector_beat_t;
 
   vector_beat_t vector_queue [$];
   longint vector_taken = 0;
+  longint marked_taken [$];
 
   always @(posedge clk) begin
+    vector_beat_t beat;
     if (s_vec_tvalid && s_vec_tready) begin
-      void'(vector_queue.pop_front());
+      beat = vector_queue.pop_front();
       vector_taken++;
+      if (beat.marked) marked_taken.push_back(cycle);
     end
     if (!s_vec_tvalid || s_vec_tready) begin
       if (vector_queue.size() != 0) begin
@@ -244,6 +248,14 @@ module region_stabilizer_directed_tb;
         s_vec_tvalid <= #(DRIVE_DELAY) 1'b0;
       end
     end
+  end
+
+  // edges at which a mask beat is accepted, recorded while a run watches them
+  bit watch_mask = 1'b0;
+  longint mask_edges [$];
+
+  always @(posedge clk) begin
+    if (watch_mask && s_mask_tvalid && s_mask_tready) mask_edges.push_back(cycle);
   end
 
   // the run changes what the sources read only while clk is low
@@ -258,6 +270,7 @@ module region_stabilizer_directed_tb;
       beat.data = vector_store[index][i];
       beat.user = (i == 0) ? {3'(number), 1'b1} : {3'(random_below(8)), 1'b0};
       beat.last = (i % ROW_WORDS == ROW_WORDS - 1);
+      beat.marked = 1'b0;
       vector_queue.push_back(beat);
     end
   endtask
@@ -285,6 +298,7 @@ module region_stabilizer_directed_tb;
       beat.data = 16'(random_below(65536));
       beat.user = {3'(random_below(8)), 1'b1};
       beat.last = 1'b1;
+      beat.marked = 1'b0;
       vector_queue.push_back(beat);
       while (vector_queue.size() != 0) @(posedge clk);
       repeat (gap) @(posedge clk);
@@ -591,6 +605,115 @@ module region_stabilizer_directed_tb;
     end_section();
   endtask
 
+  // A vector framing error that acts while the mask input is in a frame and accepts no beat at that edge. The
+  // error ends the update without a swap and flushes the vector buffer, the mask input drops the rest of its frame
+  // with tready at 1, which needs no vector, and the next frame pair updates from the map before it. The error is
+  // vector (0, ERROR_WORD) of frame 1 with tuser[0] = 1. With waiting set, mask beat (0, ERROR_WORD) is on offer and
+  // waits for its vector when the error acts; otherwise the mask source has offered beats up to (0, MASK_PAUSE - 1)
+  // only, and offers the rest from the third edge after the error beat's.
+  localparam int ERROR_WORD = 10;
+  localparam int MASK_PAUSE = 5;
+
+  task automatic vector_error_case(input bit waiting);
+    map_t maps [3];
+    map_t empty;
+    vector_beat_t rest [$];
+    int reads_before;
+    int offered;
+    int left;
+    int limit;
+    longint mask_before;
+    longint error_edge;
+    longint release_edge;
+    longint taken;
+
+    begin_section(waiting ? "vector_error mask waiting" : "vector_error mask idle");
+    both_resets();
+    wait_config_settled();
+
+    empty_map(empty);
+    for (int f = 0; f < 3; f++) make_frame(f);
+    warp_fuse_map(empty, vector_store[0], mask_store[0], default_config(), maps[0]);
+    warp_fuse_map(maps[0], vector_store[2], mask_store[2], default_config(), maps[2]);
+
+    reads_before = maps_read;
+    expect_map(maps[0], 0);
+    queue_vectors(0, 0);
+    queue_mask(0, 0, 1'b0, 1'b0);
+    wait_maps(reads_before + 1);
+    check_status(0, 0, 0, 0, 1);
+
+    // frame 1: vectors (0, 0) to (0, ERROR_WORD - 1), and the mask up to where it waits
+    mask_before = mask_taken;
+    queue_vectors(1, 1);
+    while (vector_queue.size() > ERROR_WORD) rest.push_front(vector_queue.pop_back());
+    rest[0].user[0] = 1'b1;
+    rest[0].marked = 1'b1;
+    queue_mask(1, 1, 1'b0, 1'b0);
+    offered = waiting ? ERROR_WORD : MASK_PAUSE;
+    if (!waiting) begin
+      mask_queue[MASK_PAUSE].held = 1'b1;
+      mask_holding = 1'b1;
+    end
+    while (mask_taken < mask_before + offered || vector_queue.size() != 0) begin
+      @(posedge clk);
+      if (mask_taken > mask_before + offered) stop("bench: frame 1's mask went past its vectors");
+    end
+    repeat (4) @(posedge clk);
+    if (waiting && s_mask_tvalid !== 1'b1) stop("bench: mask beat (0, ERROR_WORD) is not on offer");
+    if (!waiting && s_mask_tvalid !== 1'b0) stop("bench: a mask beat is on offer at the pause");
+
+    // the error beat and the rest of frame 1's vectors, which the vector input drops
+    step_off_edge();
+    mask_edges.delete();
+    watch_mask = 1'b1;
+    marked_taken.delete();
+    while (rest.size() != 0) vector_queue.push_back(rest.pop_front());
+    while (marked_taken.size() == 0) @(posedge clk);
+    error_edge = marked_taken[0];
+    while (cycle < error_edge + 3) @(posedge clk);
+    if (mask_edges.size() != 0 && mask_edges[0] <= error_edge + 1)
+      stop($sformatf("bench: a mask beat was accepted at edge %0d, with the error beat at %0d", mask_edges[0],
+                     error_edge));
+    step_off_edge();
+    release_edge = cycle;
+    mask_holding = 1'b0;
+
+    // no vector is offered from here on, so only a drop lets the mask frame's beats through
+    left = MAP_WORDS - offered;
+    limit = left + 3 * MAP_HEIGHT;
+    while (mask_queue.size() != 0 && cycle < release_edge + limit) @(posedge clk);
+    taken = mask_taken - mask_before - offered;
+    if (vector_queue.size() != 0)
+      fail($sformatf("frame 1's vector input left %0d of its beats after the error untaken", vector_queue.size()));
+    if (mask_queue.size() != 0) begin
+      fail($sformatf("frame 1's mask input took %0d of its %0d beats left in the %0d edges after the vector framing error at edge %0d, so it did not drop them",
+                     taken, left, cycle - release_edge, error_edge));
+    end else begin
+      $display("directed: %s: vector framing error at edge %0d, frame 1's %0d mask beats left taken in %0d edges",
+               section, error_edge, left, cycle - release_edge);
+    end
+    watch_mask = 1'b0;
+
+    // an update that went on would have been read out by now
+    while (cycle < error_edge + UPDATE_LIMIT) @(posedge clk);
+    if (maps_read != reads_before + 1 || stray_words != 0)
+      fail($sformatf("%0d words read out after frame 1's vector framing error", stray_words));
+    check_status(0, 0, 1, 0, 1);
+
+    expect_map(maps[2], 2);
+    queue_vectors(2, 2);
+    queue_mask(2, 2, 1'b0, 1'b0);
+    wait_maps(reads_before + 2);
+    check_status(0, 0, 1, 0, 2);
+    end_section();
+  endtask
+
+  task automatic run_vector_error();
+    vector_error_case(1'b1);
+    vector_error_case(1'b0);
+  endtask
+
   // The status set shown after presetn. Five vector framing errors cross, presetn is asserted offset clk cycles
   // later and held 3 us, and 15 more errors come while it is held. From the release on, VECTOR_ERRORS and
   // CONFIG_STATUS are read back to back.
@@ -682,9 +805,11 @@ module region_stabilizer_directed_tb;
       "wait_boundary": run_wait_boundary();
       "first_beat_tlast": run_first_beat_tlast();
       "status_presetn": run_status_presetn();
+      "vector_error": run_vector_error();
       "all": begin
         run_wait_boundary();
         run_first_beat_tlast();
+        run_vector_error();
         run_status_presetn();
       end
       default: stop($sformatf("unknown test %s", test_name));

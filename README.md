@@ -114,7 +114,7 @@ corner with 5% OCV and extracted parasitics. Sign-off's figures are those of `re
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | the same RTL and bench | the same RTL but the wrapper: 100% lines, 99.5% branches |
 | mutants | 85% overall, 70% in control; each survivor answered | 90% and 75% at 103 MHz, 93.3% and 75% at 120 MHz; survivors 8, 11 (103 MHz only), 12, 90, 102, 104, 105 and 108, each killed, proved or caught by a unit testbench (11 and 12 were 12 and 13 in earlier draws) | the same RTL and bench | the same figures; survivors 8, 12 (103 MHz only), 13, 90, 102, 104, 105 and 108 |
 | testbench at each grade's period | 9.708 ns and 8.333 ns | 12 of 12 runs at each, 4,021 and 4,022 update cycles | the same | 12 of 12 runs at each, 4,021 and 4,022 cycles |
-| directed testbench | the three mended faults at the ports | 23 sections at each period, each fault put back fails it (`make unit-directed`, `make unit-directed-fault`) | the same RTL | the same but the wrapper, not run on it |
+| directed testbench | the three mended faults at the ports | 25 sections at each period, among them a vector framing error that acts while the mask input is in a frame and takes no beat; each mended fault put back and that mask input fault fail it (`make unit-directed`, `make unit-directed-fault`) | the same RTL | the same but the wrapper, not run on it |
 | gate-level simulation with the layout's delays | both grades, slow and fast, two pclk phases, no unexcused timing-check violation | 60 of 60 runs passed at the RTL runs' cycles (`release-1.7`): 7 bench runs x 2 grades x 2 corners x 2 phases and 4 scan runs, on the SDF with the clear arcs; 6,573 violations, all excused by rule, none other; port budgets met, latest output change 1.085 ns after the edge | 60 of 60; 6,237 excused, none other; latest output change 1.494 ns | 60 of 60; 6,216 excused, none other; latest output change 1.083 ns |
 | ATPG | not asked by the requirements | not run: the machine has no ATPG tool | not run | not run |
 | sky130 reference | passes the testbench with the same cycles | 12 of 12 runs, 4,019 cycles at 12.5 ns | not layout dependent | not layout dependent |
@@ -150,11 +150,16 @@ Closed for release 1.7:
   the next clk edge, counters count within one clk cycle of their event, and pclk may stop while the core holds a
   configuration set.
 
-Open for release 1.7: the known limits below, among them the memory derivative's utilization, the flow's aims on
-the reset's assertion that the layouts miss while the check on the SDF passes, the derivative's timing model at the
+Open for release 1.7: the known limits below, among them the memory derivative's utilization, the flow's aims on the
+reset's assertion that the layouts miss while the check on the SDF passes, the derivative's timing model at the
 check's 5 ps limit on a scan output, the tracks over capacity at the start of detailed routing, and crosstalk. After
 the release, the kit's extra DRC rules ran on the three layouts that `release-1.7` rebuilt and found 0 markers (run
-`extra-drc-17`, run record Extra DRC rules).
+`extra-drc-17`, run record Extra DRC rules). Also after it, the directed testbench checks a vector framing error
+that acts while the mask input is in a frame and accepts no beat at that edge, which none of the locked testbench's
+twelve runs brings about at 9.708 ns: the mask input must take the rest of its frame with no vector offered, and the
+next frame pair must update from the map before it. A copy of the RTL whose mask input stays in its frame at that
+error fails it (run record Surviving mutants, A mask input fault outside the draw); the RTL and the layouts are
+release 1.7's.
 
 Closed for release 1.6:
 
@@ -224,7 +229,7 @@ The test command, which CI runs, is
 
 It runs sign-off's function checks (lock, design, bench, coverage and mutants), the bench again at the 120 MHz
 grade's period with the check of its design file, the fusion lane's, the fetch's, the surviving mutants' and the
-memory derivative's wrapper's unit testbenches, the directed top-level testbench with its three failing cases, the
+memory derivative's wrapper's unit testbenches, the directed top-level testbench with its four failing cases, the
 SRAM access counts of the workload for the release netlist and the memory derivative, the four-state reset check,
 the flow through global and detailed placement with its constraint, floorplan and scan checks, the equivalence of
 the placed netlist with the RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at
@@ -259,7 +264,7 @@ minutes, and at da18cd4 in 42 minutes while the release run shared the machine.
 | `make reset-bound` | the assertion of rst_n and presetn at every register that it clears and every output port that it reaches, against one period of its clock, on the hand-off SDF at slow and fast and at each grade |
 | `make reset-bound-fault` | the late reset pin of s_vec_tready's register that the reset bound must fail on |
 | `make unit-mutants` | the unit testbenches of the surviving mutants, each on the RTL and on a copy with its mutant |
-| `make unit-directed`, `make unit-directed-fault` | the directed top-level testbench at both grades' periods, and the three copies of the RTL that must fail it |
+| `make unit-directed`, `make unit-directed-fault` | the directed top-level testbench at both grades' periods, and the four copies of the RTL that must fail it |
 | `make design-grades` | design-120.json, design_m512.json and design_m512-120.json written from design.json (`make design-grades-check` compares) |
 
 `build/` may be a link to a cache folder. The project needs the machine's `signoff` command (the sign-off),
