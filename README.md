@@ -234,7 +234,7 @@ SRAM access counts of the workload for the release netlist and the memory deriva
 the flow through global and detailed placement with its constraint, floorplan and scan checks, the equivalence of
 the placed netlist with the RTL, each own check on a broken input, and sign-off's early checks on the placed DEF at
 the 120 MHz grade, then the compact derivative's and the memory derivative's flows through placement with their
-constraint, layout and floorplan checks and sign-off's early checks. It passed at 33e3faa (9 stages) in 13
+constraint, layout and floorplan checks and sign-off's early checks. It passed at 983f1e7 (9 stages) in 10
 minutes, and at da18cd4 in 42 minutes while the release run shared the machine.
 
 | target | result |
